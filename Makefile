@@ -1,0 +1,37 @@
+# Notchback-DDT build and checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+SIGNOFF_CONFIG := signoff/notchback_ddt.toml
+export TMPDIR := /tmp
+
+.PHONY: all ci lock model model-test cases bench reset-x lanes signoff-function signoff-early check-floorplan
+
+all: place
+
+# Reference model and generated cases
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Sign-off groups that need only the sources
+
+lock:
+	signoff lock
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+signoff-early: $(BUILD)/flow/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb
+
+include tb/bench.mk
+include flow/flow.mk
+
+# Continuous integration: the README's test command
+
+ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorplan
