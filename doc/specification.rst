@@ -1,0 +1,780 @@
+Notchback-DDT specification
+===========================
+
+Notchback-DDT tracks eight propagation paths of a single-frequency broadcast network in
+delay and Doppler. The OFDM demodulator sends 512 channel estimates per symbol on the pilot
+stream. We keep the last thirteen symbols in thirteen 512x32 SRAM banks, integrate every bin
+over the twelve complete symbols at three Doppler offsets, correlate the results across the
+bins at three delay offsets, and close a delay, a phase and a Doppler loop for each path once
+per symbol. Each path's new state leaves on the report stream as one packet of five words.
+
+The block is one flat level, ``notchback_ddt``, in IHP SG13G2 with a core clock of 120 MHz.
+It has two parameters. ``LANES`` (2 to 4, default 2) sets the number of multiply-accumulate
+lanes and ``IDCODE`` (default ``32'h1DD7A0C3``) is the TAP identification code. Ports,
+registers, packets and TAP sequences are specified in *Notchback-DDT interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 56 18
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells (estimate)
+   * - ingest
+     - core
+     - pilot input registers, bin and symbol checks, writes each symbol into the next bank
+     - 700
+   * - history banks
+     - core
+     - thirteen ``sram_512x32`` wrappers, address registers, read-data registers, channel
+       mux stage, MBIST comparators
+     - 2,600
+   * - sequencer
+     - core
+     - symbol boundary, pass and slot schedule, read addresses, lane control
+     - 600
+   * - lane (``LANES`` of them)
+     - core
+     - phasor generator, complex MAC, Doppler and delay accumulators
+     - 11,000 each
+   * - tracker
+     - core
+     - result store, discriminators, CORDIC, loops, ``sram_64x64`` path state
+     - 5,000
+   * - report
+     - core
+     - two-packet buffer and AXI4-Stream output
+     - 900
+   * - config
+     - fabric and core
+     - AHB-Lite slave, register file, copy and mailbox crossings
+     - 2,000
+   * - MBIST
+     - core
+     - March C- controller
+     - 900
+   * - TAP
+     - tck
+     - IEEE 1149.1 controller, IDCODE, BYPASS, SCAN_CFG, MBIST control and status
+     - 500
+
+The block is then about 13,200 + 11,000 x ``LANES`` cells, which is 35,200 for two lanes,
+46,200 for three and 57,200 for four. These are estimates. The first synthesis gives the real
+figure, and ``LANES`` is fixed there to come nearest the 32,000 cells of the statement of work.
+On these estimates that is two lanes, and the lane region is planned for two or three.
+
+Number formats
+--------------
+
+Every angle in the block is a 24-bit fraction of a turn, so all phase arithmetic wraps
+modulo 2^24 without any special case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Quantity
+     - Width
+     - Format
+   * - pilot I and Q
+     - 16 + 16
+     - signed, stored in a bank word as ``{I, Q}`` (I in bits 31:16)
+   * - delay D
+     - 24
+     - unsigned, 2^-15 sample
+   * - Doppler F
+     - 24
+     - signed, 2^-24 cycle per symbol
+   * - phase PHI and every phasor angle
+     - 24
+     - 2^-24 cycle
+   * - delay spacing SD, Doppler spacing SF
+     - 16 each
+     - unsigned, in the units of D and F
+   * - loop gains Kp, Kfi, Kfd, Kd, Kc
+     - 16 each
+     - unsigned, 2^-15 (``0x8000`` is 1.0)
+   * - phasor cosine and sine
+     - 16 + 16
+     - signed, full scale 32767
+
+The delay unit is chosen to match the phase format. A delay of tau samples turns bin k of a
+512-point symbol by tau x k / 512 cycles, so a delay D in units of 2^-15 sample turns bin k by
+D x k x 2^-24 cycles. The delay correlation therefore steps its phasor by exactly D per bin.
+For example D = ``0x008000`` is one sample and advances the phasor by 1/512 cycle per bin,
+and the full 24-bit range covers the 512 samples of a symbol.
+
+Data flow and pipeline
+----------------------
+
+The ingest unit writes each symbol in bin order into the next of the thirteen banks, at the
+address given by the bin. While it fills one bank, the other twelve hold the last twelve
+complete symbols, and the lanes read them.
+
+A symbol's work is 24 items, eight paths by three Doppler offsets. Item i = 3 x path + t,
+where t = 0 is the early Doppler offset, 1 the prompt and 2 the late. Every lane takes one
+item per pass. In pass p, lane l takes item p x ``LANES`` + l if that is below 24 and is idle
+otherwise. With two lanes, for example, pass 0 takes path 0 early and prompt, pass 1 takes path
+0 late and path 1 early, and path 0 is complete after pass 1. With three lanes every pass is one
+path. With four lanes paths 2 and 3 finish together at the end of pass 2. All lanes consume one
+broadcast read stream, because the history does not depend on the path or the offset.
+
+A pass is 513 slots of 15 cycles. In slot k (k = 0 to 511) cycle j (j = 0 to 11) reads bin k of
+stored symbol j, where j = 0 is the oldest and 11 the newest, from bank
+(newest - 11 + j) mod 13. Cycles 12 to 14 of a slot have no read. Each lane performs the Doppler
+MAC of stored symbol j in slot k cycle j, and the three delay MACs of bin k in cycles 12, 13 and
+14 of slot k + 1, so the multiplier never waits for the Doppler sum. Slot 512 carries only the
+delay MACs of bin 511. After a gap of a few cycles, in which the pipeline drains, the lanes hand
+their three delay sums to the tracker's result store.
+
+Read address to every lane operand register is exactly four cycles, since the phasor generators
+step in lockstep with the read sequence. Edge 0 is the clock edge that loads the bank registers
+from the sequencer's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - bank address, memory enable, read and write enable, write data, every BIST signal and
+       ``A_BIST_EN`` (one stage for all of them)
+     - pin channel of the bank's group
+   * - 1
+     - SRAM samples the address
+     - macro
+   * - 2
+     - read-data register, 32 flops per bank, clock-gated so that it loads only for the bank
+       read, plus the bank's valid bit
+     - at the bank's ``A_DOUT`` pins
+   * - 3
+     - channel mux register with data, valid bit and channel select (channel A banks 0 to 5,
+       B banks 6 to 11, C bank 12)
+     - east end of each pin channel
+   * - 4
+     - lane operand register, loaded with the selected channel's data, or zero when its valid
+       bit is 0
+     - in each lane
+
+The widths along the datapath are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Signal
+     - Width
+   * - bank word, lane operand
+     - 2 x 16
+   * - multiplier input
+     - 2 x 20 (history sign-extended), phasor 2 x 16
+   * - real products
+     - four 20 x 16
+   * - Doppler accumulator A
+     - 2 x 36
+   * - rounded Doppler sum R
+     - 2 x 20
+   * - delay accumulators S_e, S_p, S_l
+     - 3 x 2 x 48
+   * - reduced sums, envelopes
+     - 32
+   * - discriminator outputs
+     - 16 signed
+   * - CORDIC x and y, angle z
+     - 36, 24
+   * - tracker multiplier
+     - 24 x 24 signed, two pipeline stages
+   * - path state word
+     - 64
+   * - report word
+     - 32
+
+Cycle budget
+~~~~~~~~~~~~
+
+A pass reads 512 slots of 15 cycles, 7,680 cycles, and a symbol takes ceil(24 / ``LANES``)
+passes. On top of that each pass has its tail slot (15 cycles), the drain gap and the tracker's
+pass setup, which we estimate at about 40 cycles together. Once per symbol there is the symbol
+boundary with its register copy (about 30 cycles) and the last path update after the last pass
+(about 300 cycles). The figure is taken from the cycle bin 511 of a good symbol is accepted to
+the cycle the first word of that symbol's last report packet is offered, and must stay below the
+108,000 cycles of the shortest symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 22 18 18
+
+   * - ``LANES``
+     - Passes
+     - 512 x 15 x passes
+     - Overhead (estimate)
+     - Total (estimate)
+     - Margin to 108,000
+   * - 2
+     - 12
+     - 92,160
+     - about 810
+     - about 93,000
+     - about 15,000 (14%)
+   * - 3
+     - 8
+     - 61,440
+     - about 650
+     - about 62,100
+     - about 45,900
+   * - 4
+     - 6
+     - 46,080
+     - about 570
+     - about 46,650
+     - about 61,350
+
+The measured figure is ``FIGURE symbol_cycles`` from the testbench's ``+test=workload`` run,
+which replaces these estimates. Because a symbol's processing ends before the next symbol's
+last bin can arrive, no backlog builds up. The ingest back-pressure rule below never stalls the
+demodulator in normal operation.
+
+Ingest
+------
+
+A beat is accepted when ``pil_valid`` and ``pil_ready`` are both high. The beat goes to input
+registers first and is written to a bank one or more cycles later as ``{pil_i, pil_q}``.
+
+In normal operation a symbol is 512 beats. The first carries ``pil_first`` = 1 and bin 0, and
+beat n carries bin n. The first beat opens the symbol in the next bank,
+(previous bank + 1) mod 13, or bank 0 for the first symbol after a core reset or an MBIST
+restart, and clears that bank's valid bit. Beat n is written at address n. The 512th beat
+(bin 511) closes the symbol as good, sets the bank's valid bit and tells the sequencer that a
+symbol is ready.
+
+The complete rules, which the reference model follows bit for bit, are:
+
+* A beat with ``pil_first`` = 1 opens a new symbol. If a symbol is still open, it is closed
+  first, as damaged, and ``ERR_SHORT`` counts it.
+* An open symbol is in order while its beat n (n = 0 to 511, counted from its first beat)
+  carries ``pil_bin`` = n. The first beat that does not makes the symbol damaged, and
+  ``ERR_ORDER`` counts it once. The remaining beats of a damaged symbol are accepted and
+  discarded, never written.
+* The 512th beat of an open symbol closes it. It closes good (valid bit set) if every beat was
+  in order and damaged otherwise. A damaged symbol's bank keeps its valid bit at 0.
+* A beat without ``pil_first`` while no symbol is open is accepted and discarded. It is never
+  written and never touches the valid bit of the symbol that closed before it. The first such
+  beat after a closed symbol increments ``ERR_LONG`` once, however many follow. Beats before the
+  first symbol after a core reset or an MBIST restart are discarded without counting.
+* The three error counters are 16 bits, wrap, and are cleared by a core reset only. Every valid
+  bit is cleared by a core reset and by the MBIST restart.
+
+Some examples follow.
+
+* A symbol of 520 beats closes good at its 512th beat. Beats 512 to 519 are discarded and
+  ``ERR_LONG`` rises by one. The bank stays valid, which matters because the lanes may already
+  be reading it.
+* A symbol of 300 beats followed by a ``pil_first`` beat closes damaged with ``ERR_SHORT`` + 1.
+* A symbol whose sixth beat carries bin 6 is damaged at that beat (``ERR_ORDER`` + 1) and
+  closes damaged at its 512th beat. If a ``pil_first`` beat comes before that, ``ERR_SHORT``
+  also rises.
+* A ``pil_first`` beat that carries bin 3 opens a symbol that is damaged at once.
+
+A damaged symbol still takes its bank in the rotation, so it occupies one slot of the next
+twelve windows. Its operands are loaded as zero while the phasors still step, which drops the
+symbol from those windows instead of biasing them with stale data.
+
+``pil_ready`` is low during a core reset, while MBIST holds the datapath, and while a beat with
+``pil_first`` = 1 waits whose target bank lies in the window of a running pass. While passes
+run, the only free bank is (newest + 1) mod 13, the one bank outside the twelve being read. As a
+result an ingest write and a pass read never meet on the same bank. ``pil_ready`` may also drop
+for one cycle after every accepted ``pil_first`` beat, which costs one cycle per symbol.
+
+Symbol boundary and sequencing
+------------------------------
+
+A closed symbol, good or damaged, is pending. At most one symbol is pending, which the ingest
+back-pressure guarantees. When a symbol is pending, no pass is running and the tracker is idle,
+the sequencer takes a copy of the register file from the fabric domain. This is the symbol
+boundary. The tracker then increments its symbol count, applies a pending seed and either starts
+the passes (good symbol) or coasts every live path (damaged symbol). For a good symbol the
+sequencer marks the window as busy with the new symbol as the newest and runs the
+ceil(24 / ``LANES``) passes, each started once the tracker has the lane parameters ready.
+
+The register copy, the mailbox and their handshakes are specified in *Notchback-DDT
+interface*, section Configuration.
+
+Lane arithmetic
+---------------
+
+Each lane has a phasor generator and one complex MAC. The phasor is read from an eighth-wave
+table that gives cosine and sine together from one folded address, so one lookup a cycle feeds
+one complex MAC a cycle.
+
+Phasor
+~~~~~~
+
+For a 24-bit angle theta, o = theta[23:21] and r = theta[20:13]. Bits 12:0 are ignored. The
+table holds, for r = 0 to 255 and rounded half away from zero,
+
+* T_c[r] = round(32767 x cos(pi/4 x (r + 0.5) / 256)),
+* T_s[r] = round(32767 x sin(pi/4 x (r + 0.5) / 256)).
+
+The base pair is (cb, sb) = (T_c[r], T_s[r]) when o[0] = 0 and (T_s[255 - r], T_c[255 - r])
+when o[0] = 1. The quadrant q = o[2:1] gives (c, s) as (cb, sb) for q = 0, (-sb, cb) for 1,
+(-cb, -sb) for 2 and (sb, -cb) for 3. The table is generated by a committed script into
+``rtl/phasor_table.sv``.
+
+Because the table samples the middle of each step, theta = 0 gives (32767, 50) rather than
+(32767, 0). Other examples are theta = ``0x200000`` (one eighth turn) giving (23134, 23205),
+theta = ``0x400000`` giving (-50, 32767) and theta = ``0x555555`` giving (-16369, 28385).
+
+Doppler and delay MACs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC multiplies by the conjugate phasor. For input (a, b) and phasor (c, s) it adds
+re = a x c + b x s and im = b x c - a x s, from four 20 x 16 signed products in two pipeline
+stages.
+
+For bin k and stored symbol j, the Doppler MAC uses theta_j = prm_phase + prm_dstep x j
+(mod 2^24), formed by stepping from prm_phase. Its input is the history word (I, Q)
+sign-extended to 20 bits, or zero when the bank is invalid. The accumulator A (36 bits for re
+and im) starts at zero for each bin. After twelve MACs it is rounded to
+
+  R = saturate to [-2^19, 2^19 - 1] of ((A + 2^15) >>> 16),
+
+which rounds half toward plus infinity. For example A = 32,768 gives 1, A = -32,768 gives 0 and
+A = -32,769 gives -1. R is held in a register while A restarts for the next bin.
+
+For bin k the delay MAC x (x = e, p, l) uses theta = prm_delay_step_x x k (mod 2^24), stepped
+from 0 at bin 0, with input (R_re, R_im). Its accumulator S_x (48 bits for re and im) starts
+at zero at the pass start and sums bins 0 to 511. The sums are final at the end of the pass
+and are held until the lane's next pass starts.
+
+With 16-bit inputs neither saturation can be reached. The largest Doppler sum is about
+278,000 and the largest delay sum, after the reduction by 2^12 in the tracker, about
+1.14 x 10^9. Both saturations are still part of the arithmetic. The accumulators use
+parallel-prefix adders.
+
+Tracker
+-------
+
+The tracker keeps each path in eight 64-bit words of the state RAM at address
+8 x path + word. Unused bits are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Content
+   * - 0
+     - delay D [23:0]
+   * - 1
+     - Doppler F [23:0]
+   * - 2
+     - phase PHI [23:0]
+   * - 3
+     - phase error integrator INTP [31:0]
+   * - 4
+     - delay error integrator INTD [31:0]
+   * - 5
+     - power POW [31:0]
+   * - 6
+     - lock count LOCK [7:0], last flags [15:8]
+   * - 7
+     - delay spacing SD [15:0], Doppler spacing SF [31:16]
+
+Each path also has a seeded flop, cleared by a core reset and by the MBIST restart. A path is
+live when it is seeded and its bit in the enable field of the copy taken at this symbol's
+boundary is set. A path that is seeded but not enabled is neither updated nor reported.
+
+Symbol boundary and seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every boundary, good or damaged, the symbol count (16 bits, wrapping) increments. It counts
+every closed symbol since the last core reset or MBIST restart, so the first symbol's packets
+carry 1.
+
+A host seed is held in the fabric domain as one complete path record and taken over at a copy.
+The tracker applies it only at the symbol boundary, which comes after the path's last update of
+the previous symbol and before its first pass setup of this symbol. The seed writes the whole
+record: word 0 the seed delay, word 1 the seed Doppler, word 2 the seed phase, words 3 to 6
+zero and word 7 the seed spacing. It then sets the seeded flop. A seed for a path that is
+already seeded replaces it whole. An acknowledged seed therefore takes effect whole. The tracker
+never writes back over it, and no measurement mixes two seeds, because this symbol's passes are
+the first to use it.
+
+Pass setup
+~~~~~~~~~~
+
+For lane l and item i (path p, offset t), the tracker reads D, F, PHI, SD and SF of path p and
+sets
+
+* F_t = F + {-SF, 0, +SF}[t] (SF zero-extended, mod 2^24),
+* prm_phase = PHI and prm_dstep = F_t,
+* prm_delay_step_x = -(D + {-SD, 0, +SD}[x]) mod 2^24 for x = e, p, l.
+
+Every parameter of a path that is not seeded is 0.
+
+Result store and discriminators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of a pass every lane with a real item hands its sums to the result store, which
+reduces them on arrival:
+
+* r(v) = saturate to 32-bit signed of (v >>> 12), for each 48-bit component,
+* env(re, im) = mx + (mn >> 2) + (mn >> 3), with mx and mn the larger and smaller of
+  abs(re) and abs(im) taken as 32-bit unsigned. env is 32-bit unsigned and cannot overflow.
+
+The early-Doppler item gives E_f = env(r(S_p)) and the late-Doppler item L_f = env(r(S_p)). The
+prompt item gives E_d = env(r(S_e)), L_d = env(r(S_l)) and P = r(S_p). When a path has all
+three items it is complete and its update is queued, in path order. The store holds up to six
+items, which the four-lane case needs.
+
+The discriminator of two 32-bit unsigned values is computed by a sequential restoring divider.
+With num = a - b (33-bit signed) and den = a + b (33-bit unsigned), disc(a, b) is 0 when
+den = 0. Otherwise q = min(floor(abs(num) x 2^15 / den), 32767) and the result is -q when
+num < 0 and q otherwise, 16-bit signed. For example disc(300, 100) = 16,384,
+disc(100, 300) = -16,384 and disc(5, 0) = 32,767.
+
+The phase error e_phi = angle(P) comes from a sequential CORDIC in vectoring mode with 36-bit
+x and y and a 24-bit angle:
+
+* x = P.re, y = P.im. If x < 0 then x = -x, y = -y and z = 2^23, else z = 0.
+* For i = 0 to 15, with atan_i = round(atan(2^-i) / (2 pi) x 2^24): if y < 0 then
+  (x, y, z) = (x - (y >>> i), y + (x >>> i), z - atan_i), else
+  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + atan_i). Every right-hand side uses the old
+  x and y.
+* e_phi = z mod 2^24, read as signed.
+
+The constants run from atan_0 = 2,097,152 to atan_15 = 81. The CORDIC gain of about 1.65 keeps
+x and y within 36 bits. For example P = (123456, 7890) gives e_phi = 170,371, which is 0.010155
+turn against an exact 0.010158.
+
+Loops
+~~~~~
+
+All gains act through mulK(K, e) = ((K x e) >>> 15) mod 2^24, with K 16-bit unsigned and e
+sign-extended to 24 bits, on the shared 24 x 24 multiplier. The shift rounds toward minus
+infinity, so mulK(``0x2000``, -3) = -1.
+
+A tracking update runs for every live path when its three items are in:
+
+* e_phi = cordic(P), e_f = disc(L_f, E_f), e_d = disc(L_d, E_d), sign-extended to 24 bits
+* F' = F + mulK(Kfi, e_phi) + mulK(Kfd, e_f) (mod 2^24)
+* PHI' = PHI + F' + mulK(Kp, e_phi) (mod 2^24)
+* D' = D + mulK(Kd, e_d) + mulK(Kc, F') (mod 2^24)
+* INTP' = INTP + e_phi and INTD' = INTD + e_d, both sign-extended to 32 bits (mod 2^32)
+* POW' = POW + ((env(P) - POW) >>> 3), with a 33-bit signed difference (mod 2^32)
+* LOCK' = min(LOCK + 1, 255) if abs(e_phi) < 2^20, else 0
+
+The path is locked when LOCK' is at least the lock threshold. The flags are
+{5'b0, seeded now, coast = 0, locked}, where seeded now means that this symbol's boundary
+applied the path's seed.
+
+After a damaged symbol every live path coasts, in path order. PHI' = PHI + F and
+D' = D + mulK(Kc, F), every other word is unchanged including LOCK, and the flags are
+{5'b0, seeded now, coast = 1, locked} with locked = (LOCK >= threshold).
+
+Every update writes word 6 with the flags and the lock count and sends one report packet. The
+tracker is done with a symbol when its last update has been written. An update may overlap the
+next pass of the same symbol, but the next boundary waits until the tracker is idle.
+
+As a worked example, take D = ``0x100000``, F = ``0x000400``, PHI = 0, POW = 0, the gains
+Kp = ``0x2000``, Kfi = ``0x0200``, Kfd = ``0x0400``, Kd = ``0x1000``, Kc = ``0x0008``, and the
+results P = (20000, 1500), E_f = 9000, L_f = 11000, E_d = 12000, L_d = 10000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Value
+   * - e_phi, e_f, e_d
+     - 200,193, 3,276, -2,978
+   * - mulK(Kfi, e_phi), mulK(Kfd, e_f)
+     - 3,128, 102
+   * - F'
+     - ``0x00109E``
+   * - mulK(Kp, e_phi), PHI'
+     - 50,048, ``0x00D41E``
+   * - mulK(Kd, e_d), mulK(Kc, F'), D'
+     - -373, 1, ``0x0FFE8C``
+   * - env(P), POW'
+     - 20,562, 2,570
+
+Report
+------
+
+The tracker copies each update into the report unit's two-packet buffer as it writes the path,
+so a packet never mixes two symbols. A packet that finds both slots full is dropped and counted
+in ``RPT_DROP``, so the loops never wait for the consumer. A packet whose first word has been
+offered is always completed. The packet format is given in *Notchback-DDT interface*, section
+Report stream.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 44
+
+   * - Clock
+     - Entry
+     - Period
+     - Domain contents
+   * - ``core_clk``
+     - southwest corner
+     - 8.333 ns
+     - everything but the bus slave and the TAP
+   * - ``fabric_clk``
+     - east edge
+     - 20 ns
+     - AHB-Lite slave and register file
+   * - ``tck``
+     - south edge
+     - 50 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other in function. Level signals cross through
+``sync_2ff`` and data crosses in four-phase handshakes whose data is held stable while the
+request is seen.
+
+Every control flop has an active-low asynchronous reset. ``core_rst_n`` is released into the
+core domain through ``reset_sync``, a two-flop synchronizer. ``fabric_rst_n`` resets the AHB
+slave and register file directly, without a synchronizer, so the slave is ready at the first
+fabric clock edge after release. Its release must be synchronous to ``fabric_clk`` and is timed
+as recovery and removal at the port. ``tap_trst_n`` resets the TAP directly and is released with
+TMS high. The SCAN_CFG bit ``reset_hold`` holds the core and fabric logic in reset while set.
+It is combined into the core reset ahead of the synchronizer and into the fabric reset at the
+port. What each reset does alone and its minimum length are specified in *Notchback-DDT
+interface*, section Resets.
+
+In test mode, set by SCAN_CFG, the reset synchronizers are bypassed through a 2:1 mux so that
+the scan pattern controls the resets, every memory enable is forced low, ``A_BIST_EN`` holds its
+value (0 after reset), and the clock gates take ``scan_en`` on their test enable.
+
+Modes
+~~~~~
+
+In shift and capture the tester drives ``core_clk`` and ``fabric_clk`` from one 25 MHz source,
+so the two are timed together and a lockup latch sits wherever a chain passes from one tree to
+the other. ``tck`` keeps its 50 ns period in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 10 48
+
+   * - Mode
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``tck``
+     - Held signals
+   * - func
+     - 8.333 ns
+     - 20 ns
+     - 50 ns
+     - ``scan_en`` = 0, test mode = 0, ``A_BIST_EN`` = 0
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 50 ns
+     - ``scan_en`` = 1, test mode = 1
+   * - capture
+     - 40 ns
+     - 40 ns
+     - 50 ns
+     - ``scan_en`` = 0, test mode = 1
+   * - mbist
+     - 8.333 ns
+     - 20 ns
+     - 50 ns
+     - ``scan_en`` = 0, test mode = 0, ``A_BIST_EN`` = 1
+   * - tap
+     - 8.333 ns
+     - 20 ns
+     - 50 ns
+     - ``scan_en`` = 0, test mode free
+
+Because ``scan_en`` is constant in both scan modes, its own switching is timed in a further
+run. The scan-enable timing mode runs the clocks at 25 MHz with test mode = 1 and ``scan_en``
+free, with its input delay of 0 to 16 ns, and checks setup and hold to every scan-enable pin
+and every clock-gate test-enable pin.
+
+Every mode is timed at the slow (1.08 V, 125 C) and the fast (1.32 V, -55 C) corner with 5% OCV.
+Setup uncertainty is 3% of each period (0.25 ns at 120 MHz, 0.6 ns at 50 MHz, 1.2 ns at 25 MHz
+and 1.5 ns for ``tck``) and hold uncertainty is 50 ps.
+
+Test
+----
+
+Every core and fabric flop is a scan flop in eight chains whose lengths differ by at most one.
+The TAP flops are not on a chain, so the scan setup holds during shift. Chains are stitched by
+location after placement, with no hop over 250 um and a lockup latch (``sg13g2_dllrq_1``) at
+each crossing between the core and fabric trees. No chain ends on a synchronizer's first stage.
+
+Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) cover each bank's read-data
+register, each lane, the tracker datapath and the MBIST controller.
+
+MBIST
+~~~~~
+
+MBIST runs March C- through each macro's BIST port at 120 MHz. It is started and read back
+through the TAP (see *Notchback-DDT interface*, section TAP). A start first holds the datapath.
+``pil_ready`` drops, the sequencer and tracker stop at once, and the report unit is left alone so
+that it completes its packet. After 8 cycles with every memory enable low, ``A_BIST_EN`` is
+raised. Both memory enables are low in the cycle before, the cycle of and the cycle after every
+change of ``A_BIST_EN``, as the macro datasheet requires.
+
+The macros are tested in four rounds, each of which the round mask can skip. Round 0 takes
+banks 0 to 3, round 1 banks 4 to 7, round 2 banks 8 to 11 and round 3 bank 12 and the state
+RAM. A round runs March C- on its macros in parallel, up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0), one operation a cycle with data backgrounds of all zeros and
+all ones. That is 10 x 512 = 5,120 cycles a round, and the state RAM (N = 64) finishes early.
+Each macro has a comparator at its read-data register (the state RAM's at its output register)
+that sets a sticky fail bit.
+
+After the last round ``A_BIST_EN`` drops under the same enable rule and the datapath restarts
+as after a core reset, with every bank invalid, every path unseeded and the ingest state
+cleared. The error and drop counters keep their values. The full run is four rounds of 5,120
+cycles, 20,480 cycles, plus the hold, the ``A_BIST_EN`` changes and the restart, about 20,600
+cycles in all against the specification's 50,000. The ``cycles`` field of MBIST_STATUS reports
+the exact count, and the testbench's ``+test=mbist`` run measures it.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle at 53% starting utilization. The macros take
+
+  13 x 416.64 x 191.34 + 784.48 x 64.36 = 1,036,359 + 50,489 = 1,086,848 um2.
+
+With a cell area A_cells the core area is (1,086,848 um2 + A_cells) / 0.53, the width is
+sqrt(1.5 x area) and the height two thirds of the width. The cell area comes from the first
+synthesis. Until then the outline is an estimate over the range of 0.55 to 0.7 mm2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cells (estimate)
+     - Core area
+     - Width
+     - Height
+   * - 0.55 mm2
+     - 3.088 mm2
+     - 2,152 um
+     - 1,435 um
+   * - 0.60 mm2
+     - 3.183 mm2
+     - 2,185 um
+     - 1,457 um
+   * - 0.65 mm2
+     - 3.277 mm2
+     - 2,217 um
+     - 1,478 um
+   * - 0.70 mm2
+     - 3.371 mm2
+     - 2,249 um
+     - 1,499 um
+
+Data flows from west to east. The macros sit in a field in the west so that the ingest and the
+read path are short, and the lanes lie just east of it.
+
+* A strip 80 um wide along the west edge holds the pilot pins, the ingest input registers and
+  the clock entry at its south end.
+* The macro field has three columns 20 um apart, 3 x 416.64 + 2 x 20 = 1,290 um wide, so the
+  field ends 1,370 um from the west edge. Bank b sits in row b / 3 + 1 and column b mod 3.
+  Rows 1 and 2 (R0 above, MX below) face pin channel A and rows 3 and 4 face channel B. Bank 12
+  sits in row 5 of the west column, R0, facing channel C, which opens into the south strip.
+  Channels are about 70 um tall and hold the address registers, read-data registers,
+  comparators and the channel mux stage. Five rows and three channels take
+  5 x 191.34 + 3 x 70 = 1,167 um of height. Macros are never rotated by 90 degrees.
+* The state RAM (784.48 um wide) sits unrotated at the row 5 level under the middle and east
+  columns, where 2 x 416.64 + 20 = 853 um are free, with its pins facing south. The tracker sits
+  beside it, at the lanes' south end.
+* The lanes sit east of the field at the channels' mouths, in a region 782 to 879 um wide. The
+  report and config units sit along the east edge.
+* A south strip, 268 to 332 um tall on the outline range above, holds the TAP, the MBIST
+  controller and the scan and TAP pins.
+* Signals route on Metal1 to Metal5, and over a macro only on Metal5, because the macros block
+  Metal1 to Metal4. Traffic leaves the field through the channels' east ends.
+
+The 44 pilot pins sit on the west edge. The 128 report and AHB-Lite pins sit on the middle
+third of the east edge, 478 to 500 um long, at a pitch of about 3.8 um. The 23 TAP and scan pins
+sit on the south edge. The macros' ``A_DLY`` pins are tied high, as their datasheet asks.
+
+Read path budget
+~~~~~~~~~~~~~~~~
+
+The tightest path is from the SRAM clock to the read-data register at edge 2. The macro's
+clock-to-output is 6.45 ns in its Liberty model at the slow corner, and it leaves only a small
+part of the 8.333 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period
+     - 8.333
+   * - setup uncertainty, 3% of the period
+     - -0.250
+   * - SRAM clock-to-output 6.45 ns with 5% OCV
+     - -6.773
+   * - left for wire, setup and skew
+     - 1.310
+   * - macro clock tapped 0.3 to 0.5 ns early
+     - +0.3 to +0.5
+   * - available for wire, setup and skew
+     - 1.61 to 1.81
+
+The read-data register therefore sits at the macro's ``A_DOUT`` pins, and each macro's clock
+pin is tapped 0.3 to 0.5 ns ahead of its read-data registers. The address side pays for the
+early tap. From the edge-0 register to the macro, clock-to-output and wire take under 1 ns and
+the slowest setup (``A_MEN``) is under 1 ns at the slow corner, which leaves about 7 ns of slack
+before the early tap takes 0.3 to 0.5 ns of it. The tap also helps the macro's address hold
+time, which is up to 0.85 ns at the slow corner.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner, where the demodulator's clock root sits, while most
+of its loads lie east. A trunk of placed buffers on Metal4 and Metal5, with double width and
+spacing, runs from the root to three taps: the pin channels of the macro field, the lanes and
+the east logic. Below the taps, clusters have at most eight sinks, the Liberty fanout limit.
+
+We estimate the slow-corner insertion delay at 1.0 ns of trunk, 0.6 ns for four tree levels
+and 0.3 ns for a clock gate, about 1.9 ns against the specification's 3.0 ns. The skew at the
+port registers must stay within 0.6 ns. The early macro taps (0.3 to 0.5 ns) are intended skew
+inside the block and also stay within that figure. ``fabric_clk`` and ``tck`` have small trees
+of their own.
+
+The clock slew limit is 150 ps at the slow corner, the corner where slew is worst, and not at
+the typical corner. The tree is sized to meet it at the slow corner, and its slew is measured at
+every clock pin of the tree (buffers, gates, muxes and register clock pins) at every corner and
+in every mode on the final layout. A pin over the limit fails sign-off.
+
+Power grid
+----------
+
+Metal1 follows the rows. Metal5 runs horizontally over the rows and over the macros, crossing
+the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes (``VDDARRAY!`` joins VDD).
+TopMetal1 runs vertically and TopMetal2 horizontally. Each rail has a TopMetal2 bar along the
+north and the south core edge, which carries its six feed points, three on each edge at one
+sixth, one half and five sixths of the width. TopMetal2 lines wider than 5 um keep 5 um to any
+neighbor that runs beside them for over 50 um (the kit's TM2.bR), in the straps and bars too.
+
+The specification allows a static IR drop of 2% per rail at 1.25 times the power of tracking,
+MBIST or scan shift, whichever draws most. Static drop scales with current, so the limit is
+2% / 1.25 = 1.6% at that power itself. At the nominal 1.2 V that is 19 mV.
+
+Our estimates put tracking highest. It makes at most one bank access a cycle, 47.6 uW/MHz at
+120 MHz or 5.7 mW from the macro datasheet's typical figure, plus about 25 mW of logic and
+clock, about 31 mW in all. An MBIST round of four macros draws 4 x 5.7 = 23 mW plus its
+controller and clock while the datapath is held, and shift about 10 mW. Tracking at 31 mW
+means 26 mA per rail, about 4 mA per feed point. These are estimates. If MBIST comes out above
+tracking, its rounds shrink to two macros, seven rounds or about 36,000 cycles, which still
+meets the 50,000-cycle limit.

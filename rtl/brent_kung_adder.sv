@@ -1,0 +1,60 @@
+// Brent-Kung parallel-prefix adder
+module brent_kung_adder #(
+  parameter int WIDTH = 32
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic             carry_in,
+  output logic [WIDTH-1:0] sum
+);
+
+  localparam int LEVELS = $clog2(WIDTH);
+  localparam int STAGES = 2 * LEVELS;
+
+  // Logic optimization folds an unmarked prefix tree back into a ripple chain,
+  // which misses the clock above about 24 bits at the slow corner, so we keep
+  // every prefix node.
+  (* keep *) logic [WIDTH-1:0] group_generate [0:STAGES-1];
+  (* keep *) logic [WIDTH-1:0] group_propagate [0:STAGES-1];
+
+  logic [WIDTH-1:0] half_sum;
+  logic [WIDTH-1:0] carry;
+
+  always_comb begin
+    half_sum = a ^ b;
+
+    // bit generate and propagate, carry in folded into bit 0
+    group_generate[0] = a & b;
+    group_generate[0][0] = (a[0] & b[0]) | (half_sum[0] & carry_in);
+    group_propagate[0] = half_sum;
+
+    // up sweep
+    for (int level = 1; level <= LEVELS; level++) begin
+      group_generate[level] = group_generate[level-1];
+      group_propagate[level] = group_propagate[level-1];
+      for (int i = 0; i < WIDTH; i++) begin
+        if (i % (1 << level) == (1 << level) - 1) begin
+          group_generate[level][i] = group_generate[level-1][i]
+                                   | (group_propagate[level-1][i] & group_generate[level-1][i - (1 << (level-1))]);
+          group_propagate[level][i] = group_propagate[level-1][i] & group_propagate[level-1][i - (1 << (level-1))];
+        end
+      end
+    end
+
+    // down sweep, carries only
+    for (int level = LEVELS - 1; level >= 1; level--) begin
+      group_generate[STAGES-level] = group_generate[STAGES-level-1];
+      group_propagate[STAGES-level] = group_propagate[STAGES-level-1];
+      for (int i = 0; i < WIDTH; i++) begin
+        if (i >= (1 << level) && i % (1 << level) == (1 << (level-1)) - 1) begin
+          group_generate[STAGES-level][i] = group_generate[STAGES-level-1][i]
+                                          | (group_propagate[STAGES-level-1][i] & group_generate[STAGES-level-1][i - (1 << (level-1))]);
+        end
+      end
+    end
+
+    carry = {group_generate[STAGES-1][WIDTH-2:0], carry_in};
+    sum = half_sum ^ carry;
+  end
+
+endmodule
