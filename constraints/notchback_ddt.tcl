@@ -30,12 +30,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Drivers and loads
 
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set clock_ports [get_ports {core_clk fabric_clk tck}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_load 0.050 $clock_ports
-
-set data_inputs [remove_from_collection [all_inputs] $clock_ports]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.050 [all_outputs]
 set_load 0.010 [get_ports pil_*]
 set_load 0.030 [get_ports {rpt_* ahb_*}]

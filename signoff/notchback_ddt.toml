@@ -47,3 +47,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and chains are stitched after placement"
+
+# The fabric reset is released synchronously to fabric_clk by the system's reset controller,
+# so it takes the AHB-Lite budget in the functional modes (the scan modes' 16 ns covers it there).
+
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func", "mbist", "tap"]
+input_ns = [0.0, 9.0]
