@@ -29,7 +29,14 @@ signoff-function:
 signoff-early: $(BUILD)/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb
 
-include tb/bench.mk
+# Own simulations: the bench in Verilator, the four-state reset check in Icarus
+
+bench:
+	tb/run_bench.sh
+
+reset-x:
+	scripts/reset_x_check.sh
+
 include flow/flow.mk
 
 # Continuous integration: the README's test command
