@@ -34,6 +34,9 @@ signoff-early: $(BUILD)/flow/3_place.odb
 bench:
 	tb/run_bench.sh
 
+lanes:
+	scripts/lanes_check.sh
+
 reset-x:
 	scripts/reset_x_check.sh
 

@@ -59,6 +59,11 @@ if {!$scan_mode} {
     # hold has no meaning across unrelated clocks; the synchronizers absorb it
     set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 }
+if {!$scan_mode} {
+    # The core sees the fabric reset through its own two-flop synchronizer, to end a copy that the
+    # fabric can no longer answer; it only has to arrive within one fabric period
+    set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+}
 # TCK is unrelated to both in every mode; bounded by the core clock's period
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks {core_clk fabric_clk}]
 # TCK is unrelated to both in every mode; bounded by the core clock's period

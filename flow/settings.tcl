@@ -1,0 +1,131 @@
+# Notchback-DDT flow settings, by stage
+
+# Platform
+set top notchback_ddt
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set state_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_masters [list $bank_master $state_master]
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set threads 4
+
+# Synthesis
+set clock_period_ps 8333
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_dlygate*}
+set keep_cells [list sg13g2_slgcp_1 $bank_master $state_master]
+# ORFS's area script for ABC, which on this kit gives faster logic than its speed script
+set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_hi {sg13g2_tiehi L_HI}
+set tie_lo {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_1 A X}
+
+# Floorplan
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_utilization 0.53
+set core_aspect 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set routing_adjustment 0.3
+
+# Macro field
+set west_strip 80.0
+set north_margin 10.0
+set column_gap 20.0
+set channel_height 70.0
+set back_gap 10.0
+set macro_halo 10.0
+set pin_side_halo 2.0
+set pin_strip 1.0
+# Metal4 over a macro is already closed by its own supply stripes and obstructions, and an
+# obstruction there would sit on the grid's vias into those stripes.
+set macro_route_block {Metal1 Metal2 Metal3}
+
+# Pins
+set pin_pitch_west 4.2
+set pin_pitch_east 3.36
+set pin_pitch_south 9.6
+set pin_length 1.0
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_spacing 2.0
+set metal5_pitch 37.8
+set macro_strap_offset 10.0
+set tm1_width 2.2
+set tm1_spacing 3.0
+set tm1_pitch 75.6
+set tm2_width 2.2
+set tm2_spacing 3.0
+set tm2_pitch 75.6
+set bar_width 10.0
+set bar_spacing 5.0
+set bar_offset 1.0
+
+# Placement
+set place_density 0.60
+set place_padding 1
+set place_timing_driven 1
+set place_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Timing report
+set derate 0.05
+
+# Libraries and views for an OpenROAD session, both corners
+proc read_libraries {} {
+  global slow_libs fast_libs tech_lef cell_lef macro_lefs
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Every supply pin on its net, and each net's grid in one piece
+proc check_supplies {report_prefix} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        if {$loose < 20} {
+          puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr loose
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "$loose supply pins unconnected"
+  }
+  check_power_grid -net VDD -error_file ${report_prefix}_VDD.rpt
+  check_power_grid -net VSS -error_file ${report_prefix}_VSS.rpt
+}
