@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/notchback_ddt.toml
 export TMPDIR := /tmp
 
-.PHONY: all ci lock model model-test cases bench reset-x lanes signoff-function signoff-early check-floorplan
+.PHONY: all ci picture bench lanes lock model model-test cases bench reset-x lanes signoff-function signoff-early check-floorplan
 
 all: place
 
@@ -45,3 +45,9 @@ include flow/flow.mk
 # Continuous integration: the README's test command
 
 ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorplan
+
+# Layout picture of the placed design for the README and runs/
+
+picture: $(BUILD)/flow/3_place.odb
+	openroad -python -exit scripts/layout_boxes.py $(BUILD)/flow/3_place.odb $(BUILD)/flow/3_place.boxes
+	klayout -zz -rd boxes=$(BUILD)/flow/3_place.boxes -rd png=runs/3_place.png -r scripts/layout_png.py

@@ -4,10 +4,12 @@ Notchback-DDT design review
 The plan was reviewed before design work by working concrete cases through it, and each case
 below failed on the plan as it then stood. DR-1 to DR-8 come from the review of the first plan
 and DR-9 to DR-13 from the review of the plan with those fixes folded in.
-*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix.
+*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-18
+are weaknesses of the design as built, found by reasoning and with the reference model. They
+are open, and their fix column gives the reason why no fix has been made yet.
 
-Tests are named by their testbench run (``+test=NAME``). Runs of later flow stages are named
-by their stage, and those that are not built yet say so.
+Testbench runs are named by their plusargs and flow runs by their make target. Runs that are
+not built yet say so.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,7 @@ by their stage, and those that are not built yet say so.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - DR-1
      - A complex MAC needs cosine and sine of one angle, but a quarter-wave table gives one
        value a cycle. A 15-MAC slot then takes 30 cycles and three lanes need 122,880 cycles
@@ -25,17 +27,17 @@ by their stage, and those that are not built yet say so.
      - high
      - An eighth-wave table returns cosine and sine together from one folded address, one
        lookup a cycle.
-     - ``+test=workload`` reports ``FIGURE symbol_cycles`` against 108,000 and compares every
-       packet with the model bit for bit, which checks the phasor values.
+     - ``+test=workload`` reports ``FIGURE symbol_cycles`` (93,077) and compares every packet
+       with the model bit for bit, which checks the phasor values. ``make lanes`` repeats it
+       at ``LANES`` = 3 and 4.
    * - DR-2
      - The delay MACs fed the 20-bit Doppler sum into a 16 x 16 multiplier and lost 4 bits. A
        20 x 16 complex multiplier is about 7,000 cells on its own (estimate), so the lane
        estimate was about 1.6 times low.
      - medium
-     - Four 20 x 16 real products per lane. The lane is re-estimated at 11,000 cells and
-       ``LANES`` is fixed at the first synthesis.
-     - ``+test=fullscale`` (largest I and Q in every symbol) against the model bit for bit.
-       The first synthesis records the cells per unit in the run table (not run yet).
+     - Four 20 x 16 real products per lane, and ``LANES`` fixed at the first synthesis.
+     - ``+test=case +case=fullscale`` (largest I and Q in every symbol) against the model bit
+       for bit. ``make synth`` gives 12,724 cells per lane and leads to ``LANES`` = 2.
    * - DR-3
      - A consumer holds ``rpt_tready`` low in mid-report for over about 54,000 cycles. The report
        read live path state, so the rest of the packet carried the next symbol's values, and
@@ -44,17 +46,17 @@ by their stage, and those that are not built yet say so.
      - Each report is a five-word packet copied into a two-packet buffer when the path is
        written. A packet that finds the buffer full is dropped whole and counted, and an
        offered packet always completes.
-     - ``+test=stalls`` with long and random stalls checks every packet and ``RPT_DROP``
+     - ``+test=stall`` with long and random stalls checks every packet and ``RPT_DROP``
        against the model, and that ``rpt_tvalid`` and ``rpt_tdata`` hold until the transfer.
    * - DR-4
      - With two or four lanes, the three items of a path fall into different passes. The lane
        sums are overwritten early in the next pass, and up to six items (four lanes, paths 2
        and 3 together) had nowhere to wait.
      - medium
-     - A result store in the tracker keeps the reduced items of every unfinished path, up to
-       six, and is filled in a short gap after each pass.
-     - ``+test=workload`` at ``LANES`` = 2. The same run at ``LANES`` = 3 and 4 as a
-       simulation of its own is not built yet.
+     - A result store in the tracker keeps the reduced items of two unfinished paths and is
+       filled right after each pass.
+     - ``+test=workload`` at ``LANES`` = 2. ``make lanes`` runs it with
+       ``+test=case +case=damaged`` and ``+test=case +case=seeds`` at ``LANES`` = 2, 3 and 4.
    * - DR-5
      - Symbol 100 ends after 300 bins, so its bank still holds bins 300 to 511 of symbol 87.
        Skipping one pass leaves those stale bins in the next eleven windows, and they bias
@@ -63,16 +65,17 @@ by their stage, and those that are not built yet say so.
      - A valid bit per bank, cleared by a damaged symbol, a core reset and the MBIST restart.
        An invalid bank's operand is zero while its phasor still steps, and the tracker coasts
        every path across a symbol that it did not measure.
-     - ``+test=damaged`` (short, long and out-of-order symbols), ``+test=resets`` (first passes
-       after a reset) and ``+test=mbist`` (first passes after a run), all against the model.
+     - ``+test=case +case=damaged`` (short, long and out-of-order symbols), ``+test=resets``
+       (first passes after a reset) and ``+test=mbist`` (first passes after a run), all
+       against the model.
    * - DR-6
      - The 784.48 um state RAM cannot be rotated, does not fit in the 783 to 790 um east of
        the 1,370 um macro field, and would block every north-south wire there.
      - high
      - The state RAM sits at the row 5 level under the middle and east columns, where 853 um
-       are free, with its pins facing south and the tracker beside it.
-     - The floorplan check in CI (legal macros, orientation, pin sides) and the placed layout
-       picture, both not built yet.
+       are free, with its pins facing south.
+     - ``make check-floorplan`` checks macro positions, orientation, keep-outs and pin edges on
+       the placed database (``make place``) and must fail on a broken copy.
    * - DR-7
      - MBIST starts while the sequencer reads a bank on 12 of 15 cycles. ``A_BIST_EN`` changes
        with a functional enable high, against the macro datasheet, pilot writes are lost, the
@@ -81,16 +84,18 @@ by their stage, and those that are not built yet say so.
      - A start holds the datapath first. Both memory enables are low the cycle before, of and
        after each ``A_BIST_EN`` change. After the run the datapath restarts as after a core
        reset. Test mode forces the enables low.
-     - ``+test=mbist`` starts a run through the TAP in mid-traffic and checks the resumed
-       datapath. The macros' simulation models assert the ``A_BIST_EN`` rule.
+     - ``+test=mbist`` starts runs through the TAP in mid-traffic, checks the resumed
+       datapath and, in a second run, a fault placed in bank 9. The macros' simulation models
+       assert the ``A_BIST_EN`` rule.
    * - DR-8
      - A registered 24 x 24 multiply at the slow corner arrives at about 7.1 ns against about
        7.9 ns required (estimates), before the operand mux, scan flops and wires.
      - medium
-     - The tracker's multiplier has two pipeline stages, which costs 20 to 50 cycles of a
-       300-cycle path update.
-     - Placed timing at the slow corner with scan flops, clock gates, OCV and uncertainty
-       (placement stage, not built yet), then ``make signoff``.
+     - The tracker's multiplier has two pipeline stages. A product takes 3 cycles of a
+       61-cycle path update.
+     - ``make place`` gives +0.753 ns worst setup slack on ``core_clk`` at the slow corner
+       with scan flops, clock gates, derate and uncertainty, but ideal clocks. Routed timing
+       is not built yet.
    * - DR-9
      - A host write to a live path is overwritten by the tracker's next update or lands in
        the middle of a measurement, which then mixes old and new path state.
@@ -98,7 +103,7 @@ by their stage, and those that are not built yet say so.
      - A seed is held in the fabric domain as one complete record, taken at a copy and
        applied whole at the symbol boundary, after the path's last update and before its next
        pass.
-     - ``+test=seeds`` and the seed and copy collisions in ``+test=ahb``.
+     - ``+test=case +case=seeds`` and the seed and copy collisions in ``+test=ahb``.
    * - DR-10
      - A two-flop release makes the AHB slave and the TAP leave reset late, so they miss the
        first accesses after the reset ends.
@@ -106,27 +111,71 @@ by their stage, and those that are not built yet say so.
      - The AHB slave and the TAP are reset directly from their ports. ``fabric_rst_n`` is
        released synchronously to ``fabric_clk`` and ``tap_trst_n`` with TMS high, and recovery
        and removal are timed at the ports.
-     - ``+test=resets`` with an access in the first cycle after each reset, and ``+test=tap``.
+     - ``+test=resets`` with an access in the first cycle after each reset, ``+test=tap``, and
+       ``make reset-x``, which checks in four-state simulation that no control output is
+       unknown after reset.
    * - DR-11
      - ``scan_en`` is constant in both scan modes, so its own switching is never timed.
      - medium
-     - A 25 MHz timing run with ``scan_en`` free and its input delay of 0 to 16 ns checks
-       setup and hold to every scan-enable and clock-gate test-enable pin.
-     - The scan-enable timing mode in the constraints. The constraints are in place, closure
-       is open.
+     - The shift mode leaves ``scan_en`` free with its input delay of 0 to 16 ns, so its
+       switching into every scan-enable and clock-gate test-enable pin is timed at 25 MHz.
+     - signoff ``--early`` checks the constraints of every mode on the placed database. After
+       ``make place`` 17 max-slew violations remain on ``scan_en`` at clock-gate test-enable
+       pins, for the repair after the clock tree, which is not built yet.
    * - DR-12
      - A symbol that runs long clears its bank's valid bit while the passes still read it.
      - high
      - A symbol closes at its 512th in-order bin. Later beats without ``pil_first`` are
        accepted, counted once and discarded, and never touch the closed bank.
-     - ``+test=damaged``.
+     - ``+test=case +case=damaged``, and ``+test=pilot``, which offers symbols faster than the
+       passes run, with a long and a short symbol among them.
    * - DR-13
      - The clock tree was designed to its slew limit at the typical corner, where slew is
        lower than at the slow corner.
      - medium
      - The 150 ps limit is stated at the slow corner and the tree is sized there. An own
        script measures every clock pin at every corner and mode.
-     - The clock-tree slew script, which comes with the clock tree stage and is not built yet.
+     - The clock-tree slew measurement, which comes with the clock tree stage and is not
+       built yet.
+   * - DR-14
+     - The delay steps are -D, so a positive Doppler goes with a shrinking delay, but
+       D' = D + mulK(Kc, F') with an unsigned Kc grows it. The delay loop absorbs this as lag.
+       On a drifting channel the model's delay error at symbol 60 grows from +0.075 to +0.140
+       samples as Kc goes from 0 to 16.
+     - medium
+     - Open. The sign is part of the specified loop arithmetic, which the model and the RTL
+       follow bit for bit, so a fix changes the specification, the model, the cases and the
+       RTL together. The cases use Kc = 1.
+     - The model run on a drifting channel above. No bench run uses a large Kc.
+   * - DR-15
+     - The 20-bit and 32-bit saturations cannot be reached from 16-bit inputs (largest Doppler
+       sum about 2^34.1, reduced sums below 2^30.6), so no bench input exercises them.
+     - low
+     - Open. The saturations stay in the arithmetic as specified, and reaching them would
+       need inputs wider than the ports.
+     - The reference model's unit tests only.
+   * - DR-16
+     - SF is 16 bits of 2^-24 cycle per symbol, so at most 0.0039 cycle per symbol, about 1/21
+       of the Doppler resolution of a 12-symbol window. The Doppler discriminator therefore has
+       little gain.
+     - medium
+     - Open. The width and unit of SF are fixed in the register map and the path state word,
+       so a wider range changes the interface.
+     - The workload case already seeds the largest SF (65,535). No run measures the
+       discriminator's gain yet.
+   * - DR-17
+     - A core reset during an MBIST run clears ``A_BIST_EN`` and the memory enables at the same
+       moment, so the enables are not low in the cycle before the change as the macro
+       datasheet requires.
+     - medium
+     - Open. An asynchronous reset cannot keep the rule's cycle order, and a fix needs a reset
+       sequence for the macro pins, which is not designed yet.
+     - None yet. No bench run resets the core during an MBIST run.
+   * - DR-18
+     - The testbench runs take about 107 s in sign-off, against a limit of 40 s.
+     - high
+     - Open. Work on the multipliers' simulation speed is in progress.
+     - The bench group of sign-off, which times every run.
 
 The first review also added a holding register for the Doppler sum, which keeps bin k's sum
 while the accumulator restarts for bin k + 1, and re-added the unit estimates.

@@ -4,8 +4,8 @@ Notchback-DDT integration notes
 Notchback-DDT is one flat hard block, ``notchback_ddt``, placed beside the OFDM demodulator on
 its east side. The pilot stream comes in on the west edge, the report stream and the AHB-Lite
 slave face the system on the east edge, and test reaches the TAP and scan ports on the south
-edge. The core is a 3:2 rectangle whose size is fixed by the first synthesis. Until then it is
-estimated at 2,152 x 1,435 um to 2,249 x 1,499 um (*Notchback-DDT specification*, section
+edge. The core is a 3:2 rectangle of 2,252.16 x 1,500.66 um, sized from the first synthesis,
+and the die with its margins is 2,272.32 x 1,523.34 um (*Notchback-DDT specification*, section
 Floorplan).
 
 Clocks
@@ -65,15 +65,16 @@ Pins
      - Count
    * - west
      - ``pil_valid``, ``pil_first``, ``pil_i[15:0]``, ``pil_q[15:0]``, ``pil_bin[8:0]``,
-       ``pil_ready``, with ``core_clk`` and ``core_rst_n`` at the south end
-     - 46
+       ``pil_ready``, with ``core_clk`` at the south end
+     - 45
    * - east, middle third
-     - ``rpt_*`` (35), ``ahb_*`` (93), ``fabric_clk``, ``fabric_rst_n``
-     - 130
+     - ``rpt_*`` (35), ``ahb_*`` (93), ``fabric_clk``
+     - 129
    * - south
      - ``tck``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``,
-       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 23
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, with ``core_rst_n`` at the west end
+       and ``fabric_rst_n`` at the east end
+     - 25
    * - north
      - none
      - 0
@@ -97,18 +98,14 @@ sixths of the core width from its west edge.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Core width (estimate)
+   * - Core width
      - W / 6
      - W / 2
      - 5 W / 6
-   * - 2,152 um
-     - 359 um
-     - 1,076 um
-     - 1,793 um
-   * - 2,249 um
-     - 375 um
-     - 1,125 um
-     - 1,874 um
+   * - 2,252.16 um
+     - 375.36 um
+     - 1,126.08 um
+     - 1,876.80 um
 
 The block's static IR drop is held within 2% per rail at 1.25 times its highest mode power,
 measured from these feed points inward. The drop of the chip grid up to the feed points adds to
@@ -121,7 +118,7 @@ Test
 
 Production test reaches the block through the TAP (*Notchback-DDT interface*, section TAP).
 Scan uses eight chains with test mode set through SCAN_CFG. MBIST tests all fourteen macros in
-about 20,600 ``core_clk`` cycles, about 172 us at 120 MHz, and reports a fail bit per macro.
+20,495 ``core_clk`` cycles, about 171 us at 120 MHz, and reports a fail bit per macro.
 
 Hand-off views
 --------------

@@ -212,15 +212,24 @@ A good symbol is 512 beats carrying bins 0 to 511 in order, the first with ``pil
 How short, long and out-of-order symbols are closed, counted and discarded is specified in
 *Notchback-DDT specification*, section Ingest.
 
-``pil_ready`` is low
+``pil_ready`` comes from a flop. It is low
 
 * while the core domain is in reset,
-* while MBIST holds the datapath, from the start until the restart,
-* while a beat with ``pil_first`` = 1 waits for a bank that a running pass still reads,
-* for one cycle after any accepted beat with ``pil_first`` = 1.
+* while MBIST holds the datapath, from one cycle after the hold starts to one cycle after it
+  ends,
+* for at least one cycle after every accepted beat with ``pil_first`` = 1,
+* while that first beat waits until the symbol closed before it has been taken at its symbol
+  boundary.
 
-With symbols at least 108,000 cycles apart the third case does not arise in normal
-operation, so the demodulator sees one lost cycle per symbol at most.
+The last rule keeps one closed symbol pending at most. It also means that the first beat of
+every symbol waits for the previous symbol's boundary and register copy, so the demodulator
+sees a stall of that length once per symbol. A first beat that ends a short symbol closes it
+at once and then waits in the same way before it opens its own symbol.
+
+Because ``pil_ready`` follows the MBIST hold one cycle late, one more beat can be taken after
+the hold starts. Beats already taken are processed as usual under the hold, but a first beat
+that is still waiting when the hold starts is dropped at the restart. The beats that follow it
+are then discarded as beats before the first symbol.
 
 Report stream
 -------------
@@ -234,8 +243,10 @@ Every update of a live path produces one packet of five words, w0 to w4 in that 
 ``rpt_tlast`` on w4. Packets leave in the order of the updates, which is symbol order and,
 within a symbol, path order. A path sends nothing while it is not seeded or not enabled.
 
-The report unit buffers two packets. A packet that finds both slots full is dropped whole and
-counted in ``RPT_DROP``, so the tracker never waits for the consumer. A packet whose first
+The report unit buffers two packets in front of its output register. A slot becomes free in
+the cycle its fifth word moves into the output register. A packet is dropped whole and counted
+in ``RPT_DROP`` when both slots are held in the cycle the tracker hands it over, even if one of
+them frees in that cycle, so the tracker never waits for the consumer. A packet whose first
 word has been offered is always completed, also across an MBIST run. Only a core reset cuts a
 packet short.
 
@@ -301,7 +312,8 @@ Only 32-bit transfers (``ahb_hsize`` = 2) at word addresses are supported. Any o
 any address with ``ahb_haddr[1:0]`` not 0, gets a two-cycle ERROR response. In the first cycle
 ``ahb_hresp`` = 1 and ``ahb_hreadyout`` = 0, in the second both are 1. A write that gets ERROR
 is ignored. Word addresses outside the map read 0 and ignore writes, with OKAY. Writes to
-read-only registers and to read-only bits are ignored. Unused bits read 0.
+read-only registers and to read-only bits are ignored. Unused bits read 0. A read directly
+after a write to the same register returns the written value.
 
 Register map
 ~~~~~~~~~~~~
@@ -449,10 +461,13 @@ Register map
      - 0
      - state RAM word bits 63:32
 
-A write to ``SEED_CMD`` or ``MBOX_CMD`` acts only when bit 31 is 1 and busy is 0, and then
-takes the path or address field and sets busy. Any other write to them changes nothing. The
-units of every field are given in *Notchback-DDT specification*, section Number formats, and
-the state RAM words (address 8 x path + word) in its section Tracker.
+A write to ``SEED_CMD`` or ``MBOX_CMD`` with bit 31 (go) = 0 changes nothing. A go is taken
+only when busy is 0, and then loads the path or address field and sets busy. A go while busy is
+ignored. A ``SEED_CMD`` go in the same fabric cycle as a copy's snapshot is judged on busy as it
+was before that cycle. With busy 1 it is ignored although the copy clears busy, and with busy 0
+it is taken and its seed goes with the next copy. The units of every field are given in
+*Notchback-DDT specification*, section Number formats, and the state RAM words
+(address 8 x path + word) in its section Tracker.
 
 Register copy
 ~~~~~~~~~~~~~
@@ -461,15 +476,32 @@ The core does not read the register file while it runs. At every symbol boundary
 damaged, it takes a copy through a four-phase handshake, and only then do register writes take
 effect. With no pilot stream there are no boundaries and no copies, so writes wait.
 
-1. The core places its status (symbol count, seeded and locked bits, the three error counters
-   and the drop counter) on held registers and raises its request.
+1. Once it sees the acknowledge low, the core places its status (symbol count, seeded and
+   locked bits, the three error counters and the drop counter) on held registers and raises its
+   request.
 2. The fabric side sees the request through its synchronizer. In that one fabric cycle it loads
    the status registers, takes a snapshot of ``CONTROL``, the gains, ``LOCK`` and the seed
    record with the seed's busy bit as its valid flag, clears the seed's busy bit and raises its
    acknowledge.
-3. The core sees the acknowledge, takes the snapshot, drops its request and carries on with the
-   boundary.
-4. The fabric side sees the request low, drops its acknowledge and increments ``COPY_COUNT``.
+3. The core takes the snapshot once it has seen the acknowledge high in two successive cycles,
+   drops its request and carries on with the boundary.
+4. The fabric side sees the request low, drops its acknowledge and increments ``COPY_COUNT``,
+   which therefore counts the handshakes that the fabric side answered.
+
+The acknowledge comes out of a fabric reset high and falls once the fabric side sees the
+request low, and the fabric's view of the request also comes out of reset high. A request that
+the core raised before or during a fabric reset is therefore never answered. The core waits for
+two cycles of acknowledge because the acknowledge also rises when the fabric enters reset, and
+the core may see that one cycle before it sees the reset itself.
+
+If the fabric domain is in reset when the core reaches a boundary, or enters reset during the
+handshake, the core sees it through its own synchronizer, skips the copy and keeps its previous
+one. Such a boundary drops the seed of the previous copy, so a seed is never applied twice.
+
+The registers that carry data across (the snapshot, the posted status, the mailbox address and
+the mailbox word) have no reset, so that a reset on one side never changes them while the other
+side samples them. They are unknown in simulation until the first handshake loads them, and no
+register shows them before that.
 
 A write whose data phase ends at the fabric edge of the snapshot is not in the snapshot. It
 takes effect at the next copy. Software can tell that a write is in effect in the core once
@@ -478,14 +510,11 @@ because that copy's snapshot may have been taken before the write while its coun
 been raised.
 
 ``STATUS`` and the counters show the core as it was at the boundary, after the previous
-symbol's last update and before this symbol's. After the copy at the boundary of symbol 18, for
-example, ``STATUS`` shows symbol count 17. All status registers load in one fabric cycle, so one
-word never mixes two copies, but two words read one after the other may. Reading ``COPY_COUNT``
-before and after tells them apart.
-
-If the fabric domain is in reset when the core reaches a boundary, or enters reset during the
-handshake, the core sees it through its own synchronizer, skips the copy and keeps its previous
-one.
+symbol's last update and before this symbol's. The symbol count is the one before the
+boundary's own increment, so after the copy at the boundary of symbol 18, for example,
+``STATUS`` shows 17. All status registers load in one fabric cycle, so one word is wholly old or
+wholly new, but two words read one after the other may come from two copies. Reading
+``COPY_COUNT`` before and after tells them apart.
 
 Seeding a path
 ~~~~~~~~~~~~~~
@@ -495,7 +524,8 @@ A seed places one complete path record. Software writes ``SEED_DELAY``, ``SEED_D
 waits for busy to read 0. Busy clears at the copy that takes the seed. The tracker applies it
 at that boundary, before the symbol's first pass, so the seed is used whole by every
 measurement of that symbol and the path's packet for the symbol has its seeded-now bit set. A
-seed replaces a seeded path's whole record.
+seed replaces a seeded path's whole record and clears its lock count, so ``STATUS`` shows the
+path seeded and not locked from the copy at the next boundary.
 
 The seed data registers can be rewritten while busy is 1, and the copy takes whatever they hold
 at the snapshot. Software should therefore wait for busy = 0 before writing the next seed. For
@@ -540,9 +570,8 @@ Mailbox
 The mailbox reads one 64-bit word of the state RAM. Software writes ``MBOX_CMD`` with bit 31
 set and the address, waits for busy to read 0, and reads ``MBOX_LO`` and ``MBOX_HI``. The fabric
 side holds its request and the address until the core acknowledges with the data, then loads
-both data registers and clears busy in one fabric cycle. The core serves the request when the
-tracker leaves the RAM port free, so busy lasts a few fabric cycles plus any wait for the
-tracker. During an MBIST run the request waits until the run ends.
+both data registers and clears busy in one fabric cycle. Busy lasts a few fabric cycles plus any
+wait for the state RAM port.
 
 Requests that meet
 ------------------
@@ -553,33 +582,19 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - ingest write and pass read on one bank
-     - never happen, because a new symbol waits for any bank that a running pass reads
    * - tracker and mailbox on the state RAM
-     - the tracker goes first and the mailbox waits. MBIST holds both until its run ends.
+     - the tracker goes first and the mailbox waits. An MBIST run holds both, and a mailbox
+       request pending when the hold starts is served after it ends.
    * - mailbox read and tracker update of the same state word
      - the order is free, so the word may be from before or after that update
-   * - AHB write and register copy in the same fabric cycle
-     - the write is not in the snapshot and takes effect at the next copy
-   * - AHB read of a status register and the copy that loads it
-     - the order is free, and the word is wholly old or wholly new
-   * - AHB read of a register directly after a write to it
-     - the read returns the written value
-   * - ``SEED_CMD`` or ``MBOX_CMD`` go while busy
-     - ignored. A go whose data phase ends at the edge where a copy clears busy counts as a go
-       while busy.
-   * - seed data write while busy
-     - accepted, and the copy takes whatever the registers hold at the snapshot
    * - MBIST start while the datapath runs
      - the datapath is held first (``pil_ready`` low, sequencer and tracker stopped, the report
        unit finishes its packets). After the run it restarts as after a core reset, with every
        bank invalid and every path unseeded.
-   * - MBIST start while MBIST runs
-     - ignored, and the round mask of the running run is kept
-   * - report packet while both buffer slots are full
-     - the new packet is dropped whole and counted
-   * - register copy while the fabric domain is in reset
-     - skipped, and the core keeps its previous copy
+
+Every other meeting of requests is settled in its own section. Ingest writes and pass reads
+never meet on a bank (section Pilot stream), and the rules for writes, commands and status
+reads around a copy are given in section Configuration.
 
 Resets
 ------
@@ -606,7 +621,9 @@ the first edge at which a master can start a transfer, so that transfer is taken
        bank is invalid, every path unseeded, the symbol count and the error and drop counters
        are 0, the report buffer is empty and an unfinished packet ends without ``rpt_tlast``.
        A running MBIST run is abandoned and the macros' contents are undefined, which is
-       harmless because no bank or path is in use after the reset.
+       harmless because no bank or path is in use after the reset. The reset clears
+       ``A_BIST_EN`` and the memory enables at the same moment, so the macros' enable rule
+       around an ``A_BIST_EN`` change is not kept.
      - The fabric side gets no copies while the core is in reset, and the status registers keep
        the last copy. A copy that the reset cut short completes on the fabric side and is
        counted. A seed stays busy until the first copy after the core has closed a symbol. A
@@ -621,7 +638,7 @@ the first edge at which a master can start a transfer, so that transfer is taken
        discarded, and the next go returns the word at its own address. The TAP is not affected.
    * - ``tap_trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE in the instruction register, ``SCAN_CFG`` =
-       0 and a round mask of 0.
+       0, a round mask of 0 and the start toggle at 0 (section TAP).
      - Test mode and reset hold are off. A running MBIST run continues, and a TAP reset never
        starts or stops one. The core and fabric domains are otherwise not affected.
 
@@ -660,15 +677,17 @@ runs, the slave answers every transfer with OKAY, ignores writes and returns 0.
 TAP
 ---
 
-The TAP follows IEEE 1149.1. It is reset by ``tap_trst_n`` and by five TCK cycles with TMS
-high. TMS and TDI are sampled on the rising edge of TCK, and ``tap_tdo`` and ``tap_tdo_en``
-change on the falling edge. ``tap_tdo_en`` is 1 only in Shift-IR and Shift-DR. The host drives
-TMS and TDI on the falling edge, so they arrive within the 20 ns input budget and leave the
-block 5 ns to the rising edge. The host samples TDO at the next falling edge, one full period
-after it changed, and the 25 ns output budget leaves the block the other half of the period.
+The TAP follows IEEE 1149.1. It is reset by ``tap_trst_n`` and by five TCK cycles with TMS high.
+Test-Logic-Reset, however it is reached, selects IDCODE and clears ``SCAN_CFG``. The MBIST round
+mask and start toggle are cleared only by ``tap_trst_n``. TMS and TDI are sampled on the rising
+edge of TCK, and ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge. ``tap_tdo_en`` is 1
+only in Shift-IR and Shift-DR. The host drives TMS and TDI on the falling edge, so they arrive
+within the 20 ns input budget and leave the block 5 ns to the rising edge. The host samples TDO
+at the next falling edge, one full period after it changed, and the 25 ns output budget leaves
+the block the other half of the period.
 
-The instruction register is 4 bits, captures ``4'b0001`` and resets to IDCODE. Every register
-shifts LSB first: TDI enters at the MSB and TDO is the LSB.
+The instruction register is 4 bits and captures ``4'b0001``. Every register shifts LSB first,
+so TDI enters at the MSB and TDO is the LSB.
 
 .. list-table::
    :header-rows: 1
@@ -705,17 +724,27 @@ shifts LSB first: TDI enters at the MSB and TDO is the LSB.
      - bypass
      - 0
 
-An Update-DR of MBIST_CTRL with start = 1 starts a run over the rounds whose mask bit is set.
-Bit 0 of the mask selects round 0 (banks 0 to 3), bit 1 round 1 (banks 4 to 7), bit 2 round 2
-(banks 8 to 11) and bit 3 round 3 (bank 12 and the state RAM). An update with start = 0 only
-changes the mask. A run needs test mode and reset hold off, because test mode forces every
-memory enable low.
+An Update-DR of MBIST_CTRL with start = 1 flips the start toggle, which the core synchronizes,
+and the core starts a run over the rounds whose mask bit is set. Bit 0 of the mask selects
+round 0 (banks 0 to 3), bit 1 round 1 (banks 4 to 7), bit 2 round 2 (banks 8 to 11) and bit 3
+round 3 (bank 12 and the state RAM). An update with start = 0 only changes the mask, and a
+running run keeps the mask it started with. The core ignores a start
 
-``done`` and ``busy`` are levels. ``busy`` is 1 during a run. ``done`` rises at the end of a run
-and stays until the next start or core reset. Fail bit b (MBIST_STATUS bit 2 + b) is bank b for
-b = 0 to 12, and fail bit 13 is the state RAM. ``cycles`` counts core cycles from the start to
-done and saturates at 65,535. Fail and cycles are captured only when done is 1 and are captured
-as 0 otherwise.
+* while a run is busy,
+* while test mode is set, because test mode forces every memory enable low,
+* when the round mask is 0.
+
+The last rule also covers ``tap_trst_n``, which may flip the toggle back but clears the mask
+with it. For three core cycles after a core reset the MBIST controller only learns the level of
+the toggle, so a start made during a core reset, while reset hold is set or in those three
+cycles is lost, and a toggle left flipped by an earlier start never starts a run.
+
+``done`` and ``busy`` are levels, which reach the TAP through its own synchronizers. ``busy`` is
+1 during a run. ``done`` rises at the end of a run and stays until the next start or core reset.
+Fail bit b (MBIST_STATUS bit 2 + b) is bank b for b = 0 to 12, and fail bit 13 is the state RAM.
+``cycles`` counts core cycles from the start to done and saturates at 65,535. ``busy`` is
+captured at every Capture-DR, while fail and cycles are captured only when done is 1 and are
+captured as 0 otherwise.
 
 TAP sequences
 ~~~~~~~~~~~~~
@@ -890,8 +919,8 @@ Capture-DR samples the status again.
      - \-
      - Run-Test/Idle
 
-A passing full run reads done = 1, busy = 0 and every fail bit 0, so TDO begins with
-``1000000000000000`` and continues with the cycle count, about 20,600, LSB first.
+A passing full run reads done = 1, busy = 0, every fail bit 0 and 20,495 (``16'h500F``)
+cycles, so TDO shows ``10000000000000001111000000001010``.
 
 Scan
 ----

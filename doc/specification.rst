@@ -18,54 +18,147 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 56 18
+   :widths: 18 14 68
 
    * - Unit
      - Clock
      - Job
-     - Cells (estimate)
    * - ingest
      - core
      - pilot input registers, bin and symbol checks, writes each symbol into the next bank
-     - 700
    * - history banks
      - core
      - thirteen ``sram_512x32`` wrappers, address registers, read-data registers, channel
        mux stage, MBIST comparators
-     - 2,600
    * - sequencer
      - core
      - symbol boundary, pass and slot schedule, read addresses, lane control
-     - 600
    * - lane (``LANES`` of them)
      - core
      - phasor generator, complex MAC, Doppler and delay accumulators
-     - 11,000 each
    * - tracker
      - core
      - result store, discriminators, CORDIC, loops, ``sram_64x64`` path state
-     - 5,000
    * - report
      - core
      - two-packet buffer and AXI4-Stream output
-     - 900
    * - config
      - fabric and core
      - AHB-Lite slave, register file, copy and mailbox crossings
-     - 2,000
    * - MBIST
      - core
      - March C- controller
-     - 900
    * - TAP
      - tck
      - IEEE 1149.1 controller, IDCODE, BYPASS, SCAN_CFG, MBIST control and status
-     - 500
 
-The block is then about 13,200 + 11,000 x ``LANES`` cells, which is 35,200 for two lanes,
-46,200 for three and 57,200 for four. These are estimates. The first synthesis gives the real
-figure, and ``LANES`` is fixed there to come nearest the 32,000 cells of the statement of work.
-On these estimates that is two lanes, and the lane region is planned for two or three.
+Size
+~~~~
+
+The first synthesis (``make synth``, Yosys and ABC on the slow-corner Liberty) gives the figures
+below. Cells, flops and area are counted without buffers, which are listed apart because the
+floorplan step removes them before placement. Of the 11,221 buffers (``sg13g2_buf_*``), 4,182
+come from ABC and 7,039 are pass buffers that synthesis places where one net is assigned to
+another, 4,952 of them in the tracker and most of those in its adders. Macros are not counted.
+The plan's estimates are given for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 11 16 14 22
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Buffers
+     - Estimate (cells)
+   * - ingest
+     - 599
+     - 173
+     - 12,581
+     - 20
+     - 700
+   * - history banks
+     - 2,683
+     - 772
+     - 54,291
+     - 150
+     - 2,600
+   * - sequencer
+     - 339
+     - 67
+     - 5,516
+     - 12
+     - 600
+   * - lane 0
+     - 12,724
+     - 1,105
+     - 159,829
+     - 1,992
+     - 11,000
+   * - lane 1
+     - 12,710
+     - 1,105
+     - 159,455
+     - 1,972
+     - 11,000
+   * - tracker
+     - 14,704
+     - 1,574
+     - 193,396
+     - 6,588
+     - 5,000
+   * - report
+     - 1,659
+     - 377
+     - 29,287
+     - 125
+     - 900
+   * - config, AHB side
+     - 2,082
+     - 618
+     - 45,888
+     - 157
+     - 2,000 for both sides
+   * - config, core side
+     - 808
+     - 388
+     - 26,096
+     - 42
+     -
+   * - MBIST
+     - 618
+     - 185
+     - 13,058
+     - 140
+     - 900
+   * - TAP
+     - 344
+     - 69
+     - 5,735
+     - 15
+     - 500
+   * - core reset synchronizer and top level
+     - 12
+     - 2
+     - 189
+     - 8
+     -
+   * - total
+     - 49,282
+     - 6,435
+     - 705,320
+     - 11,221
+     - 35,200
+
+A lane comes to about 12,700 cells and the rest of the block to 23,850, so the block is about
+23,850 + 12,700 x ``LANES`` cells. That is 49,300 for two lanes and, by the same sum, about
+62,000 for three and 74,700 for four. Every value lies above the 32,000 cells of the statement
+of work, so ``LANES`` = 2, the smallest value allowed, comes nearest and is the default.
+
+The lanes came out 16% above their estimate and the tracker at about three times its 5,000
+cells. In the tracker the 24 x 24 multiplier takes about 2,400 cells, the CORDIC 1,560, the
+divider 1,070, the envelopes 980, the result store 1,015 and the parallel-prefix adders 1,650.
 
 Number formats
 --------------
@@ -128,8 +221,8 @@ stored symbol j, where j = 0 is the oldest and 11 the newest, from bank
 (newest - 11 + j) mod 13. Cycles 12 to 14 of a slot have no read. Each lane performs the Doppler
 MAC of stored symbol j in slot k cycle j, and the three delay MACs of bin k in cycles 12, 13 and
 14 of slot k + 1, so the multiplier never waits for the Doppler sum. Slot 512 carries only the
-delay MACs of bin 511. After a gap of a few cycles, in which the pipeline drains, the lanes hand
-their three delay sums to the tracker's result store.
+delay MACs of bin 511. The pass ends 16 cycles after the tail slot, once the pipeline has
+drained, and the lanes then hand their three delay sums to the tracker's result store.
 
 Read address to every lane operand register is exactly four cycles, since the phasor generators
 step in lockstep with the read sequence. Edge 0 is the clock edge that loads the bank registers
@@ -199,46 +292,48 @@ Cycle budget
 ~~~~~~~~~~~~
 
 A pass reads 512 slots of 15 cycles, 7,680 cycles, and a symbol takes ceil(24 / ``LANES``)
-passes. On top of that each pass has its tail slot (15 cycles), the drain gap and the tracker's
-pass setup, which we estimate at about 40 cycles together. Once per symbol there is the symbol
-boundary with its register copy (about 30 cycles) and the last path update after the last pass
-(about 300 cycles). The figure is taken from the cycle bin 511 of a good symbol is accepted to
-the cycle the first word of that symbol's last report packet is offered, and must stay below the
-108,000 cycles of the shortest symbol.
+passes. On top of that each pass has its tail slot (15 cycles), 16 cycles of drain and the
+tracker's reduction and setup of the next pass, which take 33 cycles with two lanes, 54 with
+three and 69 with four. Once per symbol there is the symbol boundary with its register copy
+and the last path update after the last pass. The figure runs from the cycle bin 511 of a good
+symbol is accepted to the cycle the first word of that symbol's last report packet is offered,
+and must stay below the 108,000 cycles of the shortest symbol.
+
+The totals below are measured. The testbench's ``+test=workload`` run reports them as
+``FIGURE symbol_cycles`` at the default ``LANES`` = 2, and ``make lanes`` runs the same test at
+``LANES`` = 3 and 4. The overhead is the total less the reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 20 22 18 18
+   :widths: 12 10 20 18 18 22
 
    * - ``LANES``
      - Passes
      - 512 x 15 x passes
-     - Overhead (estimate)
-     - Total (estimate)
+     - Overhead
+     - Total
      - Margin to 108,000
    * - 2
      - 12
      - 92,160
-     - about 810
-     - about 93,000
-     - about 15,000 (14%)
+     - 917
+     - 93,077
+     - 14,923 (13.8%)
    * - 3
      - 8
      - 61,440
-     - about 650
-     - about 62,100
-     - about 45,900
+     - 773
+     - 62,213
+     - 45,787
    * - 4
      - 6
      - 46,080
-     - about 570
-     - about 46,650
-     - about 61,350
+     - 763
+     - 46,843
+     - 61,157
 
-The measured figure is ``FIGURE symbol_cycles`` from the testbench's ``+test=workload`` run,
-which replaces these estimates. Because a symbol's processing ends before the next symbol's
-last bin can arrive, no backlog builds up. The ingest back-pressure rule below never stalls the
-demodulator in normal operation.
+Because a symbol's processing ends before the next symbol's last bin can arrive, no backlog
+builds up, and the first beat of a symbol waits only for the previous symbol's boundary.
 
 Ingest
 ------
@@ -285,11 +380,13 @@ A damaged symbol still takes its bank in the rotation, so it occupies one slot o
 twelve windows. Its operands are loaded as zero while the phasors still step, which drops the
 symbol from those windows instead of biasing them with stale data.
 
-``pil_ready`` is low during a core reset, while MBIST holds the datapath, and while a beat with
-``pil_first`` = 1 waits whose target bank lies in the window of a running pass. While passes
-run, the only free bank is (newest + 1) mod 13, the one bank outside the twelve being read. As a
-result an ingest write and a pass read never meet on the same bank. ``pil_ready`` may also drop
-for one cycle after every accepted ``pil_first`` beat, which costs one cycle per symbol.
+A beat with ``pil_first`` = 1 waits in the input register, with ``pil_ready`` low, until the
+symbol closed before it has been taken at its symbol boundary. At most one closed symbol is
+therefore pending, and the bank that the new symbol opens, (newest + 1) mod 13, is the one bank
+outside the twelve that the passes read. As a result an ingest write and a pass read never meet
+on the same bank. A ``pil_first`` beat that ends a short symbol takes two steps. It closes the
+short symbol at once and opens its own symbol once the closed one has been taken. The complete
+``pil_ready`` rules are given in *Notchback-DDT interface*, section Pilot stream.
 
 Symbol boundary and sequencing
 ------------------------------
@@ -345,7 +442,8 @@ and im) starts at zero for each bin. After twelve MACs it is rounded to
   R = saturate to [-2^19, 2^19 - 1] of ((A + 2^15) >>> 16),
 
 which rounds half toward plus infinity. For example A = 32,768 gives 1, A = -32,768 gives 0 and
-A = -32,769 gives -1. R is held in a register while A restarts for the next bin.
+A = -32,769 gives -1. The RTL forms it as A[35:16] + A[15] and then saturates. R is held in a
+register while A restarts for the next bin.
 
 For bin k the delay MAC x (x = e, p, l) uses theta = prm_delay_step_x x k (mod 2^24), stepped
 from 0 at bin 0, with input (R_re, R_im). Its accumulator S_x (48 bits for re and im) starts
@@ -354,8 +452,12 @@ and are held until the lane's next pass starts.
 
 With 16-bit inputs neither saturation can be reached. The largest Doppler sum is about
 278,000 and the largest delay sum, after the reduction by 2^12 in the tracker, about
-1.14 x 10^9. Both saturations are still part of the arithmetic. The accumulators use
-parallel-prefix adders.
+1.14 x 10^9. Both saturations are still part of the arithmetic, so only the reference model's
+unit tests exercise them and no testbench input can. The accumulators use parallel-prefix
+adders.
+
+A lane takes its parameters (``prm_phase``, ``prm_dstep`` and the three delay steps) into its
+own registers one edge after the pass start and keeps them for the whole pass.
 
 Tracker
 -------
@@ -400,11 +502,11 @@ carry 1.
 A host seed is held in the fabric domain as one complete path record and taken over at a copy.
 The tracker applies it only at the symbol boundary, which comes after the path's last update of
 the previous symbol and before its first pass setup of this symbol. The seed writes the whole
-record: word 0 the seed delay, word 1 the seed Doppler, word 2 the seed phase, words 3 to 6
-zero and word 7 the seed spacing. It then sets the seeded flop. A seed for a path that is
-already seeded replaces it whole. An acknowledged seed therefore takes effect whole. The tracker
-never writes back over it, and no measurement mixes two seeds, because this symbol's passes are
-the first to use it.
+record: word 0 the seed delay, word 1 the seed Doppler, word 2 the seed phase, words 3 to 6 zero
+and word 7 the seed spacing. It then sets the seeded flop and clears the path's locked bit. A
+seed for a path that is already seeded replaces it whole. An acknowledged seed therefore takes
+effect whole. The tracker never writes back over it, and no measurement mixes two seeds, because
+this symbol's passes are the first to use it.
 
 Pass setup
 ~~~~~~~~~~
@@ -430,8 +532,10 @@ reduces them on arrival:
 
 The early-Doppler item gives E_f = env(r(S_p)) and the late-Doppler item L_f = env(r(S_p)). The
 prompt item gives E_d = env(r(S_e)), L_d = env(r(S_l)) and P = r(S_p). When a path has all
-three items it is complete and its update is queued, in path order. The store holds up to six
-items, which the four-lane case needs.
+three items it is complete and its update is queued, in path order. The store has two slots of
+three items, and path p uses slot p[0]. Two slots are enough because a pass never touches more
+than two paths, and a path that a pass leaves unfinished is always the first path of the next
+pass.
 
 The discriminator of two 32-bit unsigned values is computed by a sequential restoring divider.
 With num = a - b (33-bit signed) and den = a + b (33-bit unsigned), disc(a, b) is 0 when
@@ -470,13 +574,18 @@ A tracking update runs for every live path when its three items are in:
 * POW' = POW + ((env(P) - POW) >>> 3), with a 33-bit signed difference (mod 2^32)
 * LOCK' = min(LOCK + 1, 255) if abs(e_phi) < 2^20, else 0
 
+Note that the carrier aiding mulK(Kc, F') works against the delay convention. The delay steps
+are -D, so a positive Doppler goes with a shrinking delay, while the term grows D. The delay
+loop absorbs the error as lag. The arithmetic is kept as specified, and the generated cases use
+Kc = 1 (*Notchback-DDT design review*, DR-14).
+
 The path is locked when LOCK' is at least the lock threshold. The flags are
 {5'b0, seeded now, coast = 0, locked}, where seeded now means that this symbol's boundary
 applied the path's seed.
 
-After a damaged symbol every live path coasts, in path order. PHI' = PHI + F and
-D' = D + mulK(Kc, F), every other word is unchanged including LOCK, and the flags are
-{5'b0, seeded now, coast = 1, locked} with locked = (LOCK >= threshold).
+After a damaged symbol every live path coasts, in path order. A coast writes words 0, 2 and 6
+only, with PHI' = PHI + F, D' = D + mulK(Kc, F), LOCK unchanged and the flags
+{5'b0, seeded now, coast = 1, locked}, where locked = (LOCK >= threshold).
 
 Every update writes word 6 with the flags and the lock count and sends one report packet. The
 tracker is done with a symbol when its last update has been written. An update may overlap the
@@ -505,14 +614,44 @@ results P = (20000, 1500), E_f = 9000, L_f = 11000, E_d = 12000, L_d = 10000.
    * - env(P), POW'
      - 20,562, 2,570
 
+Tracker timing
+~~~~~~~~~~~~~~
+
+One sequencer steps through all tracker work. Whenever it is free it takes a symbol boundary
+first, then the queued path updates in path order, then the reduction of a finished pass, which
+it follows at once with the setup of the next pass. From ``pass_done`` to ``trk_setup_ready``
+takes 33 cycles with two lanes, 54 with three and 69 with four. A path that a pass completes is
+therefore updated while the next pass reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Cycles
+   * - tracking update
+     - 61, plus 1 to pick the path
+   * - coast
+     - 27, plus 1 to pick the path
+   * - division (discriminator)
+     - 21
+   * - CORDIC, during the first division
+     - 18
+   * - envelope
+     - 5
+   * - multiply, issue to product
+     - 3
+
+The MBIST hold and the restart after it abort all tracker work at once. A mailbox request
+that is pending at that moment survives and is served after the hold ends.
+
 Report
 ------
 
 The tracker copies each update into the report unit's two-packet buffer as it writes the path,
-so a packet never mixes two symbols. A packet that finds both slots full is dropped and counted
-in ``RPT_DROP``, so the loops never wait for the consumer. A packet whose first word has been
-offered is always completed. The packet format is given in *Notchback-DDT interface*, section
-Report stream.
+so a packet never mixes two symbols. A packet that finds the buffer full is dropped and
+counted, so the loops never wait for the consumer. The packet format and the exact drop rule
+are given in *Notchback-DDT interface*, section Report stream.
 
 Clocks and resets
 -----------------
@@ -553,8 +692,10 @@ port. What each reset does alone and its minimum length are specified in *Notchb
 interface*, section Resets.
 
 In test mode, set by SCAN_CFG, the reset synchronizers are bypassed through a 2:1 mux so that
-the scan pattern controls the resets, every memory enable is forced low, ``A_BIST_EN`` holds its
-value (0 after reset), and the clock gates take ``scan_en`` on their test enable.
+the scan pattern controls the resets, and the clock gates take ``scan_en`` on their test enable.
+The memory enables and the banks' ``A_BIST_EN`` are gated low after the channel register, which
+is itself on a scan chain, and the MBIST controller and the state RAM hold their ``A_BIST_EN``
+register, so no macro is accessed while the chains shift.
 
 Modes
 ~~~~~
@@ -581,7 +722,7 @@ the other. ``tck`` keeps its 50 ns period in every mode.
      - 40 ns
      - 40 ns
      - 50 ns
-     - ``scan_en`` = 1, test mode = 1
+     - test mode = 1, ``scan_en`` free
    * - capture
      - 40 ns
      - 40 ns
@@ -598,10 +739,9 @@ the other. ``tck`` keeps its 50 ns period in every mode.
      - 50 ns
      - ``scan_en`` = 0, test mode free
 
-Because ``scan_en`` is constant in both scan modes, its own switching is timed in a further
-run. The scan-enable timing mode runs the clocks at 25 MHz with test mode = 1 and ``scan_en``
-free, with its input delay of 0 to 16 ns, and checks setup and hold to every scan-enable pin
-and every clock-gate test-enable pin.
+The shift mode leaves ``scan_en`` free, with its input delay of 0 to 16 ns, so that its own
+switching into every scan-enable pin and clock-gate test-enable pin is timed at 25 MHz across
+the edges between shift and capture. The capture mode holds it at 0.
 
 Every mode is timed at the slow (1.08 V, 125 C) and the fast (1.32 V, -55 C) corner with 5% OCV.
 Setup uncertainty is 3% of each period (0.25 ns at 120 MHz, 0.6 ns at 50 MHz, 1.2 ns at 25 MHz
@@ -611,9 +751,11 @@ Test
 ----
 
 Every core and fabric flop is a scan flop in eight chains whose lengths differ by at most one.
-The TAP flops are not on a chain, so the scan setup holds during shift. Chains are stitched by
-location after placement, with no hop over 250 um and a lockup latch (``sg13g2_dllrq_1``) at
-each crossing between the core and fabric trees. No chain ends on a synchronizer's first stage.
+The TAP flops are not on a chain, so the scan setup holds during shift. The floorplan step
+replaces every flop with its scan version. Chains are stitched by location after placement,
+with no hop over 250 um and a lockup latch (``sg13g2_dllrq_1``) at each crossing between the
+core and fabric trees, and no chain ends on a synchronizer's first stage. Stitching is not
+built yet.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) cover each bank's read-data
 register, each lane, the tracker datapath and the MBIST controller.
@@ -632,16 +774,20 @@ The macros are tested in four rounds, each of which the round mask can skip. Rou
 banks 0 to 3, round 1 banks 4 to 7, round 2 banks 8 to 11 and round 3 bank 12 and the state
 RAM. A round runs March C- on its macros in parallel, up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0), one operation a cycle with data backgrounds of all zeros and
-all ones. That is 10 x 512 = 5,120 cycles a round, and the state RAM (N = 64) finishes early.
-Each macro has a comparator at its read-data register (the state RAM's at its output register)
-that sets a sticky fail bit.
+all ones. That is 10 x 512 = 5,120 cycles a round. The state RAM shares the banks' address
+counter and is enabled only at addresses 0 to 63 of each March element. Each macro has a
+comparator at its read-data register (the state RAM's at its output register) that sets a
+sticky fail bit.
 
 After the last round ``A_BIST_EN`` drops under the same enable rule and the datapath restarts
 as after a core reset, with every bank invalid, every path unseeded and the ingest state
-cleared. The error and drop counters keep their values. The full run is four rounds of 5,120
-cycles, 20,480 cycles, plus the hold, the ``A_BIST_EN`` changes and the restart, about 20,600
-cycles in all against the specification's 50,000. The ``cycles`` field of MBIST_STATUS reports
-the exact count, and the testbench's ``+test=mbist`` run measures it.
+cleared. The restart pulse comes in the last cycle of the hold. The error and drop counters
+keep their values.
+
+A run takes 5,120 cycles per round plus 15 for the hold, the ``A_BIST_EN`` changes and the
+restart. The full run of four rounds is 4 x 5,120 + 15 = 20,495 cycles against the
+specification's 50,000, as the testbench's ``+test=mbist`` run measures in the ``cycles``
+field of MBIST_STATUS.
 
 Floorplan
 ---------
@@ -650,67 +796,65 @@ The core is a 3:2 rectangle at 53% starting utilization. The macros take
 
   13 x 416.64 x 191.34 + 784.48 x 64.36 = 1,036,359 + 50,489 = 1,086,848 um2.
 
-With a cell area A_cells the core area is (1,086,848 um2 + A_cells) / 0.53, the width is
-sqrt(1.5 x area) and the height two thirds of the width. The cell area comes from the first
-synthesis. Until then the outline is an estimate over the range of 0.55 to 0.7 mm2 of cells.
+The floorplan step sums the footprints of the synthesized cells without buffers, which come to
+705,408 um2 (88 um2 more than the Liberty areas of section Size). The core area is then
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
+  (705,408 + 1,086,848) / 0.53 = 3,381,614 um2.
 
-   * - Cells (estimate)
-     - Core area
-     - Width
-     - Height
-   * - 0.55 mm2
-     - 3.088 mm2
-     - 2,152 um
-     - 1,435 um
-   * - 0.60 mm2
-     - 3.183 mm2
-     - 2,185 um
-     - 1,457 um
-   * - 0.65 mm2
-     - 3.277 mm2
-     - 2,217 um
-     - 1,478 um
-   * - 0.70 mm2
-     - 3.371 mm2
-     - 2,249 um
-     - 1,499 um
+The height sqrt(3,381,614 / 1.5) = 1,501.47 um is rounded to 397 rows of 3.78 um, which is
+1,500.66 um, and the width 1.5 x 1,501.47 um to 4,692 sites of 0.48 um, which is 2,252.16 um.
+The core is then 3,379,726 um2 at a utilization of 0.5303 and an aspect ratio of 1.5008. With
+margins of 10.08 um east and west and 11.34 um north and south, the die is
+2,272.32 x 1,523.34 um (3.46 mm2).
 
 Data flows from west to east. The macros sit in a field in the west so that the ingest and the
-read path are short, and the lanes lie just east of it.
+read path are short, and the logic lies east of it. The floorplan as built is listed below, with
+coordinates from the lower left corner of the die.
 
-* A strip 80 um wide along the west edge holds the pilot pins, the ingest input registers and
-  the clock entry at its south end.
-* The macro field has three columns 20 um apart, 3 x 416.64 + 2 x 20 = 1,290 um wide, so the
-  field ends 1,370 um from the west edge. Bank b sits in row b / 3 + 1 and column b mod 3.
-  Rows 1 and 2 (R0 above, MX below) face pin channel A and rows 3 and 4 face channel B. Bank 12
-  sits in row 5 of the west column, R0, facing channel C, which opens into the south strip.
-  Channels are about 70 um tall and hold the address registers, read-data registers,
-  comparators and the channel mux stage. Five rows and three channels take
-  5 x 191.34 + 3 x 70 = 1,167 um of height. Macros are never rotated by 90 degrees.
-* The state RAM (784.48 um wide) sits unrotated at the row 5 level under the middle and east
-  columns, where 2 x 416.64 + 20 = 853 um are free, with its pins facing south. The tracker sits
-  beside it, at the lanes' south end.
-* The lanes sit east of the field at the channels' mouths, in a region 782 to 879 um wide. The
-  report and config units sit along the east edge.
-* A south strip, 268 to 332 um tall on the outline range above, holds the TAP, the MBIST
-  controller and the scan and TAP pins.
-* Signals route on Metal1 to Metal5, and over a macro only on Metal5, because the macros block
-  Metal1 to Metal4. Traffic leaves the field through the channels' east ends.
+* A strip 80.16 um wide along the west edge holds the pilot pins and the clock entry at its
+  south end.
+* The macro field has three columns at x = 90.24, 527.04 and 963.84 um, 20.16 um apart, so it is
+  3 x 416.64 + 2 x 20.16 = 1,290.24 um wide and ends 1,370.40 um from the core's west edge.
+  Bank b sits in row b / 3 + 1 and column b mod 3. Rows 1 and 2 (R0 above, MX below) face pin
+  channel A and rows 3 and 4 face channel B. Bank 12 sits in row 5 of the west column, R0,
+  facing channel C, which opens into the south strip. Macros are never rotated by 90 degrees.
+* From north to south the core height is a 9 um margin, row 1, channel A (69.48 um), row 2, a
+  9 um gap between macro backs, row 3, channel B (69.48 um), row 4, a 9 um gap, row 5 and the
+  south strip (378 um). That is 9 + 5 x 191.34 + 2 x 69.48 + 2 x 9 + 378 = 1,500.66 um.
+* The channels hold the address registers, read-data registers, comparators and the channel mux
+  stage. Each bank's read-data registers are fixed in the two cell rows next to its ``A_DOUT``
+  pins, even bits in one row and odd bits in the other, before placement.
+* The state RAM (784.48 um wide) sits unrotated at x = 595.68 um, y = 514.08 um, under the
+  middle and east columns at the row 5 level, with its east edge in line with the east column
+  and its pins facing south.
+* Every macro has a halo of 10 um, 2 um on its pin side, in which no cell is placed, and Metal1
+  to Metal3 are blocked over it. Metal4 over a macro is already closed by the macro's own supply
+  stripes and obstructions. The slivers above the field and between macro backs take no cells.
+* East of the field 881.76 um of core width remain for the lanes, the tracker, the report and
+  the config units. The standard cells are placed by timing-driven global placement without
+  regions, so where each unit lands follows from its connections.
 
-The 44 pilot pins sit on the west edge. The 128 report and AHB-Lite pins sit on the middle
-third of the east edge, 478 to 500 um long, at a pitch of about 3.8 um. The 23 TAP and scan pins
-sit on the south edge. The macros' ``A_DLY`` pins are tied high, as their datasheet asks.
+The pins are placed as follows. The 44 pilot pins sit in the middle of the west edge at a
+pitch of 4.2 um, and ``core_clk`` on the west edge 10 um above the core's south edge. The 129
+report, AHB-Lite and ``fabric_clk`` pins sit at a pitch of 3.36 um from 546.84 to 976.92 um on
+the east edge, inside its middle third (507.78 to 1,015.56 um). The south edge has 25 pins.
+The TAP pins and ``scan_en`` sit in its middle at a pitch of 9.6 um, each ``scan_in`` and
+``scan_out`` pair of chain c at (2c + 1) / 16 of the width, ``core_rst_n`` 40 um from the
+core's west end and ``fabric_rst_n`` 40 um from its east end. The macros' ``A_DLY`` pins are
+tied high, as their datasheet asks. ``make check-floorplan`` checks these rules on the placed
+database, and fails on a copy with a rotated macro and a misplaced pin.
+
+Signals route on Metal1 to Metal5, and over a macro only on Metal5. A global routing trial
+outside the flow gives 86 overflows, at the east end of channel B and on nets that cross the
+field. The global router also takes Metal5 over the SRAMs as blocked, because of the SRAMs' own
+Metal4 obstructions, so routing over the macros adds no capacity yet.
 
 Read path budget
 ~~~~~~~~~~~~~~~~
 
 The tightest path is from the SRAM clock to the read-data register at edge 2. The macro's
-clock-to-output is 6.45 ns in its Liberty model at the slow corner, and it leaves only a small
-part of the 8.333 ns period.
+clock-to-output takes most of the 8.333 ns period. The figures below are those of the placed
+design (``make place``) at the slow corner with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -722,27 +866,62 @@ part of the 8.333 ns period.
      - 8.333
    * - setup uncertainty, 3% of the period
      - -0.250
-   * - SRAM clock-to-output 6.45 ns with 5% OCV
-     - -6.773
-   * - left for wire, setup and skew
-     - 1.310
-   * - macro clock tapped 0.3 to 0.5 ns early
+   * - SRAM clock-to-output with 5% derate
+     - -6.717
+   * - setup of the read-data register
+     - -0.333
+   * - slack with ideal clocks
+     - +1.033
+   * - macro clock tapped 0.3 to 0.5 ns early (estimate, clock tree)
      - +0.3 to +0.5
-   * - available for wire, setup and skew
-     - 1.61 to 1.81
 
-The read-data register therefore sits at the macro's ``A_DOUT`` pins, and each macro's clock
-pin is tapped 0.3 to 0.5 ns ahead of its read-data registers. The address side pays for the
-early tap. From the edge-0 register to the macro, clock-to-output and wire take under 1 ns and
-the slowest setup (``A_MEN``) is under 1 ns at the slow corner, which leaves about 7 ns of slack
-before the early tap takes 0.3 to 0.5 ns of it. The tap also helps the macro's address hold
-time, which is up to 0.85 ns at the slow corner.
+The read-data register therefore sits at the macro's ``A_DOUT`` pins, and the clock tree is
+to tap each macro's clock pin 0.3 to 0.5 ns ahead of its read-data registers. The address side
+pays for the early tap. From the edge-0 register to the macro, clock-to-output and wire take
+under 1 ns and the slowest setup (``A_MEN``) is under 1 ns at the slow corner, which leaves
+about 7 ns of slack before the early tap takes 0.3 to 0.5 ns of it. The tap also helps the
+macro's address hold time, which is up to 0.85 ns at the slow corner.
+
+Timing after placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make place`` runs timing-driven placement and electrical repair, then reports timing before
+the clock tree and routing, so every clock is still ideal. Both corners are loaded, and setup
+is reported at the slow corner with 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Group
+     - Worst setup slack
+     - Worst path
+   * - ``core_clk``
+     - +0.753 ns
+     - lane MAC control into the Doppler accumulator
+   * - SRAM read
+     - +1.033 ns
+     - bank clock into its read-data register (section Read path budget)
+   * - ``fabric_clk``
+     - +3.9 ns
+     -
+   * - ``tck``
+     - +1.5 ns
+     -
+
+The path from the ``fabric_rst_n`` port into the core's own synchronizer first failed by
+1.799 ns against the 8.333 ns bound for paths between the core and fabric clocks. That
+synchronizer only has to see the reset within one fabric period, so the path now has a bound of
+its own of 20 ns. Hold at the fast corner is -0.76 ns at worst, which is expected before the
+clock tree is built. The repair leaves 17 max-slew violations on ``scan_en`` at clock-gate
+test-enable pins, for the repair after the clock tree. Routed timing is not built yet.
 
 Clock tree
 ----------
 
-``core_clk`` enters at the southwest corner, where the demodulator's clock root sits, while most
-of its loads lie east. A trunk of placed buffers on Metal4 and Metal5, with double width and
+The clock tree is not built yet, and this section gives the plan for it. ``core_clk`` enters at
+the southwest corner, where the demodulator's clock root sits, while most of its loads lie
+east. A trunk of placed buffers on Metal4 and Metal5, with double width and
 spacing, runs from the root to three taps: the pin channels of the macro field, the lanes and
 the east logic. Below the taps, clusters have at most eight sinks, the Liberty fanout limit.
 
@@ -755,17 +934,43 @@ of their own.
 The clock slew limit is 150 ps at the slow corner, the corner where slew is worst, and not at
 the typical corner. The tree is sized to meet it at the slow corner, and its slew is measured at
 every clock pin of the tree (buffers, gates, muxes and register clock pins) at every corner and
-in every mode on the final layout. A pin over the limit fails sign-off.
+in every mode on the final layout. A pin over the limit fails sign-off. The measurement comes
+with the clock tree stage.
 
 Power grid
 ----------
 
-Metal1 follows the rows. Metal5 runs horizontally over the rows and over the macros, crossing
-the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes (``VDDARRAY!`` joins VDD).
-TopMetal1 runs vertically and TopMetal2 horizontally. Each rail has a TopMetal2 bar along the
-north and the south core edge, which carries its six feed points, three on each edge at one
-sixth, one half and five sixths of the width. TopMetal2 lines wider than 5 um keep 5 um to any
-neighbor that runs beside them for over 50 um (the kit's TM2.bR), in the straps and bars too.
+The grid is built as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Layer
+     - Direction
+     - Shapes
+   * - Metal1
+     - horizontal
+     - rails along the rows, 0.44 um wide
+   * - Metal5
+     - horizontal
+     - over the rows, a VDD and a VSS strap 2 um wide on adjacent rail lines every 37.8 um.
+       Over each macro, pairs of its own 2 um wide and 2 um apart every 37.8 um, starting
+       10 um above its lower edge, which cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and
+       ``VSS!`` stripes (``VDDARRAY!`` joins VDD).
+   * - TopMetal1
+     - vertical
+     - VDD and VSS straps 2.2 um wide and 3 um apart, a pair every 75.6 um
+   * - TopMetal2
+     - horizontal
+     - per rail a bar 10 um wide along the north and the south core edge, the two bars of an
+       edge 5 um apart, and between them strap pairs as on TopMetal1
+
+The Metal5 straps form a grid of their own. In the rail grid the grid generator takes the gaps
+between Metal5 straps for channels and stops (PDN-0179). Each rail's bars carry its six feed
+points, three on each edge at one sixth, one half and five sixths of the width. TopMetal2
+lines wider than 5 um keep 5 um to any neighbor that runs beside them for over 50 um (the
+kit's TM2.bR), which is why the bars are 5 um apart.
 
 The specification allows a static IR drop of 2% per rail at 1.25 times the power of tracking,
 MBIST or scan shift, whichever draws most. Static drop scales with current, so the limit is

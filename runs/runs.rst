@@ -1,0 +1,45 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (setup) and the fast corner
+(hold), in ns; area is standard-cell area without ABC buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, LANES = 2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 705,408
+     - first_synthesis.rst
+   * - placement, not timing driven
+     - detailed placement
+     - -11.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placement_trial.rst
+   * - placement, timing driven
+     - detailed placement
+     - -1.799 (fabric_rst_n bound)
+     - -1.799
+     - -0.76 (before clock tree)
+     - 86 (trial global route)
+     - not run
+     - 
+     - placement_trial.rst

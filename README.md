@@ -1,0 +1,82 @@
+# Notchback-DDT
+
+Notchback-DDT is the delay-Doppler path tracker of an airborne SFN survey receiver. It takes
+the OFDM demodulator's channel estimates (512 bins a symbol), keeps the last thirteen symbols in
+thirteen 512x32 SRAM banks, integrates every bin over twelve symbols at three Doppler offsets,
+correlates across bins at three delays, and closes delay, phase and Doppler loops for eight
+paths once a symbol. Each path's state leaves on a 32-bit AXI4-Stream; configuration is an
+AHB-Lite slave; an IEEE 1149.1 TAP starts the March C- MBIST and sets up scan. It is one flat
+level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MAC lanes.
+
+![Placed design](runs/3_place.png)
+
+Placed design (`make place`, `make picture`): the macro field in the west with channels A and B,
+bank 12 and the state RAM in row 5, lanes (blue), tracker (orange), bank read-data registers
+(red) fixed at the SRAM pins.
+
+The design is **not signed off**. It has been taken through placement only; routing, the clock
+tree, GDS and the full `signoff run` come next.
+
+## Targets and results
+
+Figures come from commit `COMMIT` and the run named in each row.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner | 120 MHz (8.333 ns) | +0.75 ns worst setup slack, placed, ideal clocks | `make place` |
+| SRAM read into read-data registers | 8.333 ns | +1.03 ns slack, placed | `make place` |
+| symbol throughput | at most 108,000 cycles | 93,077 cycles (`FIGURE symbol_cycles`) | bench `+test=workload` |
+| full MBIST run | under 50,000 cycles | 20,495 cycles | bench `+test=mbist` |
+| cells | about 32,000 (ceiling 64,000) | 49,282 without ABC buffers, LANES = 2 | `make synth` |
+| macro area | at least 1,086,800 um2 | 1,086,848 um2 | `make floorplan` |
+| outline | 3:2 at 53% | 2,252.16 x 1,500.66 um core, 53.0%, die 2,272.32 x 1,523.34 um | `make floorplan` |
+| constraints in every mode | sign-off limits | PARTIAL (sdc, constrained, exceptions pass) | `signoff run --early` |
+| testbench | all runs pass | 11 of 11 pass in 107 s (limit 40 s) | `signoff run --only bench` |
+| control outputs after reset | never unknown | pass | `make reset-x` |
+| LANES = 2, 3, 4 | same packets as the model | pass (93,077 / 62,213 / 46,843 cycles) | `make lanes` |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | not built yet | |
+| hold buffers | under 10% of cell area | not built yet | |
+| static IR drop | 1.6% per rail | not built yet | |
+| scan chains | eight, equal within one flop, hops under 250 um | flops swapped, not stitched yet | |
+| DRC, LVS | clean | not built yet | |
+
+## What is open
+
+- The bench's runs take 107 s together against the 40 s the sign-off bench rules ask for, and
+  mutants have not been run yet.
+- The carrier-aiding term of the delay loop has the wrong sign for the phase conventions; the
+  delay loop absorbs it as lag (see the design review table in the specification documents).
+- Maximum-slew misses on `scan_en` into the clock-gate test enables and on bank 12's data pins
+  remain after placement repair; fast-corner hold is not repaired before the clock tree.
+- A trial global route overflowed at the east end of channel B; the SRAMs' Metal4 obstructions
+  leave no Metal5 signal capacity over the macros.
+- Scan chain stitching, the clock tree, routing, GDS, sign-off in every mode, and the own checks
+  for insertion delay, skew, clock-tree slew, hold-buffer area, TopMetal2 spacing and per-mode
+  power are not built yet.
+- Coverage is not collected yet; it is turned on at RTL freeze.
+
+The design is one flat level, so no flat-timing script across a hierarchy is needed.
+
+## Using it
+
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS signs off),
+OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data from
+`$FLOW_HOME/platforms/ihp-sg13g2`; nothing of either is copied here.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, lock, design and bench and mutants through signoff, four-state reset check, flow through global placement with its checks, `signoff run --early`, floorplan check |
+| `make bench` | all bench runs in Verilator, four at a time |
+| `make lanes` | the case runs at LANES = 2, 3 and 4 |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make cases` | regenerates `tests/cases` from the reference model |
+
+## Layout of the repository
+
+`rtl/` (one module per file), `tb/` (bench and SRAM simulation models), `model/` (reference
+model and case generator), `tests/` (cases and model tests), `constraints/` (one SDC per mode
+over a shared body), `flow/` (own Yosys and OpenROAD stages), `scripts/` (generators and own
+checks), `signoff/` (sign-off configuration and the locked limits), `doc/` (specification,
+interface, design review, integration notes), `runs/` (run table and records).
