@@ -41,6 +41,7 @@ reset-x:
 	scripts/reset_x_check.sh
 
 include flow/flow.mk
+include flow/scan.mk
 
 # Continuous integration: the README's test command
 
