@@ -55,12 +55,18 @@ module booth_multiplier #(
     return spread;
   endfunction
 
+  function automatic logic [WIDTH-1:0] majority(input logic [WIDTH-1:0] x,
+                                                  input logic [WIDTH-1:0] y,
+                                                  input logic [WIDTH-1:0] z);
+    return (x & y) | (x & z) | (y & z);
+  endfunction
+
   localparam int LEVELS = level_count();
   localparam logic [WIDTH-1:0] CORRECTION = sign_correction();
 
-  logic [WIDTH_B:0]   multiplier_window;
-  logic [DIGITS-1:0]  negations;
-  logic [WIDTH-1:0]   tree [LEVELS+1][ROWS];
+  logic [WIDTH_B:0]  multiplier_window;
+  logic [DIGITS-1:0] negations;
+  logic [WIDTH-1:0]  partial_rows [ROWS];
 
   assign multiplier_window = {multiplier, 1'b0};
 
@@ -79,41 +85,43 @@ module booth_multiplier #(
     assign magnitude = ({(WIDTH_A+1){pick_single}} & {multiplicand[WIDTH_A-1], multiplicand})
                      | ({(WIDTH_A+1){pick_double}} & {multiplicand, 1'b0});
     assign partial = magnitude ^ {(WIDTH_A+1){window[2]}};
-    assign tree[0][digit] = WIDTH'({~partial[WIDTH_A], partial[WIDTH_A-1:0]}) << (2 * digit);
+    assign partial_rows[digit] = WIDTH'({~partial[WIDTH_A], partial[WIDTH_A-1:0]}) << (2 * digit);
   end
 
   // The negation bits occupy bits below WIDTH_A and the correction constant
   // bits at WIDTH_A and above, so they share one row while WIDTH_A >= WIDTH_B - 1.
-  assign tree[0][DIGITS] = CORRECTION | spread_negations(negations);
+  assign partial_rows[DIGITS] = CORRECTION | spread_negations(negations);
 
   // compressor layers
+  // Every layer has its own row array and reads the one before it. A single
+  // array for all layers forms a combinational loop in Verilator, which then
+  // settles the whole array on every evaluation.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int INPUTS = rows_at(level);
     localparam int GROUPS = INPUTS / 3;
     localparam int OUTPUTS = INPUTS - GROUPS;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
+    logic [WIDTH-1:0] inputs [INPUTS];
+    logic [WIDTH-1:0] rows [OUTPUTS];
 
-      assign x = tree[level][3*group];
-      assign y = tree[level][3*group+1];
-      assign z = tree[level][3*group+2];
-      assign tree[level+1][2*group] = x ^ y ^ z;
-      assign tree[level+1][2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
+    if (level == 0) begin : g_first
+      assign inputs = partial_rows;
+    end else begin : g_next
+      assign inputs = g_level[level-1].rows;
     end
 
-    for (genvar row = 3 * GROUPS; row < INPUTS; row++) begin : g_pass
-      assign tree[level+1][row - GROUPS] = tree[level][row];
-    end
-
-    for (genvar row = OUTPUTS; row < ROWS; row++) begin : g_unused
-      assign tree[level+1][row] = '0;
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        rows[2*group] = inputs[3*group] ^ inputs[3*group+1] ^ inputs[3*group+2];
+        rows[2*group+1] = majority(inputs[3*group], inputs[3*group+1], inputs[3*group+2]) << 1;
+      end
+      for (int row = 3 * GROUPS; row < INPUTS; row++) begin
+        rows[row-GROUPS] = inputs[row];
+      end
     end
   end
 
-  assign sum = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  assign sum = g_level[LEVELS-1].rows[0];
+  assign carry = g_level[LEVELS-1].rows[1];
 
 endmodule

@@ -35,43 +35,51 @@ module mul24 (
 
   localparam int DEPTH = tree_depth();
 
-  logic [COLUMNS-1:0] tree [0:DEPTH][0:ROWS-1];
+  function automatic logic [COLUMNS-1:0] majority(input logic [COLUMNS-1:0] x,
+                                                    input logic [COLUMNS-1:0] y,
+                                                    input logic [COLUMNS-1:0] z);
+    return (x & y) | (x & z) | (y & z);
+  endfunction
+
+  logic [COLUMNS-1:0] partial_rows [ROWS];
 
   // partial products, the sign row and column inverted, plus the 2^24 constant
   for (genvar row = 0; row < WIDTH; row++) begin : g_partial
+    localparam logic [WIDTH-1:0] INVERTED = (row == WIDTH - 1) ? {1'b0, {(WIDTH-1){1'b1}}}
+                                                               : {1'b1, {(WIDTH-1){1'b0}}};
+
     logic [WIDTH-1:0] bits;
-    for (genvar column = 0; column < WIDTH; column++) begin : g_bit
-      if ((column == WIDTH - 1) != (row == WIDTH - 1)) begin : g_inverted
-        assign bits[column] = ~(a[column] & b[row]);
-      end else begin : g_plain
-        assign bits[column] = a[column] & b[row];
-      end
-    end
-    assign tree[0][row] = COLUMNS'(bits) << row;
+
+    assign bits = (a & {WIDTH{b[row]}}) ^ INVERTED;
+    assign partial_rows[row] = COLUMNS'(bits) << row;
   end
-  assign tree[0][WIDTH] = COLUMNS'(1) << WIDTH;
+  assign partial_rows[WIDTH] = COLUMNS'(1) << WIDTH;
 
   // carry-save reduction, three rows into two per level
+  // Every level has its own row array and reads the one before it. A single
+  // array for all levels forms a combinational loop in Verilator, which then
+  // settles the whole array on every evaluation.
   for (genvar level = 0; level < DEPTH; level++) begin : g_level
     localparam int COUNT = rows_after(level);
     localparam int GROUPS = COUNT / 3;
-    for (genvar triple = 0; triple < GROUPS; triple++) begin : g_triple
-      logic [COLUMNS-1:0] x;
-      logic [COLUMNS-1:0] y;
-      logic [COLUMNS-1:0] z;
-      logic [COLUMNS-1:0] majority;
-      assign x = tree[level][3*triple];
-      assign y = tree[level][3*triple+1];
-      assign z = tree[level][3*triple+2];
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign tree[level+1][2*triple] = x ^ y ^ z;
-      assign tree[level+1][2*triple+1] = {majority[COLUMNS-2:0], 1'b0};
+
+    logic [COLUMNS-1:0] inputs [COUNT];
+    logic [COLUMNS-1:0] rows [rows_after(level + 1)];
+
+    if (level == 0) begin : g_first
+      assign inputs = partial_rows;
+    end else begin : g_next
+      assign inputs = g_level[level-1].rows;
     end
-    for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
-      assign tree[level+1][row - GROUPS] = tree[level][row];
-    end
-    for (genvar row = rows_after(level + 1); row < ROWS; row++) begin : g_unused
-      assign tree[level+1][row] = '0;
+
+    always_comb begin
+      for (int triple = 0; triple < GROUPS; triple++) begin
+        rows[2*triple] = inputs[3*triple] ^ inputs[3*triple+1] ^ inputs[3*triple+2];
+        rows[2*triple+1] = majority(inputs[3*triple], inputs[3*triple+1], inputs[3*triple+2]) << 1;
+      end
+      for (int row = 3 * GROUPS; row < COUNT; row++) begin
+        rows[row-GROUPS] = inputs[row];
+      end
     end
   end
 
@@ -80,8 +88,8 @@ module mul24 (
   logic [COLUMNS-1:0] carry_row;
 
   always_ff @(posedge clk) begin
-    sum_row <= tree[DEPTH][0];
-    carry_row <= tree[DEPTH][1];
+    sum_row <= g_level[DEPTH-1].rows[0];
+    carry_row <= g_level[DEPTH-1].rows[1];
   end
 
   // stage 2: final add
