@@ -39,6 +39,7 @@ module notchback_ddt_tb;
   localparam int SYMBOL_CYCLES_LIMIT = 108000;
   localparam int MBIST_CYCLES_LIMIT = 50000;
   localparam int MARCH_CYCLES = 10 * 512;
+  localparam int MBIST_OVERHEAD = 15;
   localparam int ERROR_LIMIT = 10;
   localparam int CASE_DEPTH = 1 << 18;
 
@@ -1147,6 +1148,20 @@ module notchback_ddt_tb;
     if (core_held && core_reset_seen) begin
       if (pil_ready !== 1'b0) fail("pil_ready high while the core is held in reset");
       if (rpt_tvalid !== 1'b0) fail("rpt_tvalid high while the core is held in reset");
+    end
+  end
+
+  // The core leaves reset through a two-flop synchronizer, two core_clk edges after the
+  // release, so neither stream output may rise at the first three edges after core_rst_n rises
+  int core_release_edges = -1;
+
+  always @(posedge core_clk) begin : core_release_monitor
+    if (core_rst_n !== 1'b1) begin
+      core_release_edges <= 0;
+    end else if (core_release_edges >= 0 && core_release_edges < 3) begin
+      if (pil_ready !== 1'b0) fail($sformatf("pil_ready high %0d core edges after core_rst_n rose", core_release_edges));
+      if (rpt_tvalid !== 1'b0) fail($sformatf("rpt_tvalid high %0d core edges after core_rst_n rose", core_release_edges));
+      core_release_edges <= core_release_edges + 1;
     end
   end
 
@@ -2337,7 +2352,8 @@ module notchback_ddt_tb;
     push_symbol(512, 0);
     mbist_start(4'hF);
     mbist_wait(status);
-    check_mbist_done(status, fails, 4 * MARCH_CYCLES, MBIST_CYCLES_LIMIT - 1, "full MBIST in traffic");
+    check_mbist_done(status, fails, 4 * MARCH_CYCLES + MBIST_OVERHEAD, 4 * MARCH_CYCLES + MBIST_OVERHEAD, "full MBIST in traffic");
+    if (4 * MARCH_CYCLES + MBIST_OVERHEAD >= MBIST_CYCLES_LIMIT) fail("the full MBIST run is not under 50,000 cycles");
     pilot_wait_done();
     mbist_restart_model();
     wait_core(2000);
@@ -2353,11 +2369,11 @@ module notchback_ddt_tb;
       // Rounds without the faulty macro pass; its own round fails again
       mbist_start(4'hF & ~round_of(fault_macro));
       mbist_wait(status);
-      check_mbist_done(status, 14'h0, 3 * MARCH_CYCLES, MBIST_CYCLES_LIMIT - 1, "MBIST without the faulty round");
+      check_mbist_done(status, 14'h0, 3 * MARCH_CYCLES + MBIST_OVERHEAD, 3 * MARCH_CYCLES + MBIST_OVERHEAD, "MBIST without the faulty round");
       mbist_restart_model();
       mbist_start(round_of(fault_macro));
       mbist_wait(status);
-      check_mbist_done(status, fails, MARCH_CYCLES, 2 * MARCH_CYCLES, "MBIST of the faulty round");
+      check_mbist_done(status, fails, MARCH_CYCLES + MBIST_OVERHEAD, MARCH_CYCLES + MBIST_OVERHEAD, "MBIST of the faulty round");
       mbist_restart_model();
       wait_core(200);
       pilot_rule_on = 1'b1;
@@ -2374,7 +2390,7 @@ module notchback_ddt_tb;
     wait_core(4000);
     mbist_start(4'h8);
     mbist_wait(status);
-    check_mbist_done(status, 14'h0, MARCH_CYCLES, 2 * MARCH_CYCLES, "MBIST of the last round");
+    check_mbist_done(status, 14'h0, MARCH_CYCLES + MBIST_OVERHEAD, MARCH_CYCLES + MBIST_OVERHEAD, "MBIST of the last round");
     mbist_restart_model();
     wait_core(200);
     pilot_rule_on = 1'b1;
