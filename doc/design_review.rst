@@ -4,7 +4,7 @@ Notchback-DDT design review
 The plan was reviewed before design work by working concrete cases through it, and each case
 below failed on the plan as it then stood. DR-1 to DR-8 come from the review of the first plan
 and DR-9 to DR-13 from the review of the plan with those fixes folded in.
-*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-18
+*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-19
 are weaknesses of the design as built, found by reasoning and with the reference model. They
 are open, and their fix column gives the reason why no fix has been made yet.
 
@@ -172,10 +172,22 @@ not built yet say so.
        sequence for the macro pins, which is not designed yet.
      - None yet. No bench run resets the core during an MBIST run.
    * - DR-18
-     - The testbench runs take about 107 s in sign-off, against a limit of 40 s.
+     - The testbench runs took about 107 s in sign-off, against a limit of 40 s, which makes
+       gate simulation and mutants slow.
      - high
-     - Open. Work on the multipliers' simulation speed is in progress.
+     - Reduced. The multipliers' carry-save levels and the Brent-Kung adder were restructured
+       (proved equal), and the runs now take about 30 s in ``make bench`` and 48 s in sign-off,
+       depending on load. Still open until sign-off's own figure is under 40 s.
      - The bench group of sign-off, which times every run.
+   * - DR-19
+     - Seven mutants survive the bench: the rounded Doppler sum's saturation (unreachable from
+       16-bit inputs), the mailbox request synchronizer's first stage without reset, bank 8's
+       read-data gate enable stuck at 1, the MBIST drain step's ``done`` update, the state RAM's
+       output register enable, ``test_mode`` on the state RAM's BIST enable forcing, and the
+       lane's ``control_complex`` register without reset.
+     - low
+     - Open. Each wants a sharper test; both bars are met (26 of 30 overall).
+     - The mutants group of sign-off.
 
 The first review also added a holding register for the Doppler sum, which keeps bin k's sum
 while the accumulator restarts for bin k + 1, and re-added the unit estimates.

@@ -34,7 +34,7 @@ period, since the core only needs to see the reset in time to end a copy.
      - +1.033 ns
    * - fabric_rst_n into the core synchronizer
      - -1.799 ns
-     - own bound (rerun pending)
+     - met (own bound); worst setup overall +0.768 ns
 
 Open after this run: 17 maximum-slew misses (``scan_en`` into nine clock-gate test enables,
 2.6 to 2.96 ns against 2.51 ns, and bank 12's data pins), which the clock tree and repair stages

@@ -43,3 +43,21 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 
      - placement_trial.rst
+   * - placement, timing driven, fabric reset bound
+     - detailed placement
+     - +0.768
+     - 0.000
+     - -0.762 (before clock tree)
+     - not run
+     - not run
+     - 
+     - placement_trial.rst
+   * - bench and mutants
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_and_mutants.rst

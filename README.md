@@ -14,8 +14,8 @@ Placed design (`make place`, `make picture`): the macro field in the west with c
 bank 12 and the state RAM in row 5, lanes (blue), tracker (orange), bank read-data registers
 (red) fixed at the SRAM pins.
 
-The design is **not signed off**. It has been taken through placement only; routing, the clock
-tree, GDS and the full `signoff run` come next.
+The design is **not signed off**. It has been taken through placement and scan stitching only;
+the clock tree, routing, GDS and the full `signoff run` come next.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Figures come from commit `COMMIT` and the run named in each row.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz (8.333 ns) | +0.75 ns worst setup slack, placed, ideal clocks | `make place` |
+| core clock, slow corner | 120 MHz (8.333 ns) | +0.768 ns worst setup slack, placed, ideal clocks | `make place` |
 | SRAM read into read-data registers | 8.333 ns | +1.03 ns slack, placed | `make place` |
 | symbol throughput | at most 108,000 cycles | 93,077 cycles (`FIGURE symbol_cycles`) | bench `+test=workload` |
 | full MBIST run | under 50,000 cycles | 20,495 cycles | bench `+test=mbist` |
@@ -31,26 +31,27 @@ Figures come from commit `COMMIT` and the run named in each row.
 | macro area | at least 1,086,800 um2 | 1,086,848 um2 | `make floorplan` |
 | outline | 3:2 at 53% | 2,252.16 x 1,500.66 um core, 53.0%, die 2,272.32 x 1,523.34 um | `make floorplan` |
 | constraints in every mode | sign-off limits | PARTIAL (sdc, constrained, exceptions pass) | `signoff run --early` |
-| testbench | all runs pass | 11 of 11 pass in 107 s (limit 40 s) | `signoff run --only bench` |
+| testbench | all runs pass, under 40 s | 11 of 11 pass; 29.6 s in `make bench`, 48 s in signoff | `signoff run --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 overall, control bar met | `signoff run --only mutants` |
 | control outputs after reset | never unknown | pass | `make reset-x` |
 | LANES = 2, 3, 4 | same packets as the model | pass (93,077 / 62,213 / 46,843 cycles) | `make lanes` |
 | clock insertion delay, skew | 3.0 ns, 0.6 ns | not built yet | |
 | hold buffers | under 10% of cell area | not built yet | |
 | static IR drop | 1.6% per rail | not built yet | |
-| scan chains | eight, equal within one flop, hops under 250 um | flops swapped, not stitched yet | |
+| scan chains | eight, equal within one flop, hops under 250 um | 796 / 795 flops, longest hop 104.9 um, shift passes on every chain (placed netlist, before the clock tree) | `make scan scan-shift` |
 | DRC, LVS | clean | not built yet | |
 
 ## What is open
 
-- The bench's runs take 107 s together against the 40 s the sign-off bench rules ask for, and
-  mutants have not been run yet.
+- The bench's runs take 48 s together in signoff's own run (29.6 s in `make bench`), over the
+  40 s that its bench rules ask for. Seven mutants survive (listed in the design review table).
 - The carrier-aiding term of the delay loop has the wrong sign for the phase conventions; the
   delay loop absorbs it as lag (see the design review table in the specification documents).
 - Maximum-slew misses on `scan_en` into the clock-gate test enables and on bank 12's data pins
   remain after placement repair; fast-corner hold is not repaired before the clock tree.
 - A trial global route overflowed at the east end of channel B; the SRAMs' Metal4 obstructions
   leave no Metal5 signal capacity over the macros.
-- Scan chain stitching, the clock tree, routing, GDS, sign-off in every mode, and the own checks
+- The clock tree, routing, GDS, sign-off in every mode, and the own checks
   for insertion delay, skew, clock-tree slew, hold-buffer area, TopMetal2 spacing and per-mode
   power are not built yet.
 - Coverage is not collected yet; it is turned on at RTL freeze.
@@ -71,6 +72,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 | `make lanes` | the case runs at LANES = 2, 3 and 4 |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan`, `make scan-shift` | stitches the eight chains on the placed design and flushes every chain in simulation |
+| `make picture` | the layout picture in `runs/` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 ## Layout of the repository
