@@ -61,3 +61,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - 
      - 
      - bench_and_mutants.rst
+   * - CI run at c1dc1e3 (restructured multipliers)
+     - detailed placement
+     - +0.161
+     - 0.000
+     - -0.761 (before clock tree)
+     - not run
+     - not run
+     - 704,362
+     - bench_and_mutants.rst

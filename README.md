@@ -19,18 +19,21 @@ the clock tree, routing, GDS and the full `signoff run` come next.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` and the run named in each row.
+Figures come from the run named in each row, at commit `c1dc1e3` (the CI run of that commit for
+synthesis, floorplan and placement). The per-unit counts in the specification come from the
+first synthesis, two commits earlier, before the multipliers were restructured.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz (8.333 ns) | +0.768 ns worst setup slack, placed, ideal clocks | `make place` |
+| core clock, slow corner | 120 MHz (8.333 ns) | +0.161 ns worst setup slack, placed, ideal clocks | `make place` |
 | SRAM read into read-data registers | 8.333 ns | +1.03 ns slack, placed | `make place` |
 | symbol throughput | at most 108,000 cycles | 93,077 cycles (`FIGURE symbol_cycles`) | bench `+test=workload` |
 | full MBIST run | under 50,000 cycles | 20,495 cycles | bench `+test=mbist` |
-| cells | about 32,000 (ceiling 64,000) | 49,282 without ABC buffers, LANES = 2 | `make synth` |
+| cells | about 32,000 (ceiling 64,000) | 49,161 without ABC buffers, LANES = 2 | `make synth` |
 | macro area | at least 1,086,800 um2 | 1,086,848 um2 | `make floorplan` |
-| outline | 3:2 at 53% | 2,252.16 x 1,500.66 um core, 53.0%, die 2,272.32 x 1,523.34 um | `make floorplan` |
+| outline | 3:2 at 53% | 2,251.68 x 1,500.66 um core, 53.0%, die 2,271.84 x 1,523.34 um | `make floorplan` |
 | constraints in every mode | sign-off limits | PARTIAL (sdc, constrained, exceptions pass) | `signoff run --early` |
+| hold before the clock tree | | -0.761 ns at the fast corner (not repaired yet) | `make place` |
 | testbench | all runs pass, under 40 s | 11 of 11 pass; 29.6 s in `make bench`, 48 s in signoff | `signoff run --only bench` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 overall, control bar met | `signoff run --only mutants` |
 | control outputs after reset | never unknown | pass | `make reset-x` |
