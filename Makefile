@@ -42,6 +42,7 @@ reset-x:
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/route.mk
 
 # Continuous integration: the README's test command
 

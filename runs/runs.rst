@@ -70,3 +70,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 704,362
      - bench_and_mutants.rst
+   * - clock tree and global route trial
+     - global route
+     - +0.610
+     - 0.000
+     - +0.047
+     - 36
+     - not run
+     - 927,588 (after scan and repair)
+     - clock_tree_trial.rst

@@ -1,0 +1,445 @@
+# Clock tree: leaf trees below the trunk taps, SRAM clocks ahead of their registers, repair at both corners
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+
+read_libraries
+read_db $build/4_1_trunk.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_slew_limit 0.150
+set sram_lead 0.4
+set setup_margin 0.1
+set hold_margin 0.05
+
+# Trunk at double width and spacing
+set trunk_nets [get_nets clock_trunk_*]
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+detailed_placement
+
+# Leaf trees below the taps and behind the clock gates; fabric_clk and tck get their own. A gate
+# alone on a trunk net needs no tree above it.
+set tree_nets {}
+foreach net $trunk_nets {
+  set loads [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"] \
+    -filter "name !~ clock_trunk_*"]
+  if {[llength $loads] > 1} {
+    lappend tree_nets [get_full_name $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gates} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets fabric_clk tck
+
+clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 400 -dont_use_dummy_load \
+  -apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register and clock gate clock pins
+proc clock_pins {} {
+  set pins [get_pins [all_registers -clock_pins]]
+  foreach cell [get_cells -quiet -filter "ref_name =~ *gcp_1"] {
+    lappend pins [get_pins [get_full_name $cell]/CLK]
+  }
+  return $pins
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc location_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc add_clock_buffer {name master_name input_net location} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+# Long leaf wires: far sinks of a clock net, in groups that lie together, get a buffer of their
+# own near them. The tree stops at eight sinks a region without buffering the last wires, which
+# leaves clock gates (few and far apart) and registers placed next to their data rather than
+# their clock (a bank's valid flag in the west strip) with up to 300 ps of clock slew.
+set repeaters 0
+proc split_long_clock_nets {limit reach} {
+  global block dbu repeaters
+  set count 0
+  set nets {}
+  foreach pin [clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clock_trunk_* [$net getName]]} {
+      continue
+    }
+    lassign [location_of $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [location_of $iterm] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach * $dbu} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] distance seed_x seed_y
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item distance x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach * $dbu} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+      }
+      set x [expr {$driver_x + int(0.8 * ($sum_x / [llength $group] - $driver_x))}]
+      set y [expr {$driver_y + int(0.8 * ($sum_y / [llength $group] - $driver_y))}]
+      incr count
+      incr repeaters
+      set output [add_clock_buffer clock_repeater_$repeaters sg13g2_buf_8 $net [list $x $y]]
+      foreach item $group {
+        set iterm [lindex $item 3]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
+  return $count
+}
+
+foreach round {1 2 3} {
+  set added [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]
+  puts "Clock repeaters, round $round: $added"
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Clock gates against the ungated registers: a gate whose registers come early, such as a copy
+# with a single register, gets delay in front of its clock pin.
+proc tree_registers {net} {
+  global clock_gates
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] in $clock_gates} {
+        continue
+      } elseif {[$master isSequential]} {
+        lappend registers $inst
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [clock_arrival $register]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc balance_gate {gate target tolerance} {
+  global dbu
+  set registers [tree_registers [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers] == 0} {
+    return
+  }
+  set clock [$gate findITerm CLK]
+  for {set step 0} {$step < 6} {incr step} {
+    if {[mean_arrival $registers] >= $target - $tolerance} {
+      break
+    }
+    set location [lmap value [location_of $clock] {expr {double($value) / $dbu}}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $clock] -location $location \
+      -buffer_name clock_delay_[$gate getId]_$step -net_name clock_delay_[$gate getId]_$step
+  }
+}
+
+set ungated {}
+foreach net $tree_nets {
+  if {[string match clock_trunk_* $net]} {
+    lappend ungated {*}[tree_registers [$block findNet $net]]
+  }
+}
+set target [mean_arrival $ungated]
+puts [format "Ungated registers: %d, mean latency %.3f ns" [llength $ungated] $target]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gates} {
+    balance_gate $inst $target 0.05
+  }
+}
+estimate_parasitics -placement
+
+# Registers that an SRAM's outputs reach, directly or through one cell
+proc read_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach next [[$output getNet] getITerms] {
+            if {[$next isInputSignal] && [[[$next getInst] getMaster] isSequential]} {
+              lappend registers [$next getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# SRAM clocks: each macro's clock pins hang on a buffer that taps the ungated tree above its
+# nearest read-data register, at the point that puts the macro $sram_lead ahead of the mean of
+# its read-data registers. Clock gates are passed on the way up, so no SRAM clock is gated.
+proc hang_sram_clock {macro lead} {
+  global clock_gates
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] eq "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    return
+  }
+  set registers [read_registers $macro]
+  if {[llength $registers] == 0} {
+    error "[$macro getName]: no read-data registers found"
+  }
+  set target [expr {[mean_arrival $registers] - $lead}]
+
+  lassign [location_of [lindex $pins 0]] pin_x pin_y
+  set nearest ""
+  foreach register $registers {
+    lassign [[$register findITerm CLK] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+  }
+
+  # The clock path of that register up to its trunk tap; only nets above the last clock gate
+  # on it are ungated
+  set chain {}
+  set net [[$nearest findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [[$driver getInst] getMaster]
+    set gate [expr {[$cell getName] in $clock_gates}]
+    lappend chain [list $net $driver $gate]
+    if {[string match clock_trunk_* [$net getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm [expr {$gate ? "CLK" : "A"}]] getNet]
+  }
+  set last_gate -1
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    if {[lindex $chain $index 2]} {
+      set last_gate $index
+    }
+  }
+  set chain [lrange $chain [expr {$last_gate + 1}] end]
+
+  # The lowest of those nets that is early enough and has room for one more load
+  set estimate 0.12
+  foreach link $chain {
+    lassign $link net driver gate
+    set arrival [get_property [pin_of $driver] arrival_max_rise]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$arrival + $estimate <= $target + 0.05 && $loads < 8} {
+      break
+    }
+  }
+  regsub -all {[^A-Za-z0-9]+} [lindex [split [$macro getName] .] 1] _ unit
+  set name clock_sram_[string trim $unit _]
+  set output_net [add_clock_buffer $name sg13g2_buf_8 $net [location_of [lindex $pins 0]]]
+  foreach iterm $pins {
+    $iterm connect $output_net
+  }
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    hang_sram_clock $inst $sram_lead
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock lead over the read-data registers
+foreach macro $srams {
+  set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
+  set registers [read_registers $macro]
+  set mean [mean_arrival $registers]
+  puts [format "SRAM clock %-45s %.3f ns, read-data registers %3d at %.3f ns, lead %.3f ns" \
+    [$macro getName] $arrival [llength $registers] $mean [expr {$mean - $arrival}]]
+}
+
+# Latency over the register clock pins (late, slow corner) and slew at every clock pin
+proc report_clock_tree {limit} {
+  global macro_masters clock_gates
+  foreach clock [all_clocks] {
+    set half [expr {[get_property $clock period] / 2.0}]
+    set latencies {}
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+        continue
+      }
+      # A register behind a clock inverter starts from the falling edge
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival >= $half} {
+        set arrival [expr {$arrival - $half}]
+      }
+      lappend latencies $arrival
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    puts [format "Clock %-10s registers %5d  latency min %.3f max %.3f mean %.3f ns  skew %.3f ns" \
+      [get_name $clock] [llength $latencies] $low $high \
+      [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [expr {$high - $low}]]
+  }
+  set pins [clock_pins]
+  set worst 0.0
+  set over 0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+      puts [format "Clock slew %.3f ns at %s" $slew [get_full_name $pin]]
+    }
+  }
+  puts [format "Clock pins %d, worst slew %.3f ns, %d over %.3f ns" [llength $pins] $worst $over $limit]
+}
+
+report_clock_tree $clock_slew_limit
+write_db $build/4_2_tree.odb
+
+# Port budgets against the built tree, then setup and hold at both corners
+set_dont_touch [get_nets clock_trunk_*]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Results
+set hold_area [cell_area $hold_buffers]
+set total_area [cell_area [$block getInsts]]
+puts [format "Hold buffers: %d, %.0f um2 of %.0f um2 cell area (%.2f%%)" [llength $hold_buffers] \
+  [expr {$hold_area / $dbu / $dbu}] [expr {$total_area / $dbu / $dbu}] [expr {100.0 * $hold_area / $total_area}]]
+foreach {scene side} {slow max fast min slow min} {
+  set corner [sta::find_scene $scene]
+  puts [format "%s at %s: worst slack %s ns, total negative slack %s ns" \
+    [expr {$side eq "max" ? "Setup" : "Hold"}] $scene \
+    [sta::format_time [sta::worst_slack_scene $corner $side] 3] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $corner $side] 3]]
+}
+report_clock_tree $clock_slew_limit
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $build/4_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -digits 3 > $build/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts_drv.rpt
+
+write_db $build/4_cts.odb
+write_sdc $build/4_cts.sdc
