@@ -38,8 +38,8 @@ first synthesis, two commits earlier, before the multipliers were restructured.
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 overall, control bar met | `signoff run --only mutants` |
 | control outputs after reset | never unknown | pass | `make reset-x` |
 | LANES = 2, 3, 4 | same packets as the model | pass (93,077 / 62,213 / 46,843 cycles) | `make lanes` |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | not built yet | |
-| hold buffers | under 10% of cell area | not built yet | |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | 2.137 to 2.645 ns, 0.508 ns (trial tree on an earlier placement, estimated wires; not yet on the final layout) | `make cts` |
+| hold buffers | under 10% of cell area | 0.67% (same trial, func mode only) | `make cts` |
 | static IR drop | 1.6% per rail | not built yet | |
 | scan chains | eight, equal within one flop, hops under 250 um | 796 / 795 flops, longest hop 104.9 um, shift passes on every chain (placed netlist, before the clock tree) | `make scan scan-shift` |
 | DRC, LVS | clean | not built yet | |
@@ -52,9 +52,10 @@ first synthesis, two commits earlier, before the multipliers were restructured.
   delay loop absorbs it as lag (see the design review table in the specification documents).
 - Maximum-slew misses on `scan_en` into the clock-gate test enables and on bank 12's data pins
   remain after placement repair; fast-corner hold is not repaired before the clock tree.
-- A trial global route overflowed at the east end of channel B; the SRAMs' Metal4 obstructions
-  leave no Metal5 signal capacity over the macros.
-- The clock tree, routing, GDS, sign-off in every mode, and the own checks
+- Global routing after the trial clock tree still ends with 36 overflows (30 on Metal4), so
+  detailed routing has not started; the SRAMs' Metal4 obstructions leave no Metal5 signal
+  capacity over the macros.
+- The clock tree on the stitched database, routing, GDS, sign-off in every mode, and the own checks
   for insertion delay, skew, clock-tree slew, hold-buffer area, TopMetal2 spacing and per-mode
   power are not built yet.
 - Coverage is not collected yet; it is turned on at RTL freeze.
@@ -76,6 +77,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan`, `make scan-shift` | stitches the eight chains on the placed design and flushes every chain in simulation |
+| `make cts`, `make groute` | the clock tree and global route stages (trials, outside CI) |
 | `make picture` | the layout picture in `runs/` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
