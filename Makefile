@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/notchback_ddt.toml
 export TMPDIR := /tmp
 
-.PHONY: all ci picture bench lanes lock model model-test cases bench reset-x lanes signoff-function signoff-early check-floorplan
+.PHONY: all ci signoff picture bench lanes lock model model-test cases bench reset-x lanes signoff-function signoff-early check-floorplan
 
 all: place
 
@@ -47,6 +47,11 @@ include flow/route.mk
 # Continuous integration: the README's test command
 
 ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorplan
+
+# Sign-off of the routed layout and the own checks, rebuilt from the sources
+
+signoff: $(BUILD)/flow/6_final.gds
+	scripts/signoff_all.sh
 
 # Layout picture of the placed design for the README and runs/
 

@@ -797,15 +797,15 @@ The core is a 3:2 rectangle at 53% starting utilization. The macros take
   13 x 416.64 x 191.34 + 784.48 x 64.36 = 1,036,359 + 50,489 = 1,086,848 um2.
 
 The floorplan step sums the footprints of the synthesized cells without buffers, which come to
-705,408 um2 (88 um2 more than the Liberty areas of section Size). The core area is then
+704,450 um2 in the synthesis of the frozen RTL. The core area is then
 
-  (705,408 + 1,086,848) / 0.53 = 3,381,614 um2.
+  (704,450 + 1,086,848) / 0.53 = 3,379,807 um2.
 
-The height sqrt(3,381,614 / 1.5) = 1,501.47 um is rounded to 397 rows of 3.78 um, which is
-1,500.66 um, and the width 1.5 x 1,501.47 um to 4,692 sites of 0.48 um, which is 2,252.16 um.
-The core is then 3,379,726 um2 at a utilization of 0.5303 and an aspect ratio of 1.5008. With
+The height sqrt(3,379,807 / 1.5) = 1,501.07 um is rounded to 397 rows of 3.78 um, which is
+1,500.66 um, and the width 1.5 x 1,501.07 um to 4,691 sites of 0.48 um, which is 2,251.68 um.
+The core is then 3,379,006 um2 at a utilization of 0.5301 and an aspect ratio of 1.5005. With
 margins of 10.08 um east and west and 11.34 um north and south, the die is
-2,272.32 x 1,523.34 um (3.46 mm2).
+2,271.84 x 1,523.34 um (3.46 mm2). This outline is the die size goal of the block.
 
 Data flows from west to east. The macros sit in a field in the west so that the ingest and the
 read path are short, and the logic lies east of it. The floorplan as built is listed below, with
@@ -818,13 +818,15 @@ coordinates from the lower left corner of the die.
   Bank b sits in row b / 3 + 1 and column b mod 3. Rows 1 and 2 (R0 above, MX below) face pin
   channel A and rows 3 and 4 face channel B. Bank 12 sits in row 5 of the west column, R0,
   facing channel C, which opens into the south strip. Macros are never rotated by 90 degrees.
-* From north to south the core height is a 9 um margin, row 1, channel A (69.48 um), row 2, a
-  9 um gap between macro backs, row 3, channel B (69.48 um), row 4, a 9 um gap, row 5 and the
-  south strip (378 um). That is 9 + 5 x 191.34 + 2 x 69.48 + 2 x 9 + 378 = 1,500.66 um.
+* From north to south the core height is a 9 um margin, row 1, channel A (99.72 um), row 2, a
+  9 um gap between macro backs, row 3, channel B (99.72 um), row 4, a 9 um gap, row 5 and the
+  south strip (317.52 um). That is 9 + 5 x 191.34 + 2 x 99.72 + 2 x 9 + 317.52 = 1,500.66 um.
+  The channels were first 69.48 um tall, and global routing then overflowed in channel B, whose
+  six banks send their address, data and control east through it on Metal3 and Metal5.
 * The channels hold the address registers, read-data registers, comparators and the channel mux
   stage. Each bank's read-data registers are fixed in the two cell rows next to its ``A_DOUT``
   pins, even bits in one row and odd bits in the other, before placement.
-* The state RAM (784.48 um wide) sits unrotated at x = 595.68 um, y = 514.08 um, under the
+* The state RAM (784.48 um wide) sits unrotated at x = 595.68 um, y = 453.60 um, under the
   middle and east columns at the row 5 level, with its east edge in line with the east column
   and its pins facing south.
 * Every macro has a halo of 10 um, 2 um on its pin side, in which no cell is placed, and Metal1

@@ -1,54 +1,9 @@
 # Clock tree: leaf trees below the trunk taps, SRAM clocks ahead of their registers, repair at both corners
 source flow/settings.tcl
-set build $::env(FLOW_BUILD)
-set_thread_count $threads
-
-read_libraries
-read_db $build/4_1_trunk.odb
-read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $place_dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_slew_limit 0.150
-set sram_lead 0.4
-set setup_margin 0.1
-set hold_margin 0.05
 
-# Trunk at double width and spacing
-set trunk_nets [get_nets clock_trunk_*]
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [get_full_name $net]
-}
-detailed_placement
-
-# Leaf trees below the taps and behind the clock gates; fabric_clk and tck get their own. A gate
-# alone on a trunk net needs no tree above it.
-set tree_nets {}
-foreach net $trunk_nets {
-  set loads [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"] \
-    -filter "name !~ clock_trunk_*"]
-  if {[llength $loads] > 1} {
-    lappend tree_nets [get_full_name $net]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $clock_gates} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-lappend tree_nets fabric_clk tck
-
-clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 400 -dont_use_dummy_load \
-  -apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Register and clock gate clock pins
+# Clock and gate pins
 proc clock_pins {} {
   set pins [get_pins [all_registers -clock_pins]]
   foreach cell [get_cells -quiet -filter "ref_name =~ *gcp_1"] {
@@ -144,17 +99,49 @@ proc split_long_clock_nets {limit reach} {
   return $count
 }
 
-foreach round {1 2 3} {
-  set added [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]
-  puts "Clock repeaters, round $round: $added"
-  if {$added == 0} {
-    break
+# The tree's root over a port can drive sixteen branches; Liberty allows eight, so every clock net
+# over eight loads gets a level of buffers, one for each group of eight neighbouring loads
+proc split_wide_clock_nets {limit} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clock_trunk_* [$net getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [location_of $iterm] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      incr count
+      set output [add_clock_buffer [$net getName]_split_$count sg13g2_buf_8 $net \
+        [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]]
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $output
+      }
+    }
   }
-  estimate_parasitics -placement
+  return $count
 }
 
-# Clock gates against the ungated registers: a gate whose registers come early, such as a copy
-# with a single register, gets delay in front of its clock pin.
+# Registers below a clock net, through buffers, up to the next clock gate
 proc tree_registers {net} {
   global clock_gates
   set registers {}
@@ -168,7 +155,7 @@ proc tree_registers {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master getName] in $clock_gates} {
+      if {[$master getName] in $clock_gates || [$master isBlock]} {
         continue
       } elseif {[$master isSequential]} {
         lappend registers $inst
@@ -181,7 +168,12 @@ proc tree_registers {net} {
 }
 
 proc clock_arrival {inst} {
-  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  set name [$inst getName]
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin eq ""} {
+    set pin [get_pins "$name/GATE_N"]
+  }
+  return [get_property $pin arrival_max_rise]
 }
 
 proc mean_arrival {registers} {
@@ -192,37 +184,132 @@ proc mean_arrival {registers} {
   return [expr {$total / [llength $registers]}]
 }
 
-proc balance_gate {gate target tolerance} {
-  global dbu
-  set registers [tree_registers [[$gate findITerm GCLK] getNet]]
-  if {[llength $registers] == 0} {
+proc tap_nets {} {
+  global clock_gates
+  set taps {}
+  foreach net [get_nets -quiet clock_trunk_*] {
+    set loads [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"] \
+      -filter "name !~ clock_trunk_*"]
+    if {[llength [get_cells -quiet $loads -filter "ref_name !~ *gcp_1"]] > 0} {
+      lappend taps [sta::sta_to_db_net $net]
+    }
+  }
+  return $taps
+}
+
+# A buffer in front of a latency group: after a tap's driver, or beside a clock gate together
+# with any SRAM clock buffer on the gate's net, so that the SRAM's lead stays. insert_buffer
+# legalizes the buffer, so the session must have run the detailed placer once (otherwise it
+# stops on a floating point error).
+set delays 0
+proc add_clock_delay {kind object} {
+  global block delays dbu
+  while {[$block findInst clock_delay_[incr delays]] ne "NULL"} {}
+  set name clock_delay_$delays
+  if {$kind eq "tap"} {
+    set location [location_of [$object getFirstOutput]]
+    set location [lmap value $location {expr {double($value) / $dbu}}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$object getName]] -location $location \
+      -buffer_name $name -net_name $name
     return
   }
-  set clock [$gate findITerm CLK]
-  for {set step 0} {$step < 6} {incr step} {
-    if {[mean_arrival $registers] >= $target - $tolerance} {
+  set clock [$object findITerm CLK]
+  set loads [list [pin_of $clock]]
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[string match clock_sram_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      lappend loads [pin_of $iterm]
+    }
+  }
+  set location [lmap value [location_of $clock] {expr {double($value) / $dbu}}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name
+}
+
+# Latency groups are the registers below each tap and below each clock gate. Every group whose
+# mean comes early against the latest group of eight registers or more gets delay buffers: one a
+# round, with the parasitics estimated again between rounds, or with no estimate (after the
+# global route, whose parasitics the new nets don't have) all at once at 0.1 ns a buffer.
+proc balance_clock_groups {tolerance {estimate ""}} {
+  global block clock_gates
+  set groups {}
+  foreach net [tap_nets] {
+    lappend groups [list tap $net [tree_registers $net]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gates} {
+      lappend groups [list gate $inst [tree_registers [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  set target 0.0
+  foreach group $groups {
+    set registers [lindex $group 2]
+    if {[llength $registers] >= 8} {
+      set target [expr {max($target, [mean_arrival $registers])}]
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    set early 0
+    foreach group $groups {
+      lassign $group kind object registers
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set gap [expr {$target - $tolerance - [mean_arrival $registers]}]
+      if {$gap <= 0} {
+        continue
+      }
+      set count [expr {$estimate eq "" ? int(ceil($gap / 0.1)) : 1}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_clock_delay $kind $object
+      }
+      incr early
+      incr added $count
+    }
+    if {$early == 0 || $estimate eq ""} {
       break
     }
-    set location [lmap value [location_of $clock] {expr {double($value) / $dbu}}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $clock] -location $location \
-      -buffer_name clock_delay_[$gate getId]_$step -net_name clock_delay_[$gate getId]_$step
+    estimate_parasitics $estimate
+  }
+  puts [format "Clock groups: %d, latest mean %.3f ns, delay buffers %d" [llength $groups] $target $added]
+}
+
+# SRAM clock lead over the read-data registers
+proc report_sram_clocks {} {
+  global block
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
+    set registers [read_registers $macro]
+    set mean [mean_arrival $registers]
+    puts [format "SRAM clock %-45s %.3f ns, read-data registers %3d at %.3f ns, lead %.3f ns" \
+      [$macro getName] $arrival [llength $registers] $mean [expr {$mean - $arrival}]]
   }
 }
 
-set ungated {}
-foreach net $tree_nets {
-  if {[string match clock_trunk_* $net]} {
-    lappend ungated {*}[tree_registers [$block findNet $net]]
+# Electrical repair with the test controls free, then the constraints again: scan_en, test mode
+# and the BIST enable switch in other modes, but function mode's case analysis holds them, so
+# their nets and the logic that they drive go unrepaired
+proc repair_design_all_modes {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins u_tap.test_mode*/Q]
+  unset_case_analysis [get_pins u_mbist.bist_en*/Q]
+  repair_design
+  read_sdc $::env(FLOW_SDC)
+}
+
+# Worst slack and total negative slack by corner
+proc report_corner_slack {} {
+  foreach {scene side} {slow max fast min slow min} {
+    set corner [sta::find_scene $scene]
+    puts [format "%s at %s: worst slack %s ns, total negative slack %s ns" \
+      [expr {$side eq "max" ? "Setup" : "Hold"}] $scene \
+      [sta::format_time [sta::worst_slack_scene $corner $side] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $corner $side] 3]]
   }
 }
-set target [mean_arrival $ungated]
-puts [format "Ungated registers: %d, mean latency %.3f ns" [llength $ungated] $target]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $clock_gates} {
-    balance_gate $inst $target 0.05
-  }
-}
-estimate_parasitics -placement
 
 # Registers that an SRAM's outputs reach, directly or through one cell
 proc read_registers {macro} {
@@ -255,8 +342,8 @@ proc read_registers {macro} {
 }
 
 # SRAM clocks: each macro's clock pins hang on a buffer that taps the ungated tree above its
-# nearest read-data register, at the point that puts the macro $sram_lead ahead of the mean of
-# its read-data registers. Clock gates are passed on the way up, so no SRAM clock is gated.
+# nearest read-data register, at the point that puts the macro $lead ahead of the mean of its
+# read-data registers. Clock gates are passed on the way up, so no SRAM clock is gated.
 proc hang_sram_clock {macro lead} {
   global clock_gates
   set pins {}
@@ -328,25 +415,6 @@ proc hang_sram_clock {macro lead} {
   }
 }
 
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-    hang_sram_clock $inst $sram_lead
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-
-# SRAM clock lead over the read-data registers
-foreach macro $srams {
-  set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
-  set registers [read_registers $macro]
-  set mean [mean_arrival $registers]
-  puts [format "SRAM clock %-45s %.3f ns, read-data registers %3d at %.3f ns, lead %.3f ns" \
-    [$macro getName] $arrival [llength $registers] $mean [expr {$mean - $arrival}]]
-}
-
 # Latency over the register clock pins (late, slow corner) and slew at every clock pin
 proc report_clock_tree {limit} {
   global macro_masters clock_gates
@@ -384,16 +452,6 @@ proc report_clock_tree {limit} {
   puts [format "Clock pins %d, worst slew %.3f ns, %d over %.3f ns" [llength $pins] $worst $over $limit]
 }
 
-report_clock_tree $clock_slew_limit
-write_db $build/4_2_tree.odb
-
-# Port budgets against the built tree, then setup and hold at both corners
-set_dont_touch [get_nets clock_trunk_*]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-
 proc cell_area {insts} {
   set area 0.0
   foreach inst $insts {
@@ -404,6 +462,88 @@ proc cell_area {insts} {
   }
   return $area
 }
+
+# The global route stage takes the procedures above and stops here
+if {[info exists ::clock_procedures_only]} {
+  return
+}
+
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+read_libraries
+read_db $build/4_1_trunk.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+# The tree's upper nets run on Metal4 and Metal5; the platform's clock wire is far more resistive
+set_wire_rc -clock -layer Metal4
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_lead 0.4
+set setup_margin 0.1
+set hold_margin 0.05
+
+# Trunk at double width and spacing
+set trunk_nets [get_nets clock_trunk_*]
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+detailed_placement
+
+# Leaf trees below the taps and behind the clock gates; fabric_clk and tck get their own. A gate
+# alone on a trunk net needs no tree above it.
+set tree_nets {}
+foreach net $trunk_nets {
+  set loads [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"] \
+    -filter "name !~ clock_trunk_*"]
+  if {[llength $loads] > 1} {
+    lappend tree_nets [get_full_name $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gates} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets fabric_clk tck
+
+clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 400 -dont_use_dummy_load \
+  -apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Clock fanout buffers: [split_wide_clock_nets 8]"
+estimate_parasitics -placement
+foreach round {1 2 3} {
+  set added [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]
+  puts "Clock repeaters, round $round: $added"
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+balance_clock_groups 0.05 -placement
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    hang_sram_clock $inst $sram_lead
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks
+report_clock_tree $clock_slew_limit
+write_db $build/4_2_tree.odb
+
+# Port budgets against the built tree, electrical repair, then setup and hold at both corners
+set_dont_touch [get_nets clock_trunk_*]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+repair_design_all_modes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 set before_hold {}
 foreach inst [$block getInsts] {
@@ -427,13 +567,8 @@ set hold_area [cell_area $hold_buffers]
 set total_area [cell_area [$block getInsts]]
 puts [format "Hold buffers: %d, %.0f um2 of %.0f um2 cell area (%.2f%%)" [llength $hold_buffers] \
   [expr {$hold_area / $dbu / $dbu}] [expr {$total_area / $dbu / $dbu}] [expr {100.0 * $hold_area / $total_area}]]
-foreach {scene side} {slow max fast min slow min} {
-  set corner [sta::find_scene $scene]
-  puts [format "%s at %s: worst slack %s ns, total negative slack %s ns" \
-    [expr {$side eq "max" ? "Setup" : "Hold"}] $scene \
-    [sta::format_time [sta::worst_slack_scene $corner $side] 3] \
-    [sta::format_time [sta::total_negative_slack_scene_cmd $corner $side] 3]]
-}
+report_corner_slack
+report_sram_clocks
 report_clock_tree $clock_slew_limit
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $build/4_cts_setup.rpt

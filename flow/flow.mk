@@ -13,6 +13,14 @@ FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC)
 OPENROAD := openroad -no_init -exit
 OPENROAD_PY := openroad -python -exit
 
+# Sources count by content, so that a fresh checkout or an edit that changes nothing leaves the
+# stages standing
+STAMPS := $(FLOW_BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+$(STAMPS)/%.sha: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 # A stage fails on its exit code, on any tool error and on a constraint that matches nothing
 flow_run = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; \
 	! grep -E '\[ERROR|^ERROR|^Error|STA-[0-9]+.* not found' $(2)
@@ -23,22 +31,23 @@ synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_INPUTS) $(FLOW_RTL) flow/synth.tcl flow/settings.tcl scripts/count_cells.py flow/report_timing.tcl $(FLOW_SDC_FILES)
+$(FLOW_BUILD)/1_synth.v: $(FLOW_INPUTS) $(call stamp,$(FLOW_RTL) flow/synth.tcl flow/settings.tcl scripts/count_cells.py \
+		flow/report_timing.tcl $(FLOW_SDC_FILES))
 	@mkdir -p $(FLOW_LOGS)
 	$(call flow_run,FLOW_RTL="$(FLOW_RTL)" $(FLOW_ENV) yosys -c flow/synth.tcl,$(FLOW_LOGS)/1_synth.log)
 	cat $(FLOW_BUILD)/cell_counts.txt
 	$(call flow_run,$(FLOW_ENV) FLOW_STAGE=1_synth $(OPENROAD) flow/report_timing.tcl,$(FLOW_LOGS)/1_synth_timing.log)
 	grep -A1 -E '^(worst slack|tns)' $(FLOW_LOGS)/1_synth_timing.log || true
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_SDC_FILES) flow/floorplan.tcl flow/scan_replace.tcl \
-		flow/macro_place.py flow/pin_place.py flow/pdn.tcl flow/settings.tcl
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(call stamp,$(FLOW_SDC_FILES) flow/floorplan.tcl flow/scan_replace.tcl \
+		flow/macro_place.py flow/pin_place.py flow/pdn.tcl flow/settings.tcl)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl,$(FLOW_LOGS)/2_1_floorplan.log)
 	grep -E '^Outline|^Scan flops' $(FLOW_LOGS)/2_1_floorplan.log
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD_PY) flow/macro_place.py,$(FLOW_LOGS)/2_2_macro_place.log)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD_PY) flow/pin_place.py,$(FLOW_LOGS)/2_3_pin_place.log)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl,$(FLOW_LOGS)/2_4_pdn.log)
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb flow/place.tcl flow/report_timing.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,flow/place.tcl flow/report_timing.tcl)
 	$(call flow_run,$(FLOW_ENV) FLOW_STAGE=3_place $(OPENROAD) flow/place.tcl,$(FLOW_LOGS)/3_place.log)
 	grep -A1 -E '^(worst slack|tns)' $(FLOW_LOGS)/3_place.log || true
 

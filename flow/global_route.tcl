@@ -11,87 +11,95 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # Layers: the tree's upper nets on Metal4 and Metal5; less of Metal2 and Metal3 for the global
-# route, so that the detailed router finds room for pin access
+# route, so that the detailed router finds room for pin access. Metal3 keeps 70% and Metal5 90%
+# rather than 50% and 85% because pin channel B is too narrow for its horizontal traffic: with
+# Metal3 at 50% it overflowed by 36 after the tree, at 60% by 14, and at 70% still by 2 once
+# the hold buffers were in.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Metal5 over the SRAMs. The global router also closes the layer above a block's highest
 # obstruction, so the SRAMs' Metal4 obstructions take Metal5 with them and every net that
 # crosses the field overflows at a macro. For the route the SRAM masters count as plain cells,
 # and a Metal4 obstruction of the design's own keeps Metal4 closed over each SRAM, as the
 # floorplan does for Metal1 to Metal3. Both are undone before the database is written.
-set tech [[ord::get_db] getTech]
-set sram_masters {}
-set sram_covers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend sram_covers [odb::dbObstruction_create $block [$tech findLayer Metal4] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {$master ni $sram_masters} {
-    lappend sram_masters $master
-  }
-}
-foreach master $sram_masters {
-  $master setType CORE
-}
-
-global_route -congestion_report_file $build/5_groute_congestion.rpt -congestion_iterations 100 \
-  -verbose
-
-foreach master $sram_masters {
-  $master setType BLOCK
-}
-foreach cover $sram_covers {
-  odb::dbObstruction_destroy $cover
-}
-
-# Timing on the routed parasitics
-estimate_parasitics -global_routing
-foreach {scene side} {slow max fast min slow min} {
-  set corner [sta::find_scene $scene]
-  puts [format "%s at %s: worst slack %s ns, total negative slack %s ns" \
-    [expr {$side eq "max" ? "Setup" : "Hold"}] $scene \
-    [sta::format_time [sta::worst_slack_scene $corner $side] 3] \
-    [sta::format_time [sta::total_negative_slack_scene_cmd $corner $side] 3]]
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-
-# Clock latency over the register clock pins (late, slow corner) and clock pin slew
-foreach clock [all_clocks] {
-  set half [expr {[get_property $clock period] / 2.0}]
-  set latencies {}
-  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
-      set arrival [get_property $pin arrival_max_rise]
-      lappend latencies [expr {$arrival >= $half ? $arrival - $half : $arrival}]
+proc open_metal5_over_srams {} {
+  global block sram_masters sram_covers
+  set tech [[ord::get_db] getTech]
+  set sram_masters {}
+  set sram_covers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend sram_covers [odb::dbObstruction_create $block [$tech findLayer Metal4] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$master ni $sram_masters} {
+      lappend sram_masters $master
     }
   }
-  set low [tcl::mathfunc::min {*}$latencies]
-  set high [tcl::mathfunc::max {*}$latencies]
-  puts [format "Clock %-10s latency min %.3f max %.3f mean %.3f ns, skew %.3f ns" [get_name $clock] \
-    $low $high [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [expr {$high - $low}]]
-}
-set clock_pins [get_pins [all_registers -clock_pins]]
-foreach cell [get_cells -filter "ref_name =~ *gcp_1"] {
-  lappend clock_pins [get_pins [get_full_name $cell]/CLK]
-}
-set worst 0.0
-set over 0
-foreach pin $clock_pins {
-  set slew [get_property $pin slew_max]
-  set worst [expr {max($worst, $slew)}]
-  if {$slew > 0.150} {
-    incr over
+  foreach master $sram_masters {
+    $master setType CORE
   }
 }
-puts [format "Clock pins %d, worst slew %.3f ns, %d over 0.150 ns" [llength $clock_pins] $worst $over]
+
+proc close_metal5_over_srams {} {
+  global sram_masters sram_covers
+  foreach master $sram_masters {
+    $master setType BLOCK
+  }
+  foreach cover $sram_covers {
+    odb::dbObstruction_destroy $cover
+  }
+}
+
+# A route that leaves overflow writes its report; an incremental one does not stop on it
+proc route_over_srams {report args} {
+  file delete -force $report
+  open_metal5_over_srams
+  global_route -congestion_report_file $report {*}$args
+  close_metal5_over_srams
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route overflow, see $report"
+  }
+}
+
+route_over_srams $build/5_groute_congestion.rpt -congestion_iterations 100 -verbose
+
+# Clock groups trimmed on the routed parasitics, then electrical repair and setup and hold at
+# both corners. The routed trunk on wide Metal4 and Metal5 is faster than the estimate, the long
+# branches to the east most, and routed detours lengthen nets that placement left within their
+# limits. As in the stock flow the changes come first and the incremental route follows the
+# legalized cells; estimating the parasitics again within an incremental route, or after cells
+# that were added without the resizer, stops the repair (EST-0104).
+set ::clock_procedures_only 1
+source flow/cts.tcl
+set dbu [$block getDbUnitsPerMicron]
+detailed_placement
+estimate_parasitics -global_routing
+report_clock_tree $clock_slew_limit
+unset_dont_touch [get_nets clock_trunk_*]
+balance_clock_groups 0.05
+set_dont_touch [get_nets clock_trunk_*]
+set before_repair [llength [$block getInsts]]
+repair_design_all_modes
+repair_timing -hold_margin 0.05 -verbose
+puts "Cells added by repair after global route: [expr {[llength [$block getInsts]] - $before_repair}]"
+global_route -start_incremental
+detailed_placement
+route_over_srams $build/5_groute_congestion_repair.rpt -end_incremental
+
+# Timing and clocks on the routed parasitics
+estimate_parasitics -global_routing
+report_corner_slack
+report_sram_clocks
+report_clock_tree $clock_slew_limit
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $build/5_groute_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \

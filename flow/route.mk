@@ -1,19 +1,34 @@
 # Clock tree and global route for notchback_ddt; included after flow/flow.mk
 
-CTS_PLACE ?= $(FLOW_BUILD)/3_place.odb
+CTS_PLACE ?= $(FLOW_BUILD)/3_scan.odb
 
-.PHONY: cts groute
+.PHONY: cts groute droute final gds
 
 cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/5_groute.odb
+droute: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/4_cts.odb: $(CTS_PLACE) flow/clock_trunk.py flow/cts.tcl flow/settings.tcl $(FLOW_SDC_FILES)
+$(FLOW_BUILD)/4_cts.odb: $(CTS_PLACE) $(call stamp,flow/clock_trunk.py flow/cts.tcl flow/settings.tcl $(FLOW_SDC_FILES))
 	@mkdir -p $(FLOW_LOGS)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD_PY) flow/clock_trunk.py $(CTS_PLACE) $(FLOW_BUILD)/4_1_trunk.odb,$(FLOW_LOGS)/4_1_trunk.log)
 	grep -E '^(segment|tap|gate)' $(FLOW_LOGS)/4_1_trunk.log
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl,$(FLOW_LOGS)/4_2_cts.log)
 	grep -E '^(Clock |SRAM clock|Hold|Setup)' $(FLOW_LOGS)/4_2_cts.log
 
-$(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/settings.tcl
+$(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/4_cts.odb $(call stamp,flow/global_route.tcl flow/cts.tcl flow/settings.tcl)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/global_route.tcl,$(FLOW_LOGS)/5_groute.log)
 	sed -n '/Final congestion report/,/^Total /p; /^\(Setup\|Hold\|Clock \)/p' $(FLOW_LOGS)/5_groute.log
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_groute.odb $(call stamp,flow/detail_route.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl,$(FLOW_LOGS)/5_route.log)
+	grep -E 'Number of violations|Total wire length|antenna|ANT-' $(FLOW_LOGS)/5_route.log | tail -n 8
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(call stamp,flow/finish.tcl flow/cts.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/finish.tcl,$(FLOW_LOGS)/6_final.log)
+	grep -E '^(Setup|Hold)' $(FLOW_LOGS)/6_final.log
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/gds.sh)
+	$(call flow_run,FLOW_BUILD=$(FLOW_BUILD) flow/gds.sh,$(FLOW_LOGS)/6_gds.log)
+	! grep -E '^\[ERROR' $(FLOW_LOGS)/6_gds.log

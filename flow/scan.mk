@@ -7,7 +7,7 @@ SCAN_SDC ?= constraints/shift.sdc
 
 scan: $(FLOW_BUILD)/3_scan.odb
 
-$(FLOW_BUILD)/3_scan.odb: $(SCAN_PLACE) flow/scan_stitch.py flow/settings.tcl $(SCAN_SDC) $(FLOW_SDC_FILES)
+$(FLOW_BUILD)/3_scan.odb: $(SCAN_PLACE) $(call stamp,flow/scan_stitch.py flow/settings.tcl $(SCAN_SDC) $(FLOW_SDC_FILES))
 	@mkdir -p $(FLOW_LOGS)
 	$(call flow_run,$(OPENROAD_PY) flow/scan_stitch.py --input $(SCAN_PLACE) --output $@ \
 		--chains $(FLOW_BUILD)/scan_chains.txt --sdc $(SCAN_SDC),$(FLOW_LOGS)/3_scan.log)

@@ -19,7 +19,7 @@ foreach master $macro_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
-set threads 4
+set threads 8
 
 # Synthesis
 set clock_period_ps 8333
@@ -51,7 +51,7 @@ set routing_adjustment 0.3
 set west_strip 80.0
 set north_margin 10.0
 set column_gap 20.0
-set channel_height 70.0
+set channel_height 100.0
 set back_gap 10.0
 set macro_halo 10.0
 set pin_side_halo 2.0

@@ -55,3 +55,13 @@ reason = "scan flops are swapped in before the power grid and chains are stitche
 name = ["fabric_rst_n"]
 modes = ["func", "mbist", "tap"]
 input_ns = [0.0, 9.0]
+
+# Power: the tracking workload, fed at the six TopMetal2 points of each rail, at one sixth, one
+# half and five sixths of the core's width on the north and south bars
+
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 385.36, 32.34], ["TopMetal2", 1135.92, 32.34], ["TopMetal2", 1886.48, 32.34],
+               ["TopMetal2", 385.36, 1506.0], ["TopMetal2", 1135.92, 1506.0], ["TopMetal2", 1886.48, 1506.0]]
+sources.VSS = [["TopMetal2", 385.36, 17.34], ["TopMetal2", 1135.92, 17.34], ["TopMetal2", 1886.48, 17.34],
+               ["TopMetal2", 385.36, 1491.0], ["TopMetal2", 1135.92, 1491.0], ["TopMetal2", 1886.48, 1491.0]]

@@ -1,0 +1,40 @@
+# Final database, DEF, netlist and parasitics, with timing on the extracted wires
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+
+read_libraries
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set ::clock_procedures_only 1
+source flow/cts.tcl
+
+check_placement
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_sdc $build/6_final.sdc
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {fill|decap|tap} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# One extraction with the platform's rules serves both corners of the own reports; sign-off
+# extracts its own at maximum and minimum RC.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_drv.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $build/6_final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $build/6_final_hold.rpt
