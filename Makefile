@@ -24,7 +24,7 @@ lock:
 	signoff lock
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD)/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb
@@ -43,6 +43,7 @@ reset-x:
 include flow/flow.mk
 include flow/scan.mk
 include flow/route.mk
+include flow/layout_checks.mk
 
 # Continuous integration: the README's test command
 

@@ -176,8 +176,10 @@ not built yet say so.
        gate simulation and mutants slow.
      - high
      - Reduced. The multipliers' carry-save levels and the Brent-Kung adder were restructured
-       (proved equal), and the runs now take about 30 s in ``make bench`` and 48 s in sign-off,
-       depending on load. Still open until sign-off's own figure is under 40 s.
+       (proved equal). On a heavily loaded machine the twelve runs, with the state RAM fault
+       run, now take 34 s of simulation in sign-off (59 s for the bench group with its build),
+       and the eleven runs of ``make bench`` take 36 s. Still open while the margin to 40 s
+       depends on load.
      - The bench group of sign-off, which times every run.
    * - DR-19
      - Seven mutants survive the bench: the rounded Doppler sum's saturation (unreachable from

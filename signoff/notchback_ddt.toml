@@ -1,12 +1,15 @@
 # Notchback-DDT sign-off configuration: the implementation's part
-include = "signoff/notchback_ddt.limits.toml"
+include = ["signoff/notchback_ddt.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 

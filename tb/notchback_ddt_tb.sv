@@ -43,6 +43,9 @@ module notchback_ddt_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int CASE_DEPTH = 1 << 18;
 
+  // CORDIC angle of P = (0, 0), the sum of atan_0 to atan_15
+  localparam logic [23:0] ZERO_ANGLE = 24'd4654801;
+
   // Check modes for report packets
   localparam int MODE_NONE = 0;
   localparam int MODE_CASE = 1;
@@ -299,6 +302,7 @@ module notchback_ddt_tb;
   bit     tap_reset_seen = 1'b0;
   bit     core_held = 1'b0;
   bit     fabric_held = 1'b0;
+  bit     test_mode_on = 1'b0;
   bit     pilot_rule_on = 1'b1;
   bit     mbist_pending = 1'b0;
   longint mbist_start_cycle = 0;
@@ -1152,13 +1156,14 @@ module notchback_ddt_tb;
   end
 
   // The core leaves reset through a two-flop synchronizer, two core_clk edges after the
-  // release, so neither stream output may rise at the first three edges after core_rst_n rises
+  // release, so neither stream output may rise at the first three edges after core_rst_n rises.
+  // Test mode bypasses the synchronizer, and test_tap checks that release itself.
   int core_release_edges = -1;
 
   always @(posedge core_clk) begin : core_release_monitor
     if (core_rst_n !== 1'b1) begin
       core_release_edges <= 0;
-    end else if (core_release_edges >= 0 && core_release_edges < 3) begin
+    end else if (core_release_edges >= 0 && core_release_edges < 3 && !test_mode_on) begin
       if (pil_ready !== 1'b0) fail($sformatf("pil_ready high %0d core edges after core_rst_n rose", core_release_edges));
       if (rpt_tvalid !== 1'b0) fail($sformatf("rpt_tvalid high %0d core edges after core_rst_n rose", core_release_edges));
       core_release_edges <= core_release_edges + 1;
@@ -1271,6 +1276,35 @@ module notchback_ddt_tb;
 
   task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
     tap_scan(1'b0, length, data_in, data_out);
+  endtask
+
+  // The same scan through the pause states: Capture to Exit1 with no shift, two cycles in Pause,
+  // a pause after pause_at bits and one more between the last bit and the update
+  task automatic tap_scan_paused(bit instruction, int length, int pause_at, logic [63:0] data_in,
+                                 output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int position = 0; position < length; position++) begin
+      tap_step(position == pause_at - 1 || position == length - 1, data_in[position], tdo);
+      data_out[position] = tdo;
+      if (position == pause_at - 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
   endtask
 
   // tap_trst_n low for one TCK cycle and released with TMS high; ends in Run-Test/Idle
@@ -2329,6 +2363,14 @@ module notchback_ddt_tb;
     logic [31:0] status;
     logic [13:0] fails;
     bit faulty;
+    logic [15:0] kp;
+    logic [15:0] kfi;
+    int zero_path;
+    logic [23:0] delay;
+    logic [23:0] doppler;
+    logic [23:0] phase;
+    logic signed [32:0] power_step;
+    logic [4:0][31:0] expected;
 
     faulty = fault_macro >= 0;
     fails = faulty ? 14'(1 << fault_macro) : 14'h0;
@@ -2372,13 +2414,60 @@ module notchback_ddt_tb;
       check_mbist_done(status, 14'h0, 3 * MARCH_CYCLES + MBIST_OVERHEAD, 3 * MARCH_CYCLES + MBIST_OVERHEAD, "MBIST without the faulty round");
       mbist_restart_model();
       mbist_start(round_of(fault_macro));
+
+      // A mailbox read that the run holds off, cancelled by a fabric reset
+      ahb_write(REG_MBOX_CMD, 32'h8000_0000 | 32'($urandom_range(63)));
+      wait_core(40);
+      fabric_reset_pulse(2, 1'b0, 12'h0, 32'h0);
+      ahb_expect(REG_MBOX_CMD, 32'h0, 32'h0000_013F, "MBOX_CMD after a fabric reset");
+
       mbist_wait(status);
       check_mbist_done(status, fails, MARCH_CYCLES + MBIST_OVERHEAD, MARCH_CYCLES + MBIST_OVERHEAD, "MBIST of the faulty round");
       mbist_restart_model();
       wait_core(200);
       pilot_rule_on = 1'b1;
+      kp = 16'($urandom());
+      kfi = 16'($urandom());
+      ahb_write(REG_GAIN_PHASE, {kfi, kp});
       restore(live, 1'b1);
       coast_once(live, count);
+
+      // The next mailbox reads return their own words
+      for (int path = 7; path >= 0; path--) begin
+        if (live & (1 << path)) begin
+          check_path_words(path);
+          break;
+        end
+      end
+
+      // A first good symbol of zeros after the restart: every sum is zero, both discriminators
+      // divide by zero and the CORDIC angle is the sum of its constants. Its first beat closes
+      // the symbol that coast_once left open, so the prediction starts after that coast.
+      for (int path = 0; path < 8; path++) begin
+        if (live & (1 << path)) begin
+          zero_path = path;
+          break;
+        end
+      end
+      for (int beat = 0; beat < 512; beat++) begin
+        push_beat(beat == 0, 9'(beat), 16'h0, 16'h0);
+      end
+      pilot_wait_done();
+      count = closed_count;
+      expect_symbol_paths(count - 1, live);
+      doppler = path_doppler[zero_path] + mulk(kfi, ZERO_ANGLE);
+      phase = path_phase[zero_path] + doppler + mulk(kp, ZERO_ANGLE);
+      delay = path_delay[zero_path] + mulk(cfg_kc, doppler);
+      power_step = 33'sd0 - $signed({1'b0, path_power[zero_path]});
+      expected[0] = {4'hA, 1'b0, 3'(zero_path), 7'b0, cfg_thr == 8'd0, 16'(count)};
+      expected[1] = {8'h00, delay};
+      expected[2] = {{8{doppler[23]}}, doppler};
+      expected[3] = {8'h00, phase};
+      expected[4] = path_power[zero_path] + 32'(power_step >>> 3);
+      expect_symbol_paths(count, 1 << zero_path, 120000);
+      if (rx_log[$].words !== expected) begin
+        fail($sformatf("zero symbol packet %s, expected %s", packet_text(rx_log[$].words), packet_text(expected)));
+      end
       return;
     end
 
@@ -2415,8 +2504,29 @@ module notchback_ddt_tb;
   // ---------------------------------------------------------------------------
   // TAP instructions and reset control
 
+  // Both functional domains held in reset at their ports, as a SCAN_CFG change requires
+  task automatic domains_reset(bit hold);
+    if (hold) begin
+      @(negedge fabric_clk);
+      #(fabric_period * 0.1);
+      fabric_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+      pilot_flush = 1'b1;
+      ingest_clear(1'b1);
+      wait_core(4);
+    end else begin
+      ahb_release_reset = 1'b1;
+      while (fabric_rst_n !== 1'b1) @(posedge fabric_clk);
+      @(negedge core_clk);
+      #(core_period * 0.3);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
   task automatic test_tap();
     logic [63:0] value;
+    logic [63:0] pattern;
+    int release_edges;
     int live;
     int count;
     int accepted;
@@ -2449,6 +2559,20 @@ module notchback_ddt_tb;
     tap_ir = IR_IDCODE;
     tap_check_idcode("IDCODE after five TMS ones");
 
+    // Pause states of both scans
+    tap_scan_paused(1'b1, 4, 2, {60'h0, IR_BYPASS}, value);
+    if (value[3:0] !== 4'b0001) fail($sformatf("IR captured %b through Pause-IR, expected 0001", value[3:0]));
+    tap_ir = IR_BYPASS;
+    pattern = {$urandom(), $urandom()};
+    tap_scan_paused(1'b0, 40, 17, pattern, value);
+    if (value[39:0] !== {pattern[38:0], 1'b0}) begin
+      fail($sformatf("BYPASS shifted %010h for %010h through Pause-DR", value[39:0], pattern[39:0]));
+    end
+    tap_scan_paused(1'b1, 4, 3, {60'h0, IR_IDCODE}, value);
+    tap_ir = IR_IDCODE;
+    tap_scan_paused(1'b0, 32, 13, 64'($urandom()), value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h through Pause-DR, expected %08h", value[31:0], IDCODE_VALUE));
+
     // MBIST_CTRL captures its mask; no start without the start bit
     tap_instruction(IR_MBIST_CTRL);
     tap_data(5, {59'h0, 4'hA, 1'b0}, value);
@@ -2459,6 +2583,37 @@ module notchback_ddt_tb;
     tap_instruction(IR_MBIST_STATUS);
     tap_data(32, 64'($urandom()), value);
     if (value[31:0] !== 32'h0) fail($sformatf("MBIST_STATUS %08h without a start", value[31:0]));
+
+    // Test mode, set with both domains held at their ports
+    domains_reset(1'b1);
+    tap_scan_cfg(1'b1, 1'b0);
+    tap_data(2, {62'h0, 2'b01}, value);
+    if (value[1:0] !== 2'b01) fail($sformatf("SCAN_CFG captured %b, expected 01", value[1:0]));
+    test_mode_on = 1'b1;
+    domains_reset(1'b0);
+
+    // The core reset synchronizer is bypassed, so pil_ready is high by the second edge
+    release_edges = 0;
+    while (pil_ready !== 1'b1 && release_edges < 4) begin
+      @(posedge core_clk);
+      release_edges++;
+    end
+    if (release_edges > 2) fail($sformatf("pil_ready low %0d core edges after a release in test mode", release_edges));
+
+    // No MBIST start while test mode holds the memory enables low
+    mbist_start(4'hF);
+    // The start is ignored, so the bench must not expect the restart that follows a run
+    mbist_pending = 1'b0;
+    wait_core(200);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(32, 64'($urandom()), value);
+    if (value[31:0] !== 32'h0) fail($sformatf("MBIST_STATUS %08h after a start in test mode", value[31:0]));
+
+    domains_reset(1'b1);
+    tap_scan_cfg(1'b0, 1'b0);
+    test_mode_on = 1'b0;
+    domains_reset(1'b0);
+    wait_core(20);
 
     // reset_hold holds the core and the fabric in reset until it clears
     live = 1 << $urandom_range(7);

@@ -20,6 +20,7 @@ runs=(
   "+test=resets +seed=11"
   "+test=mbist +case=damaged +seed=2"
   "+test=mbist +mem_fault=9:301:17:1 +seed=4"
+  "+test=mbist +mem_fault=13:7:40:1 +seed=8"
   "+test=tap +seed=6"
 )
 
