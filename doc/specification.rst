@@ -846,10 +846,12 @@ core's west end and ``fabric_rst_n`` 40 um from its east end. The macros' ``A_DL
 tied high, as their datasheet asks. ``make check-floorplan`` checks these rules on the placed
 database, and fails on a copy with a rotated macro and a misplaced pin.
 
-Signals route on Metal1 to Metal5, and over a macro only on Metal5. A global routing trial
-outside the flow gives 86 overflows, at the east end of channel B and on nets that cross the
-field. The global router also takes Metal5 over the SRAMs as blocked, because of the SRAMs' own
-Metal4 obstructions, so routing over the macros adds no capacity yet.
+Signals route on Metal2 to Metal5, and over a macro only on Metal5. The global router takes a
+layer above a block's highest obstruction as blocked, so the SRAMs' Metal4 obstructions would
+close Metal5 over the whole field. The global route stage therefore treats the SRAMs as plain
+cells under a Metal4 obstruction of their own outline while it routes, and restores them before
+the database is written. With 69.48 um channels the global route ended with 36 overflows after
+100 extra iterations, at the east end of channel B. With 99.72 um channels it ends with none.
 
 Read path budget
 ~~~~~~~~~~~~~~~~

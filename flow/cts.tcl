@@ -12,6 +12,36 @@ proc clock_pins {} {
   return $pins
 }
 
+# Every input on a clock net, from each clock's port through each cell that passes the clock on
+proc clock_tree_inputs {} {
+  global block
+  set inputs {}
+  set queue {}
+  set seen {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend queue [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    }
+  }
+  while {[llength $queue]} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+      lappend inputs $pin
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          lappend queue [get_full_name [get_nets -of_objects $output]]
+        }
+      }
+    }
+  }
+  return $inputs
+}
+
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -27,14 +57,16 @@ proc add_clock_buffer {name master_name input_net location} {
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm X] connect $output_net
   return $output_net
 }
 
 # Long leaf wires: far sinks of a clock net, in groups that lie together, get a buffer of their
-# own near them. The tree stops at eight sinks a region without buffering the last wires, which
+# own near them, or one step of at most the reach towards them, so that a long wire such as a
+# clock port's to its root buffer gets a chain of repeaters over the rounds. A buffer that
+# drives such a net is made the strongest first. The tree stops at eight sinks a region without buffering the last wires, which
 # leaves clock gates (few and far apart) and registers placed next to their data rather than
 # their clock (a bank's valid flag in the west strip) with up to 300 ps of clock slew.
 set repeaters 0
@@ -42,20 +74,33 @@ proc split_long_clock_nets {limit reach} {
   global block dbu repeaters
   set count 0
   set nets {}
-  foreach pin [clock_pins] {
+  foreach pin [clock_tree_inputs] {
     if {[get_property $pin slew_max] > $limit} {
       lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
     }
   }
   foreach net [lsort -unique $nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match clock_trunk_* [$net getName]]} {
+    if {[string match clock_trunk_* [$net getName]]} {
       continue
     }
-    lassign [location_of $driver] driver_x driver_y
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [location_of $driver] driver_x driver_y
+      set master [[$driver getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_buf_16"} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr count
+      }
+    } elseif {[llength [$net getBTerms]]} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      continue
+    }
     set far {}
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
         continue
       }
       lassign [location_of $iterm] x y
@@ -84,10 +129,14 @@ proc split_long_clock_nets {limit reach} {
         incr sum_x [lindex $item 1]
         incr sum_y [lindex $item 2]
       }
-      set x [expr {$driver_x + int(0.8 * ($sum_x / [llength $group] - $driver_x))}]
-      set y [expr {$driver_y + int(0.8 * ($sum_y / [llength $group] - $driver_y))}]
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      set span [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+      set step [expr {$span > 0 ? min(0.8, $reach * $dbu / double($span)) : 0.8}]
+      set x [expr {$driver_x + int($step * ($center_x - $driver_x))}]
+      set y [expr {$driver_y + int($step * ($center_y - $driver_y))}]
       incr count
-      incr repeaters
+      while {[$block findInst clock_repeater_[incr repeaters]] ne "NULL"} {}
       set output [add_clock_buffer clock_repeater_$repeaters sg13g2_buf_8 $net [list $x $y]]
       foreach item $group {
         set iterm [lindex $item 3]
@@ -438,7 +487,7 @@ proc report_clock_tree {limit} {
       [get_name $clock] [llength $latencies] $low $high \
       [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [expr {$high - $low}]]
   }
-  set pins [clock_pins]
+  set pins [clock_tree_inputs]
   set worst 0.0
   set over 0
   foreach pin $pins {
@@ -449,7 +498,7 @@ proc report_clock_tree {limit} {
       puts [format "Clock slew %.3f ns at %s" $slew [get_full_name $pin]]
     }
   }
-  puts [format "Clock pins %d, worst slew %.3f ns, %d over %.3f ns" [llength $pins] $worst $over $limit]
+  puts [format "Clock tree inputs %d, worst slew %.3f ns, %d over %.3f ns" [llength $pins] $worst $over $limit]
 }
 
 proc cell_area {insts} {
@@ -517,7 +566,7 @@ estimate_parasitics -placement
 
 puts "Clock fanout buffers: [split_wide_clock_nets 8]"
 estimate_parasitics -placement
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5 6} {
   set added [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]
   puts "Clock repeaters, round $round: $added"
   if {$added == 0} {

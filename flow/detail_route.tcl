@@ -14,6 +14,9 @@ if {![grt::have_routes]} {
   error "5_groute.odb carries no global route"
 }
 
+# The trunk is held against the resizer, but antenna diodes must reach it too
+unset_dont_touch [get_nets clock_trunk_*]
+
 # Diodes against the global route's wires
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
@@ -27,6 +30,7 @@ global_connect
 set route_args [list -output_drc $build/5_route_drc.rpt -output_maze $build/5_route_maze.log \
   -or_seed 1 -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+write_db $build/5_2_route.odb
 
 # Antenna rounds on the routed wires; each reroutes only the touched nets
 foreach round {1 2 3} {
@@ -34,7 +38,7 @@ foreach round {1 2 3} {
     break
   }
   remove_fillers
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas -iterations 1 -ratio_margin 30
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args

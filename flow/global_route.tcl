@@ -90,7 +90,12 @@ set before_repair [llength [$block getInsts]]
 repair_design_all_modes
 repair_timing -hold_margin 0.05 -verbose
 puts "Cells added by repair after global route: [expr {[llength [$block getInsts]] - $before_repair}]"
+
+# Clock wires that the route took round the macros get repeaters in the last incremental
+# round. Cells added outside the resizer end its work in this session (EST-0104), so this
+# comes after the repair.
 global_route -start_incremental
+puts "Clock repeaters after global route: [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]"
 detailed_placement
 route_over_srams $build/5_groute_congestion_repair.rpt -end_incremental
 
