@@ -71,10 +71,10 @@ proc route_over_srams {report args} {
 
 route_over_srams $build/5_groute_congestion.rpt -congestion_iterations 100 -verbose
 
-# Clock groups trimmed on the routed parasitics, then electrical repair and setup and hold at
-# both corners. The routed trunk on wide Metal4 and Metal5 is faster than the estimate, the long
-# branches to the east most, and routed detours lengthen nets that placement left within their
-# limits. As in the stock flow the changes come first and the incremental route follows the
+# Electrical repair and setup and hold at both corners on the routed parasitics. The clock
+# groups are not trimmed again here, because a delay buffer at a tap also delays the gated
+# groups below it, and on the routed estimate that took the latest registers to 3.3 ns. As in
+# the stock flow the changes come first and the incremental route follows the
 # legalized cells; estimating the parasitics again within an incremental route, or after cells
 # that were added without the resizer, stops the repair (EST-0104).
 set ::clock_procedures_only 1
@@ -83,9 +83,6 @@ set dbu [$block getDbUnitsPerMicron]
 detailed_placement
 estimate_parasitics -global_routing
 report_clock_tree $clock_slew_limit
-unset_dont_touch [get_nets clock_trunk_*]
-balance_clock_groups 0.05
-set_dont_touch [get_nets clock_trunk_*]
 set before_repair [llength [$block getInsts]]
 repair_design_all_modes
 repair_timing -hold_margin 0.05 -verbose
