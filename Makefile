@@ -43,6 +43,7 @@ reset-x:
 include flow/flow.mk
 include flow/scan.mk
 include flow/route.mk
+include flow/sim_checks.mk
 include flow/layout_checks.mk
 
 # Continuous integration: the README's test command

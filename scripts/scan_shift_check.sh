@@ -8,65 +8,47 @@ database=$flow_build/3_scan.odb
 chains=$flow_build/scan_chains.txt
 build=$flow_build/scan_shift
 length_offset=0
+activity=
+activity_cycles=200
 while [[ $# -gt 0 ]]; do
   case $1 in
     --db) database=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --length-offset) length_offset=$2; shift 2 ;;
+    --activity) activity=$2; shift 2 ;;
+    --activity-cycles) activity_cycles=$2; shift 2 ;;
     *) echo "scan_shift_check: unknown option $1"; exit 2 ;;
   esac
 done
 cd "$root"
 mkdir -p "$build"
-liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-# Netlist without physical-only cells
-if [[ ! "$build/netlist.v" -nt "$database" ]]; then
-  start=$SECONDS
-  cat > "$build/netlist.tcl" <<EOF
-read_db $database
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [\$library getMasters] {
-    if {[regexp {fill|decap|tap} [\$master getName]]} {
-      lappend physical [\$master getName]
-    }
-  }
-}
-puts "Left out of the netlist: \$physical"
-write_verilog -remove_cells \$physical $build/netlist.v
-EOF
-  openroad -no_init -exit "$build/netlist.tcl" > "$build/netlist.log" 2>&1 || { tail -20 "$build/netlist.log"; exit 1; }
-  echo "netlist: $((SECONDS - start)) s"
-fi
-
-# Cell models from Liberty functions; the clock gate, which Liberty leaves out, comes with the bench
-if [[ ! "$build/cells.v" -nt "$liberty" ]]; then
-  yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $build/cells.v" \
-    > "$build/cells.log" 2>&1 || { cat "$build/cells.log"; exit 1; }
-fi
-used=$(grep -oE '^ *sg13g2_[a-z0-9_]+ ' "$build/netlist.v" | sort -u)
-for cell in $used; do
-  if ! grep -q "^module $cell(" "$build/cells.v" && ! grep -q "^module $cell " tb/scan_shift_tb.sv; then
-    echo "scan_shift_check: no model for $cell"
-    exit 1
-  fi
-done
+"$root/scripts/gate_netlist.sh" "$database" "$build"
 
 sources=("$build/netlist.v" "$build/cells.v" tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
-         tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/scan_shift_tb.sv)
-binary=$build/obj/scan_shift
+         tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/gate_cells.sv tb/scan_shift_tb.sv)
+
+# The activity run shifts random data and needs a traced build of its own
+objects=$build/obj
+trace=()
+if [[ -n $activity ]]; then
+  objects=$build/obj_trace
+  trace=(--trace-vcd --trace-underscore)
+fi
+binary=$objects/scan_shift
 stale=0
 for source in "${sources[@]}"; do
   [[ "$binary" -nt "$source" ]] || stale=1
 done
+echo "${trace[*]}" | cmp -s - "$objects.options" || stale=1
 if [[ $stale == 1 ]]; then
   start=$SECONDS
   verilator --binary --timing --timescale 1ns/1ps -j 3 --threads 1 -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-LATCH -Wno-COMBDLY \
-    --x-initial unique --Mdir "$build/obj" --top-module scan_shift_tb -o scan_shift \
-    "${sources[@]}" > "$build/compile.log" 2>&1 || { grep -m 20 "%Error" "$build/compile.log"; exit 1; }
+    --x-initial unique "${trace[@]}" --Mdir "$objects" --top-module scan_shift_tb -o scan_shift \
+    "${sources[@]}" > "$objects.log" 2>&1 || { grep -m 20 "%Error" "$objects.log"; exit 1; }
+  echo "${trace[*]}" > "$objects.options"
   echo "compile: $((SECONDS - start)) s"
 fi
 
@@ -83,15 +65,20 @@ for c in $(seq 0 7); do
 done
 
 log=$build/shift.log
+run=(+length_offset="$length_offset")
 if [[ $length_offset != 0 ]]; then
   log=$build/shift_offset$length_offset.log
 fi
+if [[ -n $activity ]]; then
+  log=$build/shift_activity.log
+  run+=(+random +activity="$activity" +activity_cycles="$activity_cycles")
+fi
 start=$SECONDS
 status=0
-"$binary" +verilator+rand+reset+2 +verilator+seed+7 "${lengths[@]}" +length_offset="$length_offset" \
+"$binary" +verilator+rand+reset+2 +verilator+seed+7 "${lengths[@]}" "${run[@]}" \
   > "$log" 2>&1 || status=$?
 echo "shift: $((SECONDS - start)) s"
-grep -E "^(chain|SCAN_)" "$log" | head -40
+grep -E "^(chain|SCAN_|ACTIVITY)" "$log" | head -40
 if [[ $status != 0 ]] || ! grep -q "^SCAN_SHIFT PASS" "$log"; then
   echo "scan_shift_check: FAIL"
   exit 1

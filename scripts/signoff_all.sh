@@ -5,6 +5,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 config=${SIGNOFF_CONFIG:-signoff/notchback_ddt.toml}
+flow_build=${FLOW_BUILD:-build/flow}
 summary=${SUMMARY:-build/signoff_summary.txt}
 mkdir -p "$(dirname "$summary")" build/logs
 : > "$summary"
@@ -23,10 +24,11 @@ step() {
   fi
 }
 
-step signoff signoff run "$config"
+# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv
+step signoff signoff run "$config" -D flow="$flow_build" ${SIGNOFF_ARGS:-}
 grep -E '^SIGNOFF ' build/logs/signoff_signoff.log | tail -n 1 | sed 's/^/  verdict: /' | tee -a "$summary"
 step reset-x make reset-x
-step layout-checks make layout-checks
-step sim-checks make sim-checks
+step layout-checks make layout-checks FLOW_BUILD="$flow_build"
+step sim-checks make sim-checks FLOW_BUILD="$flow_build"
 
 exit $failed

@@ -68,3 +68,10 @@ sources.VDD = [["TopMetal2", 385.36, 32.34], ["TopMetal2", 1135.92, 32.34], ["To
                ["TopMetal2", 385.36, 1506.0], ["TopMetal2", 1135.92, 1506.0], ["TopMetal2", 1886.48, 1506.0]]
 sources.VSS = [["TopMetal2", 385.36, 17.34], ["TopMetal2", 1135.92, 17.34], ["TopMetal2", 1886.48, 17.34],
                ["TopMetal2", 385.36, 1491.0], ["TopMetal2", 1135.92, 1491.0], ["TopMetal2", 1886.48, 1491.0]]
+
+# Scan lockup latches, one where a chain passes from one clock tree to the other
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low, added by the scan stage"

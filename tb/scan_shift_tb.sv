@@ -102,10 +102,13 @@ module scan_shift_tb;
   endtask
 
   // Pattern of chain c at shift cycle k: 0011 shifted by c, a gap of zeros longer than any
-  // chain, and one walking one whose place differs from chain to chain
+  // chain, and one walking one whose place differs from chain to chain. With +random the
+  // pattern is random data over two chain lengths, as a tester's fill shifts.
   int lengths [CHAINS];
   int longest;
   int pattern_end;
+  bit random_fill;
+  logic [CHAINS-1:0] fill [];
 
   function automatic logic pattern(int c, int k);
     int one_at;
@@ -114,10 +117,14 @@ module scan_shift_tb;
       return 1'b0;
     end
     if (k < pattern_end) begin
-      return logic'(((k + c) >> 1) & 1);
+      return random_fill ? fill[k][c] : logic'(((k + c) >> 1) & 1);
     end
     return k == one_at;
   endfunction
+
+  // Activity window for the power run: from the cycle in which every chain holds random data
+  string activity = "";
+  int    activity_cycles = 200;
 
   initial begin
     logic [31:0] captured;
@@ -139,7 +146,18 @@ module scan_shift_tb;
     if (!$value$plusargs("length_offset=%d", length_offset)) begin
       length_offset = 0;
     end
-    pattern_end = longest + 40;
+    random_fill = $test$plusargs("random");
+    void'($value$plusargs("activity=%s", activity));
+    void'($value$plusargs("activity_cycles=%d", activity_cycles));
+    if (activity != "" && !random_fill) begin
+      $display("SCAN_SHIFT FAIL: +activity needs +random");
+      $fatal(1);
+    end
+    pattern_end = random_fill ? 2 * longest + 40 : longest + 40;
+    fill = new[pattern_end];
+    foreach (fill[k]) begin
+      fill[k] = CHAINS'($urandom());
+    end
     cycles = pattern_end + 2 * longest + 8 + 3 * CHAINS + 16;
 
     // TAP reset, released with TMS high, then test_mode = 1 and reset_hold = 0 in SCAN_CFG
@@ -175,6 +193,16 @@ module scan_shift_tb;
       ones[c] = 0;
     end
     for (int k = 0; k < cycles; k++) begin
+      if (activity != "" && k == longest) begin
+        $dumpfile(activity);
+        $dumpvars(0, dut);
+        $display("ACTIVITY window from %0.3f ns, shift cycle %0d, %0d shift cycles", $realtime, k,
+                 activity_cycles);
+      end
+      if (activity != "" && k == longest + activity_cycles) begin
+        $display("ACTIVITY window ends at %0.3f ns", $realtime);
+        break;
+      end
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = pattern(c, k);
       end
@@ -204,7 +232,7 @@ module scan_shift_tb;
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d: length %0d, %0d bits checked, %0d mismatches, walking one seen %0d times", c,
                lengths[c] + length_offset, checked[c], errors[c], ones[c]);
-      if (errors[c] != 0 || ones[c] != 1 || checked[c] < 2 * longest) begin
+      if (errors[c] != 0 || (activity == "" && (ones[c] != 1 || checked[c] < 2 * longest))) begin
         failed++;
       end
     end
@@ -215,25 +243,5 @@ module scan_shift_tb;
     $display("SCAN_SHIFT PASS");
     $finish;
   end
-
-endmodule
-
-// The kit's clock gate, which Liberty gives as a state table: its latch is open while CLK is low
-module sg13g2_slgcp_1 (
-  output logic GCLK,
-  input  logic GATE,
-  input  logic CLK,
-  input  logic SCE
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = GATE | SCE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
 
 endmodule
