@@ -55,8 +55,8 @@ ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorpl
 signoff: $(BUILD)/flow/6_final.gds
 	scripts/signoff_all.sh
 
-# Layout picture of the placed design for the README and runs/
+# Layout picture of the final design for the README and runs/
 
-picture: $(BUILD)/flow/3_place.odb
-	openroad -python -exit scripts/layout_boxes.py $(BUILD)/flow/3_place.odb $(BUILD)/flow/3_place.boxes
-	klayout -zz -rd boxes=$(BUILD)/flow/3_place.boxes -rd png=runs/3_place.png -r scripts/layout_png.py
+picture: $(BUILD)/flow/6_final.odb
+	openroad -python -exit scripts/layout_boxes.py $(BUILD)/flow/6_final.odb $(BUILD)/flow/6_final.boxes
+	klayout -zz -rd boxes=$(BUILD)/flow/6_final.boxes -rd png=runs/6_final.png -r scripts/layout_png.py

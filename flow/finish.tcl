@@ -4,7 +4,9 @@ set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
 read_libraries
-read_db $build/5_route.odb
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_route"}]
+set final [expr {[info exists ::env(FINISH_OUTPUT)] ? $::env(FINISH_OUTPUT) : "6_final"}]
+read_db $build/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -14,9 +16,9 @@ set ::clock_procedures_only 1
 source flow/cts.tcl
 
 check_placement
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_sdc $build/6_final.sdc
+write_db $build/$final.odb
+write_def $build/$final.def
+write_sdc $build/$final.sdc
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -25,16 +27,16 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $build/6_final.v
+write_verilog -remove_cells $physical $build/$final.v
 
 # One extraction with the platform's rules serves both corners of the own reports; sign-off
 # extracts its own at maximum and minimum RC.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_spef $build/$final.spef
+read_spef $build/$final.spef
 report_corner_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_drv.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${final}_drv.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-  -digits 3 > $build/6_final_setup.rpt
+  -digits 3 > $build/${final}_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
-  -digits 3 > $build/6_final_hold.rpt
+  -digits 3 > $build/${final}_hold.rpt

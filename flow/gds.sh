@@ -3,6 +3,7 @@
 set -euo pipefail
 
 build=${FLOW_BUILD:-build/flow}
+final=${FINISH_OUTPUT:-6_final}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 python=${PYTHON_EXE:-python3}
@@ -16,7 +17,7 @@ cp "$platform/lef/sg13g2_tech.lef" "$build/klayout_tech.lef"
   --reference-dir "$build" --map-files "$platform/sg13g2.map"
 
 GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-  klayout -zz -rd design_name=notchback_ddt -rd in_def="$build/6_final.def" \
+  klayout -zz -rd design_name=notchback_ddt -rd in_def="$build/$final.def" \
   -rd in_files="$platform/gds/sg13g2_stdcell.gds $sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds" \
-  -rd seal_file="" -rd out_file="$build/6_final.gds" -rd tech_file="$build/klayout.lyt" \
+  -rd seal_file="" -rd out_file="$build/$final.gds" -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"

@@ -2,7 +2,8 @@
 
 LAYOUT_DB ?= $(FLOW_BUILD)/6_final.odb
 LAYOUT_GDS ?= $(FLOW_BUILD)/6_final.gds
-# With spef the clock runs read $(FLOW_BUILD)/6_final.spef, the one extraction of the final
+LAYOUT_SPEF ?= $(FLOW_BUILD)/6_final.spef
+# With spef the clock runs read $(LAYOUT_SPEF), the one extraction of the final
 # stage at every corner, and with placement they estimate the parasitics of a database that is
 # not routed yet
 LAYOUT_PARASITICS ?= spef
@@ -12,8 +13,8 @@ LAYOUT_LOGS := $(FLOW_LOGS)/layout_checks
 LAYOUT_SUMMARY := $(FLOW_BUILD)/layout_checks.txt
 PYTHON_EXE ?= python3
 
-layout_spef = $(if $(filter placement,$(LAYOUT_PARASITICS)),,$(FLOW_BUILD)/6_final.spef)
-layout_parasitics = $(if $(filter placement,$(LAYOUT_PARASITICS)),placement,$(FLOW_BUILD)/6_final.spef)
+layout_spef = $(if $(filter placement,$(LAYOUT_PARASITICS)),,$(LAYOUT_SPEF))
+layout_parasitics = $(if $(filter placement,$(LAYOUT_PARASITICS)),placement,$(LAYOUT_SPEF))
 layout_clock = FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CORNER=$(1) LAYOUT_MODE=$(2) \
 	LAYOUT_PARASITICS=$(call layout_parasitics,$(1))
 

@@ -2,7 +2,7 @@
 
 CTS_PLACE ?= $(FLOW_BUILD)/3_scan.odb
 
-.PHONY: cts groute droute final gds
+.PHONY: cts groute droute final gds eco
 
 cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/5_groute.odb
@@ -32,3 +32,18 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(call stamp,flow/finish.tc
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/gds.sh)
 	$(call flow_run,FLOW_BUILD=$(FLOW_BUILD) flow/gds.sh,$(FLOW_LOGS)/6_gds.log)
 	! grep -E '^\[ERROR' $(FLOW_LOGS)/6_gds.log
+
+# Timing ECO on the routed database, finished and streamed as 7_final
+eco: $(FLOW_BUILD)/7_final.gds
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/eco.tcl flow/cts.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl,$(FLOW_LOGS)/7_eco.log)
+	grep -E '^(Setup|Hold|ECO)' $(FLOW_LOGS)/7_eco.log
+
+$(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_eco.odb $(call stamp,flow/finish.tcl flow/cts.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) FINISH_INPUT=7_eco FINISH_OUTPUT=7_final $(OPENROAD) flow/finish.tcl,$(FLOW_LOGS)/7_final.log)
+	grep -E '^(Setup|Hold)' $(FLOW_LOGS)/7_final.log
+
+$(FLOW_BUILD)/7_final.gds: $(FLOW_BUILD)/7_final.odb $(call stamp,flow/gds.sh)
+	$(call flow_run,FLOW_BUILD=$(FLOW_BUILD) FINISH_OUTPUT=7_final flow/gds.sh,$(FLOW_LOGS)/7_gds.log)
+	! grep -E '^\[ERROR' $(FLOW_LOGS)/7_gds.log

@@ -36,6 +36,8 @@ with open(sys.argv[2], "w") as out:
     out.write(f"core {core.xMin()} {core.yMin()} {core.xMax()} {core.yMax()}\n")
 
     for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
         box = inst.getBBox()
         out.write(f"{unit_of(inst)} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
 

@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+final = "6_final"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 # Modes
 
