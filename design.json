@@ -56,12 +56,12 @@
     {
       "port": "fabric_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "tap_trst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

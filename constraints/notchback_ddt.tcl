@@ -143,10 +143,13 @@ if {$scan_mode} {
     set_input_delay {*}$core_outside -max 16.0 [get_ports core_rst_n]
     set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 } else {
-    # scan_in only reaches scan inputs of flops, which scan_en = 0 leaves unused outside the scan modes
-    set_false_path -from [get_ports scan_in*]
-    # scan_out carries the chain ends, which are only read in the scan modes
-    set_false_path -to [get_ports scan_out*]
+    # Outside the scan modes the scan pins are quiet tester pins: scan_in only reaches the scan
+    # inputs of flops, which scan_en = 0 leaves unused, and scan_out is read by nobody. They get
+    # the pilot stream's budget, so that every port is constrained.
+    set_input_delay {*}$core_outside -max $pilot_budget [get_ports scan_in*]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+    set_output_delay {*}$core_outside -max $pilot_budget $scan_outputs
+    set_output_delay {*}$core_outside -min 0.0 $scan_outputs
     # core_rst_n is asynchronous and enters through its two-flop synchronizer; bounded by one core period
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
     # the synchronizer absorbs the release, so hold has no meaning here

@@ -4,7 +4,7 @@ Notchback-DDT design review
 The plan was reviewed before design work by working concrete cases through it, and each case
 below failed on the plan as it then stood. DR-1 to DR-8 come from the review of the first plan
 and DR-9 to DR-13 from the review of the plan with those fixes folded in.
-*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-19
+*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-20
 are weaknesses of the design as built, found by reasoning and with the reference model. They
 are open, and their fix column gives the reason why no fix has been made yet.
 
@@ -190,6 +190,14 @@ not built yet say so.
      - low
      - Open. Each wants a sharper test; both bars are met (26 of 30 overall).
      - The mutants group of sign-off.
+   * - DR-20
+     - The SCAN_CFG reset hold of the TAP resets the AHB-Lite slave directly, and its release
+       comes from the TCK domain, not synchronous to ``fabric_clk``. A transfer in the fabric
+       cycle of the release can find the slave half out of reset.
+     - low
+     - Open. The crossing list takes it on its reason (the host releases the hold with no bus
+       transfer to the block); a release synchronizer in the fabric domain would close it.
+     - The crossings group of sign-off (listed as scheme other, not verified).
 
 The first review also added a holding register for the Doppler sum, which keeps bin k's sum
 while the accumulator restarts for bin k + 1, and re-added the unit estimates.

@@ -923,11 +923,12 @@ test-enable pins, for the repair after the clock tree. Routed timing is not buil
 Clock tree
 ----------
 
-The clock tree is not built yet, and this section gives the plan for it. ``core_clk`` enters at
-the southwest corner, where the demodulator's clock root sits, while most of its loads lie
-east. A trunk of placed buffers on Metal4 and Metal5, with double width and
-spacing, runs from the root to three taps: the pin channels of the macro field, the lanes and
-the east logic. Below the taps, clusters have at most eight sinks, the Liberty fanout limit.
+``core_clk`` enters at the southwest corner, where the demodulator's clock root sits, while
+most of its loads lie east. A trunk of placed buffers on Metal4 and Metal5, with double width
+and spacing, runs from the root to its taps: the west strip, the pin channels of the macro
+field, the lanes, the tracker, the MBIST controller and the east logic. Below the taps, clusters
+have at most eight sinks, the Liberty fanout limit. Clock repeaters then split long leaf wires,
+and each SRAM's clock pin hangs on the tree about 0.42 ns ahead of its read-data registers.
 
 We estimate the slow-corner insertion delay at 1.0 ns of trunk, 0.6 ns for four tree levels
 and 0.3 ns for a clock gate, about 1.9 ns against the specification's 3.0 ns. The skew at the
@@ -938,8 +939,10 @@ of their own.
 The clock slew limit is 150 ps at the slow corner, the corner where slew is worst, and not at
 the typical corner. The tree is sized to meet it at the slow corner, and its slew is measured at
 every clock pin of the tree (buffers, gates, muxes and register clock pins) at every corner and
-in every mode on the final layout. A pin over the limit fails sign-off. The measurement comes
-with the clock tree stage.
+in every mode on the final layout (``make layout-checks``). A pin over the limit fails
+sign-off. The first full pass misses all three figures (insertion 3.201 ns, skew 1.343 ns with
+the macro taps, 52 pins over 150 ps at the slow corner), as the run record *First full pass*
+gives.
 
 Power grid
 ----------

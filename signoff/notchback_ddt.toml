@@ -1,5 +1,5 @@
 # Notchback-DDT sign-off configuration: the implementation's part
-include = ["signoff/notchback_ddt.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/notchback_ddt.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 
@@ -60,6 +60,14 @@ name = ["fabric_rst_n"]
 modes = ["func", "mbist", "tap"]
 input_ns = [0.0, 9.0]
 
+# Outside the scan modes the scan pins are quiet tester pins with the pilot stream's budget
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist", "tap"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
 # Power: the tracking workload, fed at the six TopMetal2 points of each rail, at one sixth, one
 # half and five sixths of the core's width on the north and south bars
 
@@ -76,3 +84,10 @@ sources.VSS = [["TopMetal2", 385.36, 17.34], ["TopMetal2", 1135.92, 17.34], ["To
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while the clock is low, added by the scan stage"
+
+# AHB-Lite inputs that the slave does not need
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves every transfer alike, so burst kind and protection carry nothing it needs, and HTRANS[0] only tells SEQ from NONSEQ, which it treats the same"

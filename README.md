@@ -8,57 +8,93 @@ paths once a symbol. Each path's state leaves on a 32-bit AXI4-Stream; configura
 AHB-Lite slave; an IEEE 1149.1 TAP starts the March C- MBIST and sets up scan. It is one flat
 level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MAC lanes.
 
-![Placed design](runs/3_place.png)
+![Routed design](runs/6_final.png)
 
-Placed design (`make place`, `make picture`): the macro field in the west with channels A and B,
-bank 12 and the state RAM in row 5, lanes (blue), tracker (orange), bank read-data registers
-(red) fixed at the SRAM pins.
+Routed design of the first full pass (`make droute final gds`, `make picture`): the macro field
+in the west with channels A and B, bank 12 and the state RAM in row 5, lanes (blue), tracker
+(orange), bank logic (green), read-data registers (red) fixed at the SRAM pins.
 
-The design is **not signed off**. It has been taken through placement and scan stitching only;
-the clock tree, routing, GDS and the full `signoff run` come next.
+The design is **not signed off**. The first full pass has taken it to a routed GDS and through
+sign-off in every mode, and sign-off fails (see the table and the open items below).
 
-## Targets and results
+## Results of the first full pass
 
-Figures come from the run named in each row, at commit `c1dc1e3` (the CI run of that commit for
-synthesis, floorplan and placement). The per-unit counts in the specification come from the
-first synthesis, two commits earlier, before the multipliers were restructured.
+The layout is the one that `make cts groute droute final gds` built in a build folder of its
+own from the flow scripts of commit `65933ba` (the frozen RTL, synthesis and placement of
+`61379d3`). Sign-off read it with the configuration and constraints of this README's commit;
+they differ from `65933ba` in the crossing list, two allowances, the scan ports' zero budget
+outside the scan modes and the asynchronous reset flags in `design.json`, none of which moves
+the layout. Sign-off ran as six `signoff run --only` groups side by side (each verdict
+therefore reads PARTIAL or FAIL), and the re-runs after those configuration fixes are named
+below. The full `make signoff`, which runs them all in one `signoff run`, has not been run end
+to end yet.
 
-| target | specification | measured | run |
+| check or target | limit | first full pass | run |
 |---|---|---|---|
-| core clock, slow corner | 120 MHz (8.333 ns) | +0.161 ns worst setup slack, placed, ideal clocks | `make place` |
-| SRAM read into read-data registers | 8.333 ns | +1.03 ns slack, placed | `make place` |
-| symbol throughput | at most 108,000 cycles | 93,077 cycles (`FIGURE symbol_cycles`) | bench `+test=workload` |
-| full MBIST run | under 50,000 cycles | 20,495 cycles | bench `+test=mbist` |
-| cells | about 32,000 (ceiling 64,000) | 49,161 without ABC buffers, LANES = 2 | `make synth` |
-| macro area | at least 1,086,800 um2 | 1,086,848 um2 | `make floorplan` |
-| outline | 3:2 at 53% | 2,251.68 x 1,500.66 um core, 53.0%, die 2,271.84 x 1,523.34 um | `make floorplan` |
-| constraints in every mode | sign-off limits | PARTIAL (sdc, constrained, exceptions pass) | `signoff run --early` |
-| hold before the clock tree | | -0.761 ns at the fast corner (not repaired yet) | `make place` |
-| testbench | all runs pass, under 40 s | 11 of 11 pass; 29.6 s in `make bench`, 48 s in signoff | `signoff run --only bench` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 overall, control bar met | `signoff run --only mutants` |
-| control outputs after reset | never unknown | pass | `make reset-x` |
-| LANES = 2, 3, 4 | same packets as the model | pass (93,077 / 62,213 / 46,843 cycles) | `make lanes` |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | 2.137 to 2.645 ns, 0.508 ns (trial tree on an earlier placement, estimated wires; not yet on the final layout) | `make cts` |
-| hold buffers | under 10% of cell area | 0.67% (same trial, func mode only) | `make cts` |
-| static IR drop | 1.6% per rail | not built yet | |
-| scan chains | eight, equal within one flop, hops under 250 um | 796 / 795 flops, longest hop 104.9 um, shift passes on every chain (placed netlist, before the clock tree) | `make scan scan-shift` |
-| DRC, LVS | clean | not built yet | |
+| lock, design | | pass | `--only` project group |
+| bench | all runs pass, 40 s | 12 of 12 pass | project group |
+| coverage | 90% lines and branches | 99.885% lines, 99.792% branches | project group |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | project group |
+| gatesim | every run on both netlists, four starts | 24 of 24 | gatesim group |
+| size, equiv | | pass | logic group |
+| rtl | final netlist equals the RTL | **FAIL**: 1,927 of 6,843 registers and 851 of 2,306 macro inputs not shown equal (10 registers differ in random runs) | logic group, re-run `rtl2` |
+| structure, crossings | | pass after the lockup latches, three unread AHB-Lite inputs and the crossing list were written down (they failed in the first run) | re-run `cross2` |
+| placement, macros, grid, antenna | | pass | layout group |
+| routing | no marker, open or short | pass, 0 router violations, 3.68 m of wire | layout group |
+| power | workload at 120 MHz | 51.46 mW (clock network 19.65 mW) | layout group |
+| ir | 1.6% | 0.44% (5.3 mV) | layout group |
+| drc | clean | @DRC@ | decks group |
+| lvs | clean | pass | decks group |
+| corners, parasitics, clocks | | pass (clock-pin slew 76 ps at typical; port registers within the 500 ps window) | timing group |
+| slack | 0 in every mode and corner | **FAIL**: setup -3.665 ns (tap mode), -1.549 ns (func), hold -0.457 ns (func, slow), -0.902 ns (shift) | timing group |
+| electrical | Liberty and SDC limits | **FAIL**: 247 slew and 51 capacitance misses at the slow corner | timing group |
+| sdc, constrained, exceptions | | @SDC@ | re-runs `sdc2`, `sdc3` |
+| goals | symbol cycles, macro area | pass (93,077 cycles, 1,086,848 um2) | `rec` |
+| record | | `runs/signoff.csv` written with four figures | `rec` |
+| core_clk insertion delay | 3.0 ns | **3.201 ns** at the slow corner (1.620 fast) | `make layout-checks` |
+| core_clk skew, macros included | 0.6 ns | **1.343 ns** slow, 0.707 ns fast | `make layout-checks` |
+| clock-tree slew, every tree pin | 150 ps | **52 pins over** at the slow corner (worst 466 ps at a clock repeater's input) | `make layout-checks` |
+| hold buffers | under 10% of cell area | 0.71% (one netlist for every mode) | `make layout-checks` |
+| utilization, outline | | 60.2% placed; die 2,271.84 x 1,523.34 um as specified | `make layout-checks` |
+| TopMetal2 spacing | 2 um, 5 um beside wide lines | pass | `make layout-checks` |
+| scan shift on the routed netlist | every chain | pass, 8 chains of 795 and 796 | `make sim-checks` |
+| full MBIST through the TAP, routed netlist | under 50,000 cycles | pass, 20,495 cycles, no fail bit | `make sim-checks` |
+| power by mode | | tracking 59.84 mW (the highest), MBIST 48.89 mW, shift 27.50 mW, typical corner with the final extraction and SRAM access energy counted from Liberty; sign-off takes IR at the tracking workload | `make sim-checks` |
+| four-state reset | no unknown control output | pass (422 core cycles) | `make reset-x` |
+| symbol throughput | 108,000 cycles | 93,077 | bench `+test=workload` |
+| cells | ceiling 64,000 | 64,290 placed cells after scan, tree and repair (49,161 synthesized without ABC buffers) | layout group |
+
+Every miss stands in `signoff/pending` with its figure. The run record `runs/first_full_pass.rst`
+gives the causes as far as they are known.
 
 ## What is open
 
-- The bench's runs take 48 s together in signoff's own run (29.6 s in `make bench`), over the
-  40 s that its bench rules ask for. Seven mutants survive (listed in the design review table).
-- The carrier-aiding term of the delay loop has the wrong sign for the phase conventions; the
-  delay loop absorbs it as lag (see the design review table in the specification documents).
-- Maximum-slew misses on `scan_en` into the clock-gate test enables and on bank 12's data pins
-  remain after placement repair; fast-corner hold is not repaired before the clock tree.
-- Global routing after the trial clock tree still ends with 36 overflows (30 on Metal4), so
-  detailed routing has not started; the SRAMs' Metal4 obstructions leave no Metal5 signal
-  capacity over the macros.
-- The clock tree on the stitched database, routing, GDS, sign-off in every mode, and the own checks
-  for insertion delay, skew, clock-tree slew, hold-buffer area, TopMetal2 spacing and per-mode
-  power are not built yet.
-- Coverage is not collected yet; it is turned on at RTL freeze.
+- The clock tree misses insertion delay, skew and slew on the extracted layout. The tree
+  builder's clusters span macro rows, the router takes those clock wires round the macros, and
+  the repeaters that the stages add after the global route start from the detoured wire. This
+  is the largest open item and comes first in the next pass.
+- Setup and hold miss in every mode; the tap mode's worst path runs from the falling-edge MBIST
+  enable register, whose net the function-mode repair never sees. The timing ECO stage
+  (`make eco`) stopped in its detailed route with DRT-1231 on the state RAM's pins, so no ECO
+  result exists yet.
+- 247 slew and 51 capacitance misses remain after the repair at global route.
+- Sign-off's `rtl` check does not show the final netlist equal to the RTL for 1,927 registers;
+  `equiv` (final against synthesized) passes and `gatesim` passes every bench run on both
+  netlists. The cause is not found yet.
+- Known design weaknesses stay listed in the design review table: the carrier-aiding sign of
+  the delay loop, unreachable saturations, the small Doppler spacing range, a core reset during
+  MBIST breaking the enable rule at the macros, the bench time margin under load, seven mutant
+  survivors, and the reset hold of the TAP releasing the AHB-Lite slave asynchronously to
+  `fabric_clk`.
+
+
+## RTL freeze
+
+The RTL is frozen at commit `0dcad12`, the last commit that changed `rtl/`; the first full pass
+called for no RTL change. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The die of the outline is 2,271.84 x 1,523.34 um (core 2,251.68 x
+1,500.66 um, 3:2 at 53.0% starting utilization), as the specification's Floorplan section
+records it, so that it can become a goal.
 
 The design is one flat level, so no flat-timing script across a hierarchy is needed.
 
@@ -71,20 +107,27 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design and bench and mutants through signoff, four-state reset check, flow through global placement with its checks, `signoff run --early`, floorplan check |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants through signoff, four-state reset check, flow through placement with its checks, `signoff run --early`, floorplan check |
 | `make bench` | all bench runs in Verilator, four at a time |
 | `make lanes` | the case runs at LANES = 2, 3 and 4 |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow/` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make scan`, `make scan-shift` | stitches the eight chains on the placed design and flushes every chain in simulation |
-| `make cts`, `make groute` | the clock tree and global route stages (trials, outside CI) |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `droute`, `final`, `gds` | the flow stages, each saving its database under `build/flow/` |
+| `make eco` | the timing ECO on the routed database, written as `7_final` |
+| `make signoff` | rebuilds the GDS, then runs `signoff run` and the own checks side by side (`scripts/signoff_all.sh`) |
+| `make layout-checks` | clock insertion, skew and slew at every tree pin per corner and mode, hold-buffer area, utilization, TopMetal2 spacing |
+| `make sim-checks` | scan shift and the full MBIST through the TAP on the routed netlist, and the power of tracking, MBIST and shift |
+| `make check-floorplan`, `make scan-shift` | floorplan and scan rules on the placed design, and the chain flush on the stitched one |
 | `make picture` | the layout picture in `runs/` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
+Stage inputs count by content (sha256 stamps under `build/flow/stamps`), so a fresh checkout
+does not rebuild a stage whose inputs are unchanged. Each own check is also run once on a bad
+input, where it must fail.
+
 ## Layout of the repository
 
-`rtl/` (one module per file), `tb/` (bench and SRAM simulation models), `model/` (reference
-model and case generator), `tests/` (cases and model tests), `constraints/` (one SDC per mode
-over a shared body), `flow/` (own Yosys and OpenROAD stages), `scripts/` (generators and own
-checks), `signoff/` (sign-off configuration and the locked limits), `doc/` (specification,
-interface, design review, integration notes), `runs/` (run table and records).
+`rtl/` (one module per file), `tb/` (bench, SRAM simulation models and gate-level benches),
+`model/` (reference model and case generator), `tests/` (cases and model tests), `constraints/`
+(one SDC per mode over a shared body), `flow/` (own Yosys and OpenROAD stages), `scripts/`
+(generators and own checks), `signoff/` (sign-off configuration, crossings, coverage exclusions,
+open items and the locked limits), `doc/` (specification, interface, design review,
+integration notes), `runs/` (run table and records).
