@@ -79,3 +79,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 927,588 (after scan and repair)
      - clock_tree_trial.rst
+   * - first full pass (flow of 65933ba, 99.72 um channels)
+     - GDS, sign-off in every mode
+     - -3.665 (tap), -1.549 (func)
+     - -19.6 (func)
+     - -0.457 (func, slow), -0.902 (shift)
+     - 0
+     - clean
+     - 948,416 (64,290 cells)
+     - first_full_pass.rst

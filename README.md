@@ -22,12 +22,14 @@ sign-off in every mode, and sign-off fails (see the table and the open items bel
 The layout is the one that `make cts groute droute final gds` built in a build folder of its
 own from the flow scripts of commit `65933ba` (the frozen RTL, synthesis and placement of
 `61379d3`). Sign-off read it with the configuration and constraints of this README's commit;
-they differ from `65933ba` in the crossing list, two allowances, the scan ports' zero budget
-outside the scan modes and the asynchronous reset flags in `design.json`, none of which moves
+they differ from `65933ba` in the crossing list, two allowances, the scan ports' budget outside
+the scan modes and the asynchronous reset flags in `design.json`, none of which moves
 the layout. Sign-off ran as six `signoff run --only` groups side by side (each verdict
 therefore reads PARTIAL or FAIL), and the re-runs after those configuration fixes are named
-below. The full `make signoff`, which runs them all in one `signoff run`, has not been run end
-to end yet.
+below. `make signoff`'s own run of all checks in one `signoff run` (`scripts/signoff_all.sh` on the
+same layout) was started after the fixes; every check that it had finished when this commit
+was made agrees with the groups except `clocks`, and its DRC had not finished, so it gives no
+single verdict here.
 
 | check or target | limit | first full pass | run |
 |---|---|---|---|
@@ -43,12 +45,13 @@ to end yet.
 | routing | no marker, open or short | pass, 0 router violations, 3.68 m of wire | layout group |
 | power | workload at 120 MHz | 51.46 mW (clock network 19.65 mW) | layout group |
 | ir | 1.6% | 0.44% (5.3 mV) | layout group |
-| drc | clean | @DRC@ | decks group |
+| drc | clean | pass (the kit's deck, 83 minutes) | decks group |
 | lvs | clean | pass | decks group |
-| corners, parasitics, clocks | | pass (clock-pin slew 76 ps at typical; port registers within the 500 ps window) | timing group |
+| corners, parasitics | | pass | timing group |
+| clocks | clock-pin slew 150 ps at typical, port registers within 500 ps of the mean | passed in the timing group (76 ps); **FAIL** in the later `make signoff` run, 0.547 ns port skew once `scan_out` had a budget outside the scan modes | `make signoff` |
 | slack | 0 in every mode and corner | **FAIL**: setup -3.665 ns (tap mode), -1.549 ns (func), hold -0.457 ns (func, slow), -0.902 ns (shift) | timing group |
 | electrical | Liberty and SDC limits | **FAIL**: 247 slew and 51 capacitance misses at the slow corner | timing group |
-| sdc, constrained, exceptions | | @SDC@ | re-runs `sdc2`, `sdc3` |
+| sdc, constrained, exceptions | | pass after the scan ports got a budget outside the scan modes and two false paths that matched nothing were dropped (they failed in the first run) | re-run `sdc4` |
 | goals | symbol cycles, macro area | pass (93,077 cycles, 1,086,848 um2) | `rec` |
 | record | | `runs/signoff.csv` written with four figures | `rec` |
 | core_clk insertion delay | 3.0 ns | **3.201 ns** at the slow corner (1.620 fast) | `make layout-checks` |
@@ -62,7 +65,7 @@ to end yet.
 | power by mode | | tracking 59.84 mW (the highest), MBIST 48.89 mW, shift 27.50 mW, typical corner with the final extraction and SRAM access energy counted from Liberty; sign-off takes IR at the tracking workload | `make sim-checks` |
 | four-state reset | no unknown control output | pass (422 core cycles) | `make reset-x` |
 | symbol throughput | 108,000 cycles | 93,077 | bench `+test=workload` |
-| cells | ceiling 64,000 | 64,290 placed cells after scan, tree and repair (49,161 synthesized without ABC buffers) | layout group |
+| cells | 64,000 for the synthesized netlist | size passes (49,161 synthesized without ABC buffers); 64,290 placed cells after scan, tree, repair and diodes | logic and layout groups |
 
 Every miss stands in `signoff/pending` with its figure. The run record `runs/first_full_pass.rst`
 gives the causes as far as they are known.
@@ -73,7 +76,7 @@ gives the causes as far as they are known.
   builder's clusters span macro rows, the router takes those clock wires round the macros, and
   the repeaters that the stages add after the global route start from the detoured wire. This
   is the largest open item and comes first in the next pass.
-- Setup and hold miss in every mode; the tap mode's worst path runs from the falling-edge MBIST
+- Setup misses in func, mbist and tap, and hold in every mode; the tap mode's worst path runs from the falling-edge MBIST
   enable register, whose net the function-mode repair never sees. The timing ECO stage
   (`make eco`) stopped in its detailed route with DRT-1231 on the state RAM's pins, so no ECO
   result exists yet.
