@@ -109,9 +109,11 @@ sixths of the core width from its west edge.
 
 The block's static IR drop is held within 2% per rail at 1.25 times its highest mode power,
 measured from these feed points inward. The drop of the chip grid up to the feed points adds to
-it, so the chip must budget its own share separately. Our estimate of the highest mode power is
-about 31 mW while tracking, or 26 mA per rail. That figure is an estimate, and the power run on
-the routed block will replace it.
+it, so the chip must budget its own share separately. On the routed block of the first full
+pass, tracking draws most: 59.84 mW at the typical corner (``make sim-checks``, with the SRAMs'
+access energy counted from Liberty), about 50 mA per rail, against 48.89 mW in MBIST and
+27.50 mW in shift. Sign-off's own power run gives 51.46 mW on its workload window, and a static
+drop of 0.44% at that power (run record *First full pass*).
 
 Test
 ----
