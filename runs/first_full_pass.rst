@@ -128,7 +128,9 @@ budget there.
    FAIL  rtl          4 of 6 items passed
 
 A later run of ``make signoff`` (all checks in one ``signoff run``, with the constraints of
-this record's commit) also fails ``clocks``: the chain-end register in lane 1 that drives
+this record's commit, 75 minutes) ends ``SIGNOFF FAIL notchback_ddt (not signed off): 25
+passed; failed: clocks, record; open: rtl, slack, electrical``. Its ``record`` fails because
+``runs/signoff.csv`` holds only the four figures of an ``--only`` run. It fails ``clocks``: the chain-end register in lane 1 that drives
 ``scan_out`` became a port register once ``scan_out`` had a budget outside the scan modes, and
 its clock arrives 0.547 ns after the mean (0.5 ns allowed).
 
@@ -181,5 +183,5 @@ route stopped with DRT-1231, no access point on state RAM pins, so there is no E
 Destroying the wires of those pins' nets as well and routing again is the usual remedy; it is
 not tried yet.
 
-Not done in this pass: one ``make signoff`` run end to end (its parts ran as above), a second
-clock tree, and any fix of the timing misses.
+Not done in this pass: a full run with ``--record``, a second clock tree, and any fix of the
+timing misses.

@@ -26,10 +26,10 @@ they differ from `65933ba` in the crossing list, two allowances, the scan ports'
 the scan modes and the asynchronous reset flags in `design.json`, none of which moves
 the layout. Sign-off ran as six `signoff run --only` groups side by side (each verdict
 therefore reads PARTIAL or FAIL), and the re-runs after those configuration fixes are named
-below. `make signoff`'s own run of all checks in one `signoff run` (`scripts/signoff_all.sh` on the
-same layout) was started after the fixes; every check that it had finished when this commit
-was made agrees with the groups except `clocks`, and its DRC had not finished, so it gives no
-single verdict here.
+below. `make signoff`'s run of all checks in one `signoff run` (`scripts/signoff_all.sh` on the same
+layout, 75 minutes) came after those fixes and ends **SIGNOFF FAIL**: 25 checks pass, `clocks`
+and `record` fail, and `rtl`, `slack` and `electrical` are open in `signoff/pending`; its own
+checks give reset-x and sim-checks PASS and layout-checks FAIL (the clock tree).
 
 | check or target | limit | first full pass | run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ single verdict here.
 | electrical | Liberty and SDC limits | **FAIL**: 247 slew and 51 capacitance misses at the slow corner | timing group |
 | sdc, constrained, exceptions | | pass after the scan ports got a budget outside the scan modes and two false paths that matched nothing were dropped (they failed in the first run) | re-run `sdc4` |
 | goals | symbol cycles, macro area | pass (93,077 cycles, 1,086,848 um2) | `rec` |
-| record | | `runs/signoff.csv` written with four figures | `rec` |
+| record | main figures within 2% of `runs/signoff.csv` | **FAIL**: the file holds 4 of the 14 main figures (written by the `rec` group run); the next full run takes `--record` | `make signoff` |
 | core_clk insertion delay | 3.0 ns | **3.201 ns** at the slow corner (1.620 fast) | `make layout-checks` |
 | core_clk skew, macros included | 0.6 ns | **1.343 ns** slow, 0.707 ns fast | `make layout-checks` |
 | clock-tree slew, every tree pin | 150 ps | **52 pins over** at the slow corner (worst 466 ps at a clock repeater's input) | `make layout-checks` |
