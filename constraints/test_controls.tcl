@@ -39,4 +39,7 @@ switch $nd_mode {
         # scan_en is held at 0 while the TAP sets up scan; test mode itself is free here
         set_case_analysis 0 [get_ports scan_en]
     }
+    flow {
+        # The layout flow holds nothing, so that one repair covers the nets and paths of every mode
+    }
 }

@@ -743,6 +743,14 @@ The shift mode leaves ``scan_en`` free, with its input delay of 0 to 16 ns, so t
 switching into every scan-enable pin and clock-gate test-enable pin is timed at 25 MHz across
 the edges between shift and capture. The capture mode holds it at 0.
 
+The layout flow repairs against one more constraint set, ``constraints/flow.sdc``. It has the
+function clocks and holds nothing: ``scan_en``, test mode and ``A_BIST_EN`` are all free, and
+``scan_en`` and ``core_rst_n`` get the pilot stream's budget. One repair then sees every net and
+path of the five modes. With the function mode's constraints alone, the flow never saw the nets
+behind the held controls, and the first full pass missed setup by 3.665 ns in tap mode on the
+MBIST enable's fanout, hold by 0.902 ns on the scan paths in shift, and the slew limit on the
+same nets.
+
 Every mode is timed at the slow (1.08 V, 125 C) and the fast (1.32 V, -55 C) corner with 5% OCV.
 Setup uncertainty is 3% of each period (0.25 ns at 120 MHz, 0.6 ns at 50 MHz, 1.2 ns at 25 MHz
 and 1.5 ns for ``tck``) and hold uncertainty is 50 ps.

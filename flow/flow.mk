@@ -1,7 +1,7 @@
 # Own OpenROAD and Yosys stages for notchback_ddt: synth, floorplan, place, ci-flow
 
 FLOW_BUILD ?= build/flow
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 FLOW_RTL ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
 FLOW_LOGS := $(FLOW_BUILD)/logs
