@@ -522,7 +522,7 @@ set_thread_count $threads
 read_libraries
 read_db $build/4_1_trunk.odb
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 # The tree's upper nets run on Metal4 and Metal5; the platform's clock wire is far more resistive
 set_wire_rc -clock -layer Metal4
 set_dont_use $place_dont_use

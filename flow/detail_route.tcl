@@ -7,7 +7,7 @@ read_libraries
 read_db $build/5_groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {![grt::have_routes]} {

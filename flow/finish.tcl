@@ -10,7 +10,7 @@ read_db $build/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set block [ord::get_db_block]
 set ::clock_procedures_only 1
 source flow/cts.tcl
@@ -29,11 +29,10 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/$final.v
 
-# One extraction with the platform's rules serves both corners of the own reports; sign-off
-# extracts its own at maximum and minimum RC.
+# One extraction with the platform's rules, scaled for the slow and fast corners as sign-off does
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$final.spef
-read_spef $build/$final.spef
+read_corner_spef $build/$final.spef
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${final}_drv.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \

@@ -7,7 +7,7 @@ read_libraries
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 set block [ord::get_db_block]
 
 # Layers: the tree's upper nets on Metal4 and Metal5; less of Metal2 and Metal3 for the global

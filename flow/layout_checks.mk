@@ -3,9 +3,9 @@
 LAYOUT_DB ?= $(FLOW_BUILD)/6_final.odb
 LAYOUT_GDS ?= $(FLOW_BUILD)/6_final.gds
 LAYOUT_SPEF ?= $(FLOW_BUILD)/6_final.spef
-# With spef the clock runs read $(LAYOUT_SPEF), the one extraction of the final
-# stage at every corner, and with placement they estimate the parasitics of a database that is
-# not routed yet
+# With spef the clock runs read the final stage's extraction, $(LAYOUT_SPEF) at the typical
+# corner and its copies scaled for the slow and fast corners, and with placement they estimate
+# the parasitics of a database that is not routed yet
 LAYOUT_PARASITICS ?= spef
 LAYOUT_CORNERS ?= slow fast typ
 LAYOUT_MODES ?= func shift capture mbist tap
@@ -13,8 +13,9 @@ LAYOUT_LOGS := $(FLOW_LOGS)/layout_checks
 LAYOUT_SUMMARY := $(FLOW_BUILD)/layout_checks.txt
 PYTHON_EXE ?= python3
 
-layout_spef = $(if $(filter placement,$(LAYOUT_PARASITICS)),,$(LAYOUT_SPEF))
-layout_parasitics = $(if $(filter placement,$(LAYOUT_PARASITICS)),placement,$(LAYOUT_SPEF))
+corner_spef = $(if $(filter typ,$(1)),$(LAYOUT_SPEF),$(basename $(LAYOUT_SPEF))_$(1).spef)
+layout_spef = $(if $(filter placement,$(LAYOUT_PARASITICS)),,$(call corner_spef,$(1)))
+layout_parasitics = $(if $(filter placement,$(LAYOUT_PARASITICS)),placement,$(call corner_spef,$(1)))
 layout_clock = FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CORNER=$(1) LAYOUT_MODE=$(2) \
 	LAYOUT_PARASITICS=$(call layout_parasitics,$(1))
 
@@ -61,8 +62,9 @@ $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slo
 	@mkdir -p $(LAYOUT_LOGS)
 	rm -f $@.run
 	$(call layout_must_fail,$(call layout_clock,slow,func) CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.1 \
-		CLOCK_SLEW_LIMIT=0.05 $(OPENROAD) scripts/clock_tree_check.tcl,$(LAYOUT_LOGS)/bad_clock_limits.log,clock limits tightened)
+		CLOCK_SLEW_LIMIT=0.05 CLOCK_SRAM_LEAD='0.0 0.01' $(OPENROAD) scripts/clock_tree_check.tcl,$(LAYOUT_LOGS)/bad_clock_limits.log,clock limits tightened)
 	test $$(grep -cE '^(Insertion delay|Skew|Clock slew)\b.*: FAIL$$' $(LAYOUT_LOGS)/bad_clock_limits.log) -eq 3
+	test $$(grep -cE '^SRAM clock .*: FAIL$$' $(LAYOUT_LOGS)/bad_clock_limits.log) -eq 14
 	$(call layout_must_fail,$(call layout_clock,slow,func) LAYOUT_PARASITICS=$(LAYOUT_LOGS)/missing.spef \
 		$(OPENROAD) scripts/clock_tree_check.tcl,$(LAYOUT_LOGS)/bad_clock_spef.log,no SPEF)
 	$(call layout_must_fail,$(OPENROAD_PY) scripts/hold_buffer_check.py $(LAYOUT_DB) --limit 0,$(LAYOUT_LOGS)/bad_hold.log,hold limit 0%)

@@ -129,3 +129,35 @@ proc check_supplies {report_prefix} {
   check_power_grid -net VDD -error_file ${report_prefix}_VDD.rpt
   check_power_grid -net VSS -error_file ${report_prefix}_VSS.rpt
 }
+
+# Wire RC by corner. Sign-off extracts the slow corner at 1.12 times the kit's capacitance and the
+# fast corner at 0.88 times, so every estimate and extraction of the flow is scaled the same way.
+set corner_capacitance {slow 1.12 fast 0.88}
+proc set_corner_rc {} {
+  global platform_dir corner_capacitance
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach {corner scale} $corner_capacitance {
+    foreach line $lines {
+      if {![regexp {^(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+        continue
+      }
+      set index [lsearch -exact $arguments -capacitance]
+      if {$index >= 0} {
+        lset arguments [expr {$index + 1}] [expr {[lindex $arguments $index+1] * $scale}]
+      }
+      $command {*}$arguments -corner $corner
+    }
+  }
+}
+
+# Extracted parasitics by corner, from one extraction with the kit's rules
+proc read_corner_spef {spef} {
+  global corner_capacitance
+  foreach {corner scale} $corner_capacitance {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+  }
+}

@@ -20,6 +20,9 @@ set sdc_file constraints/$mode.sdc
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set slew_limit [setting CLOCK_SLEW_LIMIT 0.150]
+# Lead of each SRAM clock pin over its read-data registers, from the specification's section
+# Clock tree
+set sram_lead_window [setting CLOCK_SRAM_LEAD {0.3 0.5}]
 set judged_clock core_clk
 set reported_clocks {core_clk fabric_clk tck}
 
@@ -156,6 +159,8 @@ foreach net $clock_nets {
 # Insertion delay at each sink: the late arrival of its active edge, less the clock's edge time
 set latencies {}
 set macro_sinks {}
+set macro_pins {}
+set sink_latency {}
 foreach sink $sinks {
   lassign $sink pin edge
   set mark [expr {$edge eq "rise" ? "^" : "v"}]
@@ -180,8 +185,12 @@ foreach sink $sinks {
   set macro [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters}]
   dict for {clock latency} $found {
     dict lappend latencies $clock [list $latency [get_full_name $pin]]
+    if {$clock eq $judged_clock} {
+      dict set sink_latency [get_full_name $pin] $latency
+    }
     if {$macro} {
       dict incr macro_sinks $clock
+      dict set macro_pins [get_full_name $pin] 1
     }
   }
 }
@@ -225,12 +234,55 @@ foreach clock $reported_clocks {
     $clock $count $macros $low $high [expr {$sum / $count}] [expr {$high - $low}]]
   puts "  earliest $low_pin, latest $high_pin"
   if {$clock eq $judged_clock} {
+    # The SRAM clock pins count in the skew, although their lead over the read-data registers
+    # is designed, so the registers alone are shown too
+    set registers {}
+    foreach item $sorted {
+      if {![dict exists $macro_pins [lindex $item 1]]} {
+        lappend registers [lindex $item 0]
+      }
+    }
     set summary [format "insertion %.3f ns, skew %.3f ns" $high [expr {$high - $low}]]
     puts [format "Insertion delay %s: %.3f ns, limit %.3f ns: %s" $clock $high $insertion_limit \
       [verdict [expr {$high <= $insertion_limit}]]]
     puts [format "Skew %s: %.3f ns, limit %.3f ns: %s" $clock [expr {$high - $low}] $skew_limit \
       [verdict [expr {$high - $low <= $skew_limit}]]]
+    puts [format "Skew %s over its %d registers alone: %.3f ns (shown, not judged)" $clock \
+      [llength $registers] [expr {[lindex $registers end] - [lindex $registers 0]}]]
   }
+}
+
+# SRAM clock lead over the mean of each macro's read-data registers
+set ::clock_procedures_only 1
+source flow/cts.tcl
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_full_name [pin_of [$macro findITerm A_CLK]]]
+  set macro_name [get_full_name [get_cells -of_objects [pin_of [$macro findITerm A_CLK]]]]
+  set registers [read_registers $macro]
+  if {![dict exists $sink_latency $clock_pin] || [llength $registers] == 0} {
+    puts "SRAM clock $macro_name: no latency or no read-data registers: [verdict 0]"
+    continue
+  }
+  set sum 0.0
+  set counted 0
+  foreach register $registers {
+    set name [get_full_name [pin_of [$register findITerm CLK]]]
+    if {[dict exists $sink_latency $name]} {
+      set sum [expr {$sum + [dict get $sink_latency $name]}]
+      incr counted
+    }
+  }
+  if {$counted == 0} {
+    puts "SRAM clock $macro_name: read-data registers have no latency: [verdict 0]"
+    continue
+  }
+  set lead [expr {$sum / $counted - [dict get $sink_latency $clock_pin]}]
+  puts [format "SRAM clock %-45s lead %.3f ns over %3d read-data registers, window %.1f to %.1f ns: %s" \
+    $macro_name $lead $counted {*}$sram_lead_window \
+    [verdict [expr {$lead >= [lindex $sram_lead_window 0] && $lead <= [lindex $sram_lead_window 1]}]]]
 }
 
 set worst 0.0
