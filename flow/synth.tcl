@@ -20,15 +20,35 @@ foreach cell $keep_cells {
   setattr -set keep 1 */t:$cell
 }
 
-synth -top $top -run :fine
+# Every RTL register stays a flop of its own name, so that the netlist can be compared with
+# the RTL register by register. Arrays are mapped before they can be widened into one word,
+# flops are split to bits before repeated bits fold (bist_din), and keep stops equal flops
+# from merging (the banks' din_q).
+synth -top $top -nofsm -run :coarse
+yosys proc
+memory_map
+simplemap t:$*dff* t:$*dlatch*
+setattr -set keep 1 {t:$_*DFF*} {t:$_DLATCH*}
+synth -top $top -nofsm -run coarse:fine
 flatten
 opt_clean -purge
-synth -top $top -run fine:check
+
+# Fine stage of synth with -keepdc, which keeps a flop whose input is constant (bit 14 of the
+# phasor table's cosine)
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
 
 # Readable flop names for equivalence
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
 
 # Flops, then logic with ABC on the slow corner
 set dont_use_args {}
@@ -36,7 +56,7 @@ foreach cell $synth_dont_use {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
