@@ -7,29 +7,83 @@ read_libraries
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::clock_procedures_only 1
 source flow/cts.tcl
-read_spef $build/6_final.spef
-report_corner_slack
 
-# Repair on the extracted wires; then only new and resized cells move, and every net whose
-# pins changed or moved loses its wires before the incremental routes
+# Master, place and nets of each cell, to find what the repairs change
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+proc report_violation_counts {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set counts {"max slew" 0 "max capacitance" 0 "max fanout" 0}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[dict exists $counts $line]} {
+      set check $line
+    } elseif {[string match "*(VIOLATED)" $line]} {
+      dict incr counts $check
+    }
+  }
+  close $stream
+  puts [format "Electrical violations: %d slew, %d capacitance, %d fanout" {*}[dict values $counts]]
+}
+
+proc elapsed {start} {
+  return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# Extracted wires
+# Repaired nets take global-route estimates, so the estimate comes first and the extraction
+# then replaces it on every net that the repairs leave alone.
+set start [clock seconds]
 remove_fillers
 global_route -start_incremental
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-repair_timing -setup -setup_margin 0.05 -verbose
+estimate_parasitics -global_routing
+read_corner_spef $build/6_final.spef
+report_corner_slack
+report_violation_counts $build/7_eco_drv_before.rpt
+set before [cell_states]
+puts "ECO step load: [elapsed $start]"
+
+# Repairs
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_violation_counts $build/7_eco_drv_repaired.rpt
+puts "ECO step repair_design: [elapsed $start]"
+
+set start [clock seconds]
+repair_timing -setup -verbose
+puts "ECO step setup repair: [elapsed $start]"
+
+set start [clock seconds]
 repair_timing -hold -hold_margin 0.05 -verbose
+report_corner_slack
+puts "ECO step hold repair: [elapsed $start]"
+
+# Only new and resized cells move
+set start [clock seconds]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -38,40 +92,121 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
+
+# Wires off every net whose pins changed or moved, including the nets of removed cells
+set after [cell_states]
+set added 0
+set resized 0
+set removed 0
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $state} {
+    if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      incr resized
+    }
+    foreach net_name [lindex [dict get $before $name] 3] {
+      dict set touched $net_name 1
+    }
+  } else {
+    continue
+  }
+  foreach net_name [lindex $state 3] {
+    dict set touched $net_name 1
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+    foreach net_name [lindex $state 3] {
+      dict set touched $net_name 1
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO cells: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [dict size $touched] nets rerouted"
+puts "ECO cells: $added added, $resized resized, $removed removed, [dict size $touched] nets rerouted"
 global_route -end_incremental
+puts "ECO step placement and global route: [elapsed $start]"
 
-detailed_route -output_drc $build/7_eco_drc.rpt -or_seed 1 -verbose 1
-foreach round {1 2} {
+# Detailed route. The router can stop on pins of untouched nets that lost their access points
+# (DRT-1231, mostly on the state RAM), so those nets lose their wires as well and it runs again.
+set access_nets {}
+proc route_eco {label} {
+  global build block access_nets
+  set rounds 4
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set log $build/7_eco_route_${label}_$round.log
+    set command [list detailed_route -output_drc $build/7_eco_drc.rpt -or_seed 1 -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {ERROR DRT-\d+\] (?:Pin|No access point for) (\S+)} $text]
+    if {$pins eq ""} {
+      error $message
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst eq "NULL"} {
+        error "detailed_route: no cell for $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [string last / $pin]+1 end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed_route: no net on $pin"
+      }
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set access_nets [$net getName] 1
+    }
+    puts "ECO route $label round $round: [dict size $nets] nets rerouted for pin access"
+  }
+  error "detailed_route found pins without access points after $rounds rounds"
+}
+
+set start [clock seconds]
+route_eco main
+puts "ECO step detailed route: [elapsed $start]"
+
+# Antenna rounds
+set start [clock seconds]
+foreach round {1 2 3} {
   if {[check_antennas -report_file $build/7_eco_antenna_$round.rpt] == 0} {
     break
   }
   repair_antennas -iterations 1 -ratio_margin 30
-  detailed_route -output_drc $build/7_eco_drc.rpt -or_seed 1 -verbose 1
+  route_eco antenna$round
 }
 check_antennas -report_file $build/7_eco_antenna.rpt
+puts "ECO step antennas: [elapsed $start]"
+
+# Fill, supplies and final checks
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
+check_placement
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
+foreach net_name [dict keys $access_nets] {
+  dict set touched $net_name 1
+}
+puts "ECO nets rerouted in all: [dict size $touched], [dict size $access_nets] of them for pin access"
+report_corner_slack
+report_violation_counts $build/7_eco_drv.rpt
+
 write_db $build/7_eco.odb
