@@ -37,17 +37,15 @@ core = block.getCoreArea()
 source_net = block.findBTerm('core_clk').getNet()
 
 # Segments from the root: parent, buffers along the way, and whether the path turns north first.
-# The field branch climbs the west strip and splits into the west strip, the two pin channels and
-# the bank clock gates. The gates' tap comes early; the tree step delays each gate to its place.
+# The field branch climbs the west strip and splits into the west strip and the two pin channels.
 # The south branch feeds the clock gates with the deepest trees first: lane 0, then the tracker,
 # then the east tap; the MBIST gate and the registers under the state RAM hang off lane 0's end.
-# Stage counts balance the taps and the gates' own trees against each other.
+# The tree step delays each tap and gate to the latest.
 segments = [
     ('field', 'root', 6, True),
     ('west', 'field', 6, True),
     ('channel_a', 'field', 6, True),
     ('channel_b', 'field', 6, True),
-    ('field_gates', 'field', 1, True),
     ('lanes', 'root', 4, False),
     ('tracker', 'lanes', 2, False),
     ('east', 'tracker', 2, False),
@@ -55,7 +53,7 @@ segments = [
     ('state_channel', 'mbist', 3, False),
     ('lane_1', 'root', 4, False),
 ]
-taps = ['west', 'channel_a', 'channel_b', 'field_gates', 'state_channel', 'east']
+taps = ['west', 'channel_a', 'channel_b', 'state_channel', 'east']
 gates = {'lanes': 'g_lane[0]', 'lane_1': 'g_lane[1]', 'tracker': 'u_tracker', 'mbist': 'u_mbist'}
 
 # Field outline and pin channels from the placed macros
@@ -102,21 +100,6 @@ def snap(x, y):
     return (core.xMin() + (x - core.xMin()) // site * site, core.yMin() + (y - core.yMin()) // row * row)
 
 
-# Large clock gates move to the middle of their own registers
-for inst in block.getInsts():
-    if not is_clock_gate(inst):
-        continue
-    net = inst.findITerm('GCLK').getNet()
-    sinks = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
-    if len(sinks) < gate_move_fanout:
-        continue
-    x, y = centre(sinks)
-    if inside_macro(x, y):
-        continue
-    inst.setLocation(*snap(x, y))
-    print(f'gate {inst.getName()} ({len(sinks)} registers) moved to {microns(x):.2f} {microns(y):.2f}')
-
-
 # A small clock gate gets a copy beside any of its registers that sit far from the rest (a bank's
 # valid flag next to its data in the west strip). Clocked through the original, such a register
 # needs repeaters and ends 0.3 ns later than its neighbours.
@@ -160,7 +143,7 @@ def region(iterm):
         for name, prefix in gates.items():
             if unit == prefix:
                 return name
-        return 'field_gates'
+        return 'small_gates'
     if x >= field_east:
         return 'east'
     if x >= state_box.xMin() - halo and y < state_box.yMax():
@@ -172,10 +155,113 @@ def region(iterm):
     return 'west'
 
 
+# Large clock gates: a copy in each tap region that holds some of its registers, at their middle,
+# and the original in the region with the most. A gated tree across the macro field routes its
+# upright wires round the macros (three to six times its length), so no gated tree leaves its
+# region. Each copy is fed later from the nearest trunk buffer that is not a tap.
+region_least = 8
+regional_copies = []
+
+
+def nearest(point, points):
+    return min(points, key=lambda other: abs(other[0] - point[0]) + abs(other[1] - point[1]))
+
+
+for inst in list(block.getInsts()):
+    if not is_clock_gate(inst):
+        continue
+    net = inst.findITerm('GCLK').getNet()
+    sinks = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+    if len(sinks) < gate_move_fanout:
+        continue
+    groups = {}
+    for iterm in sinks:
+        groups.setdefault(region(iterm), []).append(iterm)
+    small = [name for name in groups if len(groups[name]) < region_least]
+    large = {name: members for name, members in groups.items() if name not in small}
+    for name in small:
+        if large:
+            home = min(large, key=lambda other: distance(centre(large[other]), centre(groups[name])))
+            large[home] = large[home] + groups[name]
+        else:
+            large[name] = groups[name]
+    for index, name in enumerate(sorted(large, key=lambda name: -len(large[name]))):
+        members = large[name]
+        x, y = centre(members)
+        if inside_macro(x, y):
+            x, y = nearest((x, y), [iterm.getAvgXY()[1:] for iterm in members])
+        if index == 0:
+            inst.setLocation(*snap(x, y))
+            print(f'gate {inst.getName()} ({len(members)} of {len(sinks)} registers, {name}) moved to '
+                  f'{microns(x):.2f} {microns(y):.2f}')
+            continue
+        copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_{name}')
+        copy.setLocation(*snap(x, y))
+        copy.setPlacementStatus('PLACED')
+        for pin in ('GATE', 'SCE'):
+            copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
+        region_net = odb.dbNet_create(block, f'{net.getName()}_{name}')
+        region_net.setSigType('CLOCK')
+        copy.findITerm('GCLK').connect(region_net)
+        for iterm in members:
+            iterm.disconnect()
+            iterm.connect(region_net)
+        regional_copies.append(copy)
+        print(f'gate {inst.getName()} copied for {len(members)} registers in {name} at {microns(x):.2f} {microns(y):.2f}')
+
+# Registers of a large gate that lie apart from the rest of its registers (no two others within
+# 100 um) get copies of their own, one for each group that lies together, since the tree would
+# reach them through a chain of repeaters
+isolation = to_dbu(100.0)
+for inst in [inst for inst in block.getInsts() if is_clock_gate(inst)
+             and inst.getName().replace('\\', '').split('.')[0] in gates.values()]:
+    net = inst.findITerm('GCLK').getNet()
+    sinks = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+    points = [iterm.getAvgXY()[1:] for iterm in sinks]
+    alone = [iterm for iterm, point in zip(sinks, points)
+             if sum(1 for other in points if distance(point, other) <= isolation) <= 2]
+    if len(alone) == len(sinks):
+        continue
+    index = 0
+    while alone:
+        seed = alone[0].getAvgXY()[1:]
+        group = [iterm for iterm in alone if distance(iterm.getAvgXY()[1:], seed) <= 1.5 * isolation]
+        alone = [iterm for iterm in alone if iterm not in group]
+        index += 1
+        copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_apart_{index}')
+        copy.setLocation(*snap(*centre(group)))
+        copy.setPlacementStatus('PLACED')
+        for pin in ('GATE', 'SCE'):
+            copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
+        apart_net = odb.dbNet_create(block, f'{net.getName()}_apart_{index}')
+        apart_net.setSigType('CLOCK')
+        copy.findITerm('GCLK').connect(apart_net)
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(apart_net)
+        regional_copies.append(copy)
+    if index:
+        print(f'gate {inst.getName()}: {index} copies for registers apart')
+
+# Small gates move to the middle of their registers, or beside the nearest register when that
+# falls inside a macro; they are fed from the trunk wherever they stand
+for inst in block.getInsts():
+    if not is_clock_gate(inst) or inst in regional_copies:
+        continue
+    net = inst.findITerm('GCLK').getNet()
+    sinks = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+    if not sinks or len(sinks) >= gate_move_fanout:
+        continue
+    x, y = centre(sinks)
+    if inside_macro(x, y):
+        x, y = nearest((x, y), [iterm.getAvgXY()[1:] for iterm in sinks])
+    inst.setLocation(*snap(x, y))
+
 ends_at = taps + list(gates)
-sinks = {name: [] for name in ends_at}
+sinks = {name: [] for name in ends_at + ['small_gates']}
 for iterm in source_net.getITerms():
     sinks[region(iterm)].append(iterm)
+small_gates = [iterm.getInst() for iterm in sinks.pop('small_gates')]
 for name in ends_at:
     if not sinks[name]:
         sys.exit(f'{name} has no sinks')
@@ -185,7 +271,6 @@ west_strip_x = (core.xMin() + field_west) // 2
 ends = {name: centre(sinks[name]) for name in ends_at}
 ends['west'] = (west_strip_x, ends['west'][1])
 ends['field'] = (west_strip_x, (channels[1][0] + channels[1][1]) // 2)
-ends['field_gates'] = (ends['channel_b'][0], ends['field'][1])
 ends['root'] = (core.xMin() + 4 * site, core.yMin() + row)
 
 
@@ -219,10 +304,12 @@ def add_buffer(name, point, input_net):
     return output_net
 
 
-# Buffers from the root out, each segment after its parent
+# Buffers from the root out, each segment after its parent, at most 450 um apart
+trunk_stage_length = to_dbu(450.0)
 nets = {'root': add_buffer('clock_trunk_root', ends['root'], source_net)}
 for name, parent, stages, north_first in segments:
     points = path(ends[parent], ends[name], north_first)
+    stages = max(stages, -(-length(points) // trunk_stage_length))
     net = nets[parent]
     for stage in range(1, stages + 1):
         net = add_buffer(f'clock_trunk_{name}_{stage}', point_along(points, length(points) * stage / stages), net)
@@ -235,5 +322,20 @@ for name in ends_at:
         iterm.connect(nets[name])
     x, y = ends[name]
     print(f'tap {name}: {len(sinks[name])} sinks on {nets[name].getName()} at {microns(x):.2f} {microns(y):.2f}')
+
+# Regional copies and the small gates (the banks' own) hang on the nearest trunk buffer that feeds
+# no tap. A tree of their own across the macro field routed round the macros, three times its length.
+tap_nets = [nets[name] for name in taps]
+feeds = [(inst.findITerm('X').getNet(), inst.getLocation()) for inst in block.getInsts()
+         if inst.getName().startswith('clock_trunk_') and inst.getName() != 'clock_trunk_root'
+         and inst.findITerm('X').getNet() not in tap_nets]
+feed_limit = 6
+for copy in regional_copies + small_gates:
+    location = copy.getLocation()
+    open_feeds = [feed for feed in feeds if len(feed[0].getITerms()) <= feed_limit] or feeds
+    net, point = min(open_feeds, key=lambda feed: distance(feed[1], location))
+    copy.findITerm('CLK').disconnect()
+    copy.findITerm('CLK').connect(net)
+    print(f'gate {copy.getName()} fed from {net.getName()}, {microns(distance(point, location)):.0f} um away')
 
 design.writeDb(target)

@@ -66,9 +66,8 @@ proc add_clock_buffer {name master_name input_net location} {
 # Long leaf wires: far sinks of a clock net, in groups that lie together, get a buffer of their
 # own near them, or one step of at most the reach towards them, so that a long wire such as a
 # clock port's to its root buffer gets a chain of repeaters over the rounds. A buffer that
-# drives such a net is made the strongest first. The tree stops at eight sinks a region without buffering the last wires, which
-# leaves clock gates (few and far apart) and registers placed next to their data rather than
-# their clock (a bank's valid flag in the west strip) with up to 300 ps of clock slew.
+# drives such a net is only made the strongest in its round, since a repeater makes its far
+# sinks later than the rest.
 set repeaters 0
 proc split_long_clock_nets {limit reach} {
   global block dbu repeaters
@@ -90,6 +89,7 @@ proc split_long_clock_nets {limit reach} {
       if {[string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_buf_16"} {
         [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         incr count
+        continue
       }
     } elseif {[llength [$net getBTerms]]} {
       set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
@@ -146,6 +146,20 @@ proc split_long_clock_nets {limit reach} {
     }
   }
   return $count
+}
+
+# Rounds of the above until no clock pin is over the limit
+proc repair_clock_slew {limit reach} {
+  set total 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set added [split_long_clock_nets $limit $reach]
+    if {$added == 0} {
+      break
+    }
+    incr total $added
+    estimate_parasitics -placement
+  }
+  return $total
 }
 
 # The tree's root over a port can drive sixteen branches; Liberty allows eight, so every clock net
@@ -275,9 +289,9 @@ proc add_clock_delay {kind object} {
 }
 
 # Latency groups are the registers below each tap and below each clock gate. Every group whose
-# mean comes early against the latest group of eight registers or more gets delay buffers: one a
-# round, with the parasitics estimated again between rounds, or with no estimate (after the
-# global route, whose parasitics the new nets don't have) all at once at 0.1 ns a buffer.
+# mean comes early against the latest group of eight registers or more gets delay buffers, about
+# 0.13 ns each: with the parasitics estimated again between rounds, or with no estimate (after the
+# global route, whose parasitics the new nets don't have) all at once.
 proc balance_clock_groups {tolerance {estimate ""}} {
   global block clock_gates
   set groups {}
@@ -297,7 +311,7 @@ proc balance_clock_groups {tolerance {estimate ""}} {
     }
   }
   set added 0
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set early 0
     foreach group $groups {
       lassign $group kind object registers
@@ -308,7 +322,7 @@ proc balance_clock_groups {tolerance {estimate ""}} {
       if {$gap <= 0} {
         continue
       }
-      set count [expr {$estimate eq "" ? int(ceil($gap / 0.1)) : 1}]
+      set count [expr {max(1, int(round($gap / 0.13)))}]
       for {set index 0} {$index < $count} {incr index} {
         add_clock_delay $kind $object
       }
@@ -394,7 +408,7 @@ proc read_registers {macro} {
 # nearest read-data register, at the point that puts the macro $lead ahead of the mean of its
 # read-data registers. Clock gates are passed on the way up, so no SRAM clock is gated.
 proc hang_sram_clock {macro lead} {
-  global clock_gates
+  global clock_gates dbu
   set pins {}
   foreach iterm [$macro getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] eq "NULL"} {
@@ -447,21 +461,49 @@ proc hang_sram_clock {macro lead} {
   set chain [lrange $chain [expr {$last_gate + 1}] end]
 
   # The lowest of those nets that is early enough and has room for one more load
-  set estimate 0.12
+  # The buffer takes about 0.12 ns and its wire to the macro 0.5 ns a millimetre, repeated
   foreach link $chain {
     lassign $link net driver gate
     set arrival [get_property [pin_of $driver] arrival_max_rise]
     set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$arrival + $estimate <= $target + 0.05 && $loads < 8} {
+    lassign [location_of $driver] driver_x driver_y
+    set span [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+    if {$arrival + 0.12 + 0.0005 * $span <= $target + 0.05 && $loads < 8} {
       break
     }
   }
   regsub -all {[^A-Za-z0-9]+} [lindex [split [$macro getName] .] 1] _ unit
   set name clock_sram_[string trim $unit _]
-  set output_net [add_clock_buffer $name sg13g2_buf_8 $net [location_of [lindex $pins 0]]]
+  # The buffer sits at the tapped net's driver and drives the wire to the macro alone, so that the
+  # tapped net, which often clocks a bank's gate, keeps its slew
+  set output_net [add_clock_buffer $name sg13g2_buf_16 $net [location_of $driver]]
   foreach iterm $pins {
     $iterm connect $output_net
   }
+}
+
+# SRAM clocks that lead by 0.1 ns more than they should get delay buffers, one a round, since the
+# tree's levels lie about 0.15 ns apart
+proc trim_sram_clocks {lead} {
+  global block dbu delays
+  set added 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
+    if {[mean_arrival [read_registers $macro]] - $arrival <= $lead + 0.1} {
+      continue
+    }
+    set driver [[[$macro findITerm A_CLK] getNet] getFirstOutput]
+    set input [[$driver getInst] findITerm A]
+    while {[$block findInst clock_delay_[incr delays]] ne "NULL"} {}
+    set location [lmap value [location_of $input] {expr {double($value) / $dbu}}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [pin_of $input]] -location $location \
+      -buffer_name clock_delay_$delays -net_name clock_delay_$delays
+    incr added
+  }
+  return $added
 }
 
 # Latency over the register clock pins (late, slow corner) and slew at every clock pin
@@ -512,6 +554,143 @@ proc cell_area {insts} {
   return $area
 }
 
+# Balanced tree below a clock net: the sinks are quartered by count, halving twice across the
+# longer side of the box, level by level, until no part holds more than eight, with a buffer at
+# the middle of each part. Every sink then sits behind the same number of buffers. We build it
+# ourselves because TritonCTS leaves nets under about 200 sinks unclustered, with leaf wires of
+# 400 to 600 um that the repeaters then lengthen unevenly, and it ignores a clock slew limit
+# (configure_cts_characterization -max_slew and set_max_transition -clock_path alike).
+set tree_buffers 0
+proc build_clock_tree {net} {
+  global dbu clock_gates block tree_buffers
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+      lassign [location_of $iterm] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set levels 0
+  while {[llength $sinks] > 8 * (1 << (2 * $levels))} {
+    incr levels
+  }
+  # A clock gate drives no wire longer than the one to its first buffer
+  set driver [$net getFirstOutput]
+  if {$levels == 0 && ($driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_gates)} {
+    return 0
+  }
+  if {$levels == 0} {
+    set location [location_of $driver]
+    while {[$block findInst clock_tree_[incr tree_buffers]] ne "NULL"} {}
+    set output [add_clock_buffer clock_tree_$tree_buffers sg13g2_buf_8 $net $location]
+    foreach item $sinks {
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $output
+    }
+    return 1
+  }
+  place_tree_part $net $sinks $levels 1
+  return $levels
+}
+
+proc split_sinks {sinks} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap item $sinks {lindex $item 0}]
+  set ys [lmap item $sinks {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # Upright wires cannot cross the macro field on Metal4 and go round it, so parts are cut across
+  # their height first
+  set sorted [lsort -integer -index [expr {$width >= 2 * $height ? 0 : 1}] $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+set tree_branch_reach 350
+set tree_leaf_reach 120
+proc place_tree_part {net sinks levels {top 0} {whole 0}} {
+  global block tree_buffers dbu tree_branch_reach tree_leaf_reach
+  set sum_x 0
+  set sum_y 0
+  foreach item $sinks {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  set location [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  # The first buffer sits at the root, since a clock gate cannot drive a long wire
+  if {$top && [$net getFirstOutput] ne "NULL"} {
+    set location [location_of [$net getFirstOutput]]
+  }
+  while {[$block findInst clock_tree_[incr tree_buffers]] ne "NULL"} {}
+  set name clock_tree_$tree_buffers
+  if {$levels == 0} {
+    # A leaf whose sinks lie far apart gets two buffers, one for each half
+    set spread 0
+    foreach item $sinks {
+      set spread [expr {max($spread, abs([lindex $item 0] - [lindex $location 0]) + abs([lindex $item 1] - [lindex $location 1]))}]
+    }
+    if {$spread > $tree_leaf_reach * $dbu && [llength $sinks] > 1 && !$whole} {
+      foreach half [split_sinks $sinks] {
+        place_tree_part $net $half 0 0 1
+      }
+      return
+    }
+    set output [add_clock_buffer $name sg13g2_buf_8 $net $location]
+    foreach item $sinks {
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $output
+    }
+    return
+  }
+  set halves {}
+  foreach half [split_sinks $sinks] {
+    lappend halves {*}[split_sinks $half]
+  }
+  set reach 0
+  foreach half $halves {
+    set half_x 0
+    set half_y 0
+    foreach item $half {
+      incr half_x [lindex $item 0]
+      incr half_y [lindex $item 1]
+    }
+    set reach [expr {$reach + abs($half_x / [llength $half] - [lindex $location 0]) \
+      + abs($half_y / [llength $half] - [lindex $location 1])}]
+  }
+  set master [expr {$top || $reach > 400 * $dbu ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set output [add_clock_buffer $name $master $net $location]
+
+  # Long branches: every branch of the part gets the same number of repeaters, evenly spaced
+  # along its own length, so that the far part is not later by a chain of its own
+  set far 0
+  set centres {}
+  foreach half $halves {
+    set half_x 0
+    set half_y 0
+    foreach item $half {
+      incr half_x [lindex $item 0]
+      incr half_y [lindex $item 1]
+    }
+    set centre [list [expr {$half_x / [llength $half]}] [expr {$half_y / [llength $half]}]]
+    lappend centres $centre
+    set far [expr {max($far, abs([lindex $centre 0] - [lindex $location 0]) + abs([lindex $centre 1] - [lindex $location 1]))}]
+  }
+  set stages [expr {int(ceil($far / ($tree_branch_reach * $dbu))) - 1}]
+  foreach half $halves centre $centres {
+    set branch $output
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {double($stage) / ($stages + 1)}]
+      set point [list [expr {int([lindex $location 0] + $share * ([lindex $centre 0] - [lindex $location 0]))}] \
+        [expr {int([lindex $location 1] + $share * ([lindex $centre 1] - [lindex $location 1]))}]]
+      while {[$block findInst clock_tree_[incr tree_buffers]] ne "NULL"} {}
+      set branch [add_clock_buffer clock_tree_$tree_buffers sg13g2_buf_16 $branch $point]
+    }
+    place_tree_part $branch $half [expr {$levels - 1}]
+  }
+}
+
 # The global route stage takes the procedures above and stops here
 if {[info exists ::clock_procedures_only]} {
   return
@@ -529,7 +708,7 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_lead 0.4
+set sram_lead 0.38
 set setup_margin 0.1
 set hold_margin 0.05
 
@@ -541,24 +720,18 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
-# Leaf trees below the taps and behind the clock gates; fabric_clk and tck get their own. A gate
-# alone on a trunk net needs no tree above it.
-set tree_nets {}
-foreach net $trunk_nets {
-  set loads [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"] \
-    -filter "name !~ clock_trunk_*"]
-  if {[llength $loads] > 1} {
-    lappend tree_nets [get_full_name $net]
-  }
+# Trees below the taps and behind the clock gates; fabric_clk and tck get the tree builder's own
+foreach net [tap_nets] {
+  set levels [build_clock_tree $net]
+  puts "Clock tree [$net getName]: $levels levels"
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $clock_gates} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    build_clock_tree [[$inst findITerm GCLK] getNet]
   }
 }
-lappend tree_nets fabric_clk tck
-
-clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 8 \
+puts "Clock tree buffers: $tree_buffers"
+clock_tree_synthesis -clk_nets {fabric_clk tck} -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 400 -dont_use_dummy_load \
   -apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
 set_propagated_clock [all_clocks]
@@ -566,21 +739,26 @@ estimate_parasitics -placement
 
 puts "Clock fanout buffers: [split_wide_clock_nets 8]"
 estimate_parasitics -placement
-foreach round {1 2 3 4 5 6} {
-  set added [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]
-  puts "Clock repeaters, round $round: $added"
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-balance_clock_groups 0.05 -placement
+puts "Clock repeaters: [repair_clock_slew [expr {$clock_slew_limit - 0.02}] 250]"
+balance_clock_groups 0.03 -placement
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     hang_sram_clock $inst $sram_lead
   }
 }
+detailed_placement
+estimate_parasitics -placement
+puts "Clock repeaters after the SRAM clocks: [repair_clock_slew [expr {$clock_slew_limit - 0.02}] 250]"
+foreach round {1 2 3} {
+  set added [trim_sram_clocks $sram_lead]
+  puts "SRAM clock delay buffers, round $round: $added"
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Clock repeaters after the SRAM delays: [repair_clock_slew [expr {$clock_slew_limit - 0.02}] 250]"
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks
