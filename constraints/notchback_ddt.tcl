@@ -152,9 +152,10 @@ if {$scan_mode} {
     set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 }
 if {$nd_mode eq "flow"} {
-    # The layout flow times scan_en and the raw reset as tester pins at the function clock, so
-    # that the scan enable tree, the reset bypass and their hold are repaired with everything else
-    set_input_delay {*}$core_outside -max $pilot_budget [get_ports {scan_en core_rst_n}]
+    # The layout flow times scan_en and the raw reset against one function period, as tight as
+    # the function mode's reset bound and tighter than shift's 24 ns, so that the scan enable
+    # tree, the reset bypass and their hold are repaired with everything else
+    set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en core_rst_n}]
     set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en core_rst_n}]
 } elseif {!$scan_mode} {
     # core_rst_n is asynchronous and enters through its two-flop synchronizer; bounded by one core period
