@@ -10,6 +10,7 @@ read_sdc $::env(FLOW_SDC)
 set_corner_rc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_procedures_only 1
 source flow/cts.tcl
 
@@ -61,6 +62,38 @@ report_corner_slack
 report_violation_counts $build/7_eco_drv_before.rpt
 set before [cell_states]
 puts "ECO step load: [elapsed $start]"
+
+# fabric_clk is brought level with core_clk. The tester drives both from one source in shift
+# and capture, and with the fabric tree 1.7 ns ahead of the core's, hold failed by up to 1 ns on
+# every crossing from the fabric and at the AHB-Lite outputs in those modes.
+proc register_mean {clock} {
+  set total 0.0
+  set pins [get_pins [all_registers -clock $clock -clock_pins]]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set start [clock seconds]
+set fabric_gap [expr {[register_mean core_clk] - [register_mean fabric_clk]}]
+set fabric_delays [expr {max(0, int(($fabric_gap - 0.1) / 0.1))}]
+set port_box [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBBox]
+set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+for {set index 1} {$index <= $fabric_delays} {incr index} {
+  set port_net [[$block findBTerm fabric_clk] getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set delayed [add_clock_buffer clock_fabric_delay_$index sg13g2_buf_8 $port_net $port_location]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
+read_sdc $::env(FLOW_SDC)
+puts [format "Fabric clock: %.3f ns ahead of core_clk, %d delay buffers, now %.3f ns ahead" \
+  $fabric_gap $fabric_delays [expr {[register_mean core_clk] - [register_mean fabric_clk]}]]
+puts "ECO step fabric clock: [elapsed $start]"
 
 # Repairs
 set start [clock seconds]
