@@ -79,16 +79,25 @@ set start [clock seconds]
 set fabric_gap [expr {[register_mean core_clk] - [register_mean fabric_clk]}]
 set fabric_delays [expr {max(0, int(($fabric_gap - 0.1) / 0.1))}]
 set port_box [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBBox]
-set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
-  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-for {set index 1} {$index <= $fabric_delays} {incr index} {
-  set port_net [[$block findBTerm fabric_clk] getNet]
-  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set delayed [add_clock_buffer clock_fabric_delay_$index sg13g2_buf_8 $port_net $port_location]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
+set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+
+# insert_buffer legalizes what it adds and stops on a floating point error unless the detailed
+# placer has run once in the session; every cell is locked for that run
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+for {set index 1} {$index <= $fabric_delays} {incr index} {
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets fabric_clk] -location $port_location \
+    -buffer_name clock_fabric_delay_$index -net_name clock_fabric_delay_$index
 }
 read_sdc $::env(FLOW_SDC)
 puts [format "Fabric clock: %.3f ns ahead of core_clk, %d delay buffers, now %.3f ns ahead" \
