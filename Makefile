@@ -52,11 +52,11 @@ ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorpl
 
 # Sign-off of the routed layout and the own checks, rebuilt from the sources
 
-signoff: $(BUILD)/flow/6_final.gds
-	scripts/signoff_all.sh
+signoff: $(FLOW_BUILD)/6_final.gds
+	FLOW_BUILD=$(FLOW_BUILD) FINAL=6_final scripts/signoff_all.sh
 
 # Layout picture of the final design for the README and runs/
 
-picture: $(BUILD)/flow/6_final.odb
-	openroad -python -exit scripts/layout_boxes.py $(BUILD)/flow/6_final.odb $(BUILD)/flow/6_final.boxes
-	klayout -zz -rd boxes=$(BUILD)/flow/6_final.boxes -rd png=runs/6_final.png -r scripts/layout_png.py
+picture: $(FLOW_BUILD)/6_final.odb
+	openroad -python -exit scripts/layout_boxes.py $< $(FLOW_BUILD)/6_final.boxes
+	klayout -zz -rd boxes=$(FLOW_BUILD)/6_final.boxes -rd png=runs/6_final.png -r scripts/layout_png.py

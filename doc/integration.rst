@@ -4,8 +4,8 @@ Notchback-DDT integration notes
 Notchback-DDT is one flat hard block, ``notchback_ddt``, placed beside the OFDM demodulator on
 its east side. The pilot stream comes in on the west edge, the report stream and the AHB-Lite
 slave face the system on the east edge, and test reaches the TAP and scan ports on the south
-edge. The core is a 3:2 rectangle of 2,251.68 x 1,500.66 um, sized from the synthesis of the
-frozen RTL, and the die with its margins is 2,271.84 x 1,523.34 um (*Notchback-DDT specification*, section
+edge. The core is a 3:2 rectangle of 2,271.36 x 1,515.78 um, sized from the synthesis of the
+frozen RTL, and the die with its margins is 2,291.52 x 1,538.46 um (*Notchback-DDT specification*, section
 Floorplan).
 
 Clocks
@@ -102,10 +102,10 @@ sixths of the core width from its west edge.
      - W / 6
      - W / 2
      - 5 W / 6
-   * - 2,251.68 um
-     - 375.28 um
-     - 1,125.84 um
-     - 1,876.40 um
+   * - 2,271.36 um
+     - 378.56 um
+     - 1,135.68 um
+     - 1,892.80 um
 
 The block's static IR drop is held within 2% per rail at 1.25 times its highest mode power,
 measured from these feed points inward. The drop of the chip grid up to the feed points adds to

@@ -745,7 +745,8 @@ the edges between shift and capture. The capture mode holds it at 0.
 
 The layout flow repairs against one more constraint set, ``constraints/flow.sdc``. It has the
 function clocks and holds nothing: ``scan_en``, test mode and ``A_BIST_EN`` are all free, and
-``scan_en`` and ``core_rst_n`` get the pilot stream's budget. One repair then sees every net and
+``scan_en`` and ``core_rst_n`` get one function period with no external delay, the function
+mode's bound on the reset and tighter than shift's 24 ns. One repair then sees every net and
 path of the five modes. With the function mode's constraints alone, the flow never saw the nets
 behind the held controls, and the first full pass missed setup by 3.665 ns in tap mode on the
 MBIST enable's fanout, hold by 0.902 ns on the scan paths in shift, and the slew limit on the
@@ -805,15 +806,16 @@ The core is a 3:2 rectangle at 53% starting utilization. The macros take
   13 x 416.64 x 191.34 + 784.48 x 64.36 = 1,036,359 + 50,489 = 1,086,848 um2.
 
 The floorplan step sums the footprints of the synthesized cells without buffers, which come to
-704,450 um2 in the synthesis of the frozen RTL. The core area is then
+735,797 um2 in the synthesis of the frozen RTL that keeps every RTL register as a flop of its
+own (704,450 um2 before, when synthesis still merged equal flops). The core area is then
 
-  (704,450 + 1,086,848) / 0.53 = 3,379,807 um2.
+  (735,797 + 1,086,848) / 0.53 = 3,438,953 um2.
 
-The height sqrt(3,379,807 / 1.5) = 1,501.07 um is rounded to 397 rows of 3.78 um, which is
-1,500.66 um, and the width 1.5 x 1,501.07 um to 4,691 sites of 0.48 um, which is 2,251.68 um.
-The core is then 3,379,006 um2 at a utilization of 0.5301 and an aspect ratio of 1.5005. With
+The height sqrt(3,438,953 / 1.5) = 1,514.15 um is rounded to 401 rows of 3.78 um, which is
+1,515.78 um, and the width 1.5 x 1,514.15 um to 4,732 sites of 0.48 um, which is 2,271.36 um.
+The core is then 3,442,882 um2 at a utilization of 0.5294 and an aspect ratio of 1.4985. With
 margins of 10.08 um east and west and 11.34 um north and south, the die is
-2,271.84 x 1,523.34 um (3.46 mm2). This outline is the die size goal of the block.
+2,291.52 x 1,538.46 um (3.53 mm2). This outline is the die size goal of the block.
 
 Data flows from west to east. The macros sit in a field in the west so that the ingest and the
 read path are short, and the logic lies east of it. The floorplan as built is listed below, with
@@ -828,26 +830,26 @@ coordinates from the lower left corner of the die.
   facing channel C, which opens into the south strip. Macros are never rotated by 90 degrees.
 * From north to south the core height is a 9 um margin, row 1, channel A (99.72 um), row 2, a
   9 um gap between macro backs, row 3, channel B (99.72 um), row 4, a 9 um gap, row 5 and the
-  south strip (317.52 um). That is 9 + 5 x 191.34 + 2 x 99.72 + 2 x 9 + 317.52 = 1,500.66 um.
+  south strip (332.64 um). That is 9 + 5 x 191.34 + 2 x 99.72 + 2 x 9 + 332.64 = 1,515.78 um.
   The channels were first 69.48 um tall, and global routing then overflowed in channel B, whose
   six banks send their address, data and control east through it on Metal3 and Metal5.
 * The channels hold the address registers, read-data registers, comparators and the channel mux
   stage. Each bank's read-data registers are fixed in the two cell rows next to its ``A_DOUT``
   pins, even bits in one row and odd bits in the other, before placement.
-* The state RAM (784.48 um wide) sits unrotated at x = 595.68 um, y = 453.60 um, under the
+* The state RAM (784.48 um wide) sits unrotated at x = 595.68 um, y = 468.72 um, under the
   middle and east columns at the row 5 level, with its east edge in line with the east column
   and its pins facing south.
 * Every macro has a halo of 10 um, 2 um on its pin side, in which no cell is placed, and Metal1
   to Metal3 are blocked over it. Metal4 over a macro is already closed by the macro's own supply
   stripes and obstructions. The slivers above the field and between macro backs take no cells.
-* East of the field 881.76 um of core width remain for the lanes, the tracker, the report and
+* East of the field 901.44 um of core width remain for the lanes, the tracker, the report and
   the config units. The standard cells are placed by timing-driven global placement without
   regions, so where each unit lands follows from its connections.
 
 The pins are placed as follows. The 44 pilot pins sit in the middle of the west edge at a
 pitch of 4.2 um, and ``core_clk`` on the west edge 10 um above the core's south edge. The 129
-report, AHB-Lite and ``fabric_clk`` pins sit at a pitch of 3.36 um from 546.84 to 976.92 um on
-the east edge, inside its middle third (507.78 to 1,015.56 um). The south edge has 25 pins.
+report, AHB-Lite and ``fabric_clk`` pins sit at a pitch of 3.36 um from 554.40 to 984.48 um on
+the east edge, inside its middle third (516.60 to 1,021.86 um). The south edge has 25 pins.
 The TAP pins and ``scan_en`` sit in its middle at a pitch of 9.6 um, each ``scan_in`` and
 ``scan_out`` pair of chain c at (2c + 1) / 16 of the width, ``core_rst_n`` 40 um from the
 core's west end and ``fabric_rst_n`` 40 um from its east end. The macros' ``A_DLY`` pins are
@@ -934,9 +936,15 @@ Clock tree
 ``core_clk`` enters at the southwest corner, where the demodulator's clock root sits, while
 most of its loads lie east. A trunk of placed buffers on Metal4 and Metal5, with double width
 and spacing, runs from the root to its taps: the west strip, the pin channels of the macro
-field, the lanes, the tracker, the MBIST controller and the east logic. Below the taps, clusters
-have at most eight sinks, the Liberty fanout limit. Clock repeaters then split long leaf wires,
-and each SRAM's clock pin hangs on the tree about 0.42 ns ahead of its read-data registers.
+field, the state channel and the east logic, with segments past the lanes, the tracker and the
+MBIST controller. The large clock gates (the lanes, the tracker and MBIST) get a copy in each tap
+region that holds their registers, and every gate hangs on the nearest trunk buffer that is not
+a tap. No gated tree therefore crosses the macro field, where the router takes upright clock
+wires round the macros at three to six times their length. Below each tap and gate the tree is
+our own: the sinks are quartered by count until no part holds more than eight, the Liberty
+fanout limit, so every sink sits behind the same number of buffers, and long branches get
+repeaters on every sibling alike. Groups are then delayed to the latest, and each SRAM's clock
+pin hangs on the tree 0.38 ns ahead of its read-data registers.
 
 We estimate the slow-corner insertion delay at 1.0 ns of trunk, 0.6 ns for four tree levels
 and 0.3 ns for a clock gate, about 1.9 ns against the specification's 3.0 ns. The skew at the

@@ -8,8 +8,8 @@ import sys
 import odb
 
 # Outline as built (Notchback-DDT specification, section Floorplan)
-DIE = (2271.84, 1523.34)
-CORE = (2251.68, 1500.66)
+DIE = (2291.52, 1538.46)
+CORE = (2271.36, 1515.78)
 
 parser = argparse.ArgumentParser()
 parser.add_argument('db', help='database, e.g. build/flow/6_final.odb')

@@ -73,10 +73,10 @@ output_ns = [0.0, 3.3]
 
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 385.36, 32.34], ["TopMetal2", 1135.92, 32.34], ["TopMetal2", 1886.48, 32.34],
-               ["TopMetal2", 385.36, 1506.0], ["TopMetal2", 1135.92, 1506.0], ["TopMetal2", 1886.48, 1506.0]]
-sources.VSS = [["TopMetal2", 385.36, 17.34], ["TopMetal2", 1135.92, 17.34], ["TopMetal2", 1886.48, 17.34],
-               ["TopMetal2", 385.36, 1491.0], ["TopMetal2", 1135.92, 1491.0], ["TopMetal2", 1886.48, 1491.0]]
+sources.VDD = [["TopMetal2", 388.64, 32.34], ["TopMetal2", 1145.76, 32.34], ["TopMetal2", 1902.88, 32.34],
+               ["TopMetal2", 388.64, 1521.12], ["TopMetal2", 1145.76, 1521.12], ["TopMetal2", 1902.88, 1521.12]]
+sources.VSS = [["TopMetal2", 388.64, 17.34], ["TopMetal2", 1145.76, 17.34], ["TopMetal2", 1902.88, 17.34],
+               ["TopMetal2", 388.64, 1506.12], ["TopMetal2", 1145.76, 1506.12], ["TopMetal2", 1902.88, 1506.12]]
 
 # Scan lockup latches, one where a chain passes from one clock tree to the other
 
