@@ -958,7 +958,9 @@ every clock pin of the tree (buffers, gates, muxes and register clock pins) at e
 in every mode on the final layout (``make layout-checks``). A pin over the limit fails
 sign-off. The first full pass misses all three figures (insertion 3.201 ns, skew 1.343 ns with
 the macro taps, 52 pins over 150 ps at the slow corner), as the run record *First full pass*
-gives.
+gives. The tree of the second full pass still misses them, by less (insertion 3.137 ns, skew
+1.057 ns with the SRAM clock pins and 0.803 ns over the registers alone, 8 pins over 150 ps),
+as the run record *Second full pass* gives.
 
 Power grid
 ----------

@@ -88,3 +88,30 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean
      - 948,416 (64,290 cells)
      - first_full_pass.rst
+   * - second full pass, build r5 (flow of 391d248, previous clock tree)
+     - GDS, ECO database
+     - -1.408 (flow view, before ECO)
+     - -1932.7 (flow view)
+     - -0.862 (flow view, slow)
+     - 0
+     - not run
+     - 996,436 (after tree and repair)
+     - second_full_pass.rst
+   * - second full pass, build r6 (clock tree of ae27b6b), make signoff
+     - GDS, sign-off in every mode
+     - met in every mode
+     - 0.000
+     - -0.017 (func, fast), -1.124 (shift)
+     - 0
+     - clean
+     - 1,015,574 (67,511 cells)
+     - second_full_pass.rst
+   * - second full pass, r6 after the ECO (7_final), --only groups
+     - ECO database
+     - +0.239 (func)
+     - 0.000
+     - +0.032 (func, fast)
+     - 0
+     - not run; 16 opens in the routing check
+     - 1,018,459 (67,712 cells)
+     - second_full_pass.rst
