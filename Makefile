@@ -52,11 +52,13 @@ ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorpl
 
 # Sign-off of the routed layout and the own checks, rebuilt from the sources
 
-signoff: $(FLOW_BUILD)/6_final.gds
-	FLOW_BUILD=$(FLOW_BUILD) FINAL=6_final scripts/signoff_all.sh
+# The final database is the ECO's (7_final), built from the sources by the chain above
+signoff: $(FLOW_BUILD)/$(FINAL).gds
+	FLOW_BUILD=$(FLOW_BUILD) FINAL=$(FINAL) scripts/signoff_all.sh
 
-# Layout picture of the final design for the README and runs/
-
-picture: $(FLOW_BUILD)/6_final.odb
-	openroad -python -exit scripts/layout_boxes.py $< $(FLOW_BUILD)/6_final.boxes
-	klayout -zz -rd boxes=$(FLOW_BUILD)/6_final.boxes -rd png=runs/6_final.png -r scripts/layout_png.py
+# Layout picture of the final database for the README and runs/. It reads the database as it
+# stands and rebuilds no stage: a missing database is an error.
+picture:
+	@test -f $(FLOW_BUILD)/$(FINAL).odb || { echo "no $(FLOW_BUILD)/$(FINAL).odb: run make signoff first"; exit 1; }
+	openroad -python -exit scripts/layout_boxes.py $(FLOW_BUILD)/$(FINAL).odb $(FLOW_BUILD)/$(FINAL).boxes
+	klayout -zz -rd boxes=$(FLOW_BUILD)/$(FINAL).boxes -rd png=runs/$(FINAL).png -r scripts/layout_png.py

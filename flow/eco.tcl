@@ -104,7 +104,8 @@ puts [format "Fabric clock: %.3f ns ahead of core_clk, %d delay buffers, now %.3
   $fabric_gap $fabric_delays [expr {[register_mean core_clk] - [register_mean fabric_clk]}]]
 puts "ECO step fabric clock: [elapsed $start]"
 
-# Repairs
+# Repairs, with the trunk held
+set_dont_touch [get_nets clock_trunk_*]
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_violation_counts $build/7_eco_drv_repaired.rpt
@@ -167,13 +168,23 @@ dict for {name state} $before {
     }
   }
 }
+# Every clock net is routed again whole. On the ECO of build r6 the detailed route tore up parts
+# of untouched trunk nets (double width and spacing) and of delay nets near the changes and left
+# 16 of them open; with no old wire left, the router lays them as the first route did.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    dict set touched [$net getName] 1
+    incr clock_nets
+  }
+}
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO cells: $added added, $resized resized, $removed removed, [dict size $touched] nets rerouted"
+puts "ECO cells: $added added, $resized resized, $removed removed, [dict size $touched] nets rerouted ($clock_nets clock nets)"
 global_route -end_incremental
 puts "ECO step placement and global route: [elapsed $start]"
 
@@ -224,8 +235,9 @@ set start [clock seconds]
 route_eco main
 puts "ECO step detailed route: [elapsed $start]"
 
-# Antenna rounds
+# Antenna rounds. The trunk is held against the resizer, but antenna diodes must reach it too.
 set start [clock seconds]
+unset_dont_touch [get_nets clock_trunk_*]
 foreach round {1 2 3} {
   if {[check_antennas -report_file $build/7_eco_antenna_$round.rpt] == 0} {
     break

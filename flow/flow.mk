@@ -1,6 +1,8 @@
 # Own OpenROAD and Yosys stages for notchback_ddt: synth, floorplan, place, ci-flow
 
 FLOW_BUILD ?= build/flow
+# The database that sign-off and the own checks read: the ECO's, the scripted last stage
+FINAL ?= 7_final
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 FLOW_RTL ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))

@@ -1,8 +1,8 @@
 # Own layout checks on the final database and GDS; included after flow/flow.mk
 
-LAYOUT_DB ?= $(FLOW_BUILD)/6_final.odb
-LAYOUT_GDS ?= $(FLOW_BUILD)/6_final.gds
-LAYOUT_SPEF ?= $(FLOW_BUILD)/6_final.spef
+LAYOUT_DB ?= $(FLOW_BUILD)/$(FINAL).odb
+LAYOUT_GDS ?= $(FLOW_BUILD)/$(FINAL).gds
+LAYOUT_SPEF ?= $(FLOW_BUILD)/$(FINAL).spef
 # With spef the clock runs read the final stage's extraction, $(LAYOUT_SPEF) at the typical
 # corner and its copies scaled for the slow and fast corners, and with placement they estimate
 # the parasitics of a database that is not routed yet

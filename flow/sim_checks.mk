@@ -1,8 +1,8 @@
 # Own gate-level simulations of the final layout and the power of each mode; included after flow/flow.mk
 
-SIM_DB ?= $(FLOW_BUILD)/6_final.odb
+SIM_DB ?= $(FLOW_BUILD)/$(FINAL).odb
 SIM_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-SIM_SPEF ?= $(FLOW_BUILD)/6_final.spef
+SIM_SPEF ?= $(FLOW_BUILD)/$(FINAL).spef
 SIM_BUILD ?= $(FLOW_BUILD)/sim_checks
 SIM_SUMMARY ?= $(FLOW_BUILD)/sim_checks.txt
 SIM_FAULT ?= 9:301:17:1

@@ -11,10 +11,10 @@ proc setting {name default} {
 # Database, corner, mode and parasitics from the environment. LAYOUT_PARASITICS is a SPEF file,
 # or placement to estimate them on a database that is not routed yet.
 set build [setting FLOW_BUILD build/flow]
-set db_file [setting LAYOUT_DB $build/6_final.odb]
+set db_file [setting LAYOUT_DB $build/7_final.odb]
 set corner [setting LAYOUT_CORNER slow]
 set mode [setting LAYOUT_MODE func]
-set parasitics [setting LAYOUT_PARASITICS $build/6_final_$corner.spef]
+set parasitics [setting LAYOUT_PARASITICS $build/7_final_$corner.spef]
 set sdc_file constraints/$mode.sdc
 # Limits of the specification's section Clock tree, in ns
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]

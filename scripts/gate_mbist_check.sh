@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_build=${FLOW_BUILD:-build/flow}
-database=$flow_build/6_final.odb
+database=$flow_build/7_final.odb
 build=$flow_build/gate_mbist
 fault=
 activity=

@@ -4,9 +4,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_build=${FLOW_BUILD:-build/flow}
-database=$flow_build/6_final.odb
+database=$flow_build/7_final.odb
 chains=$flow_build/scan_chains.txt
-spef=$flow_build/6_final.spef
+spef=$flow_build/7_final.spef
 build=$flow_build/sim_checks
 modes="tracking mbist shift"
 power_only=0

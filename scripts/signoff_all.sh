@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 config=${SIGNOFF_CONFIG:-signoff/notchback_ddt.toml}
 flow_build=${FLOW_BUILD:-build/flow}
-final=${FINAL:-6_final}
+final=${FINAL:-7_final}
 summary=${SUMMARY:-build/signoff_summary.txt}
 logs=build/logs
 mkdir -p "$(dirname "$summary")" "$logs"

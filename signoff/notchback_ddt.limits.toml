@@ -110,3 +110,16 @@ max = 108000
 [[goal]]
 figure = "macro_area_um2"          # thirteen 512x32 banks and the 64x64 state RAM
 min = 1086800
+
+# Outline, fixed at RTL freeze: a 3:2 die at 53% starting utilization (2,291.52 x 1,538.46 um)
+
+[[goal]]
+figure = "die_area_um2"
+min = 3490000
+max = 3526000
+
+[[goal]]
+figure = "die_aspect"              # width over height of the die
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515

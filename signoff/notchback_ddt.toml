@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-final = "6_final"
+final = "7_final"
 
 [files]
 synth = "$flow/1_synth.v"
