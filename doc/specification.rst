@@ -886,15 +886,17 @@ design (``make place``) at the slow corner with ideal clocks.
      - -0.333
    * - slack with ideal clocks
      - +1.033
-   * - macro clock tapped 0.3 to 0.5 ns early (estimate, clock tree)
-     - +0.3 to +0.5
 
-The read-data register therefore sits at the macro's ``A_DOUT`` pins, and the clock tree is
-to tap each macro's clock pin 0.3 to 0.5 ns ahead of its read-data registers. The address side
-pays for the early tap. From the edge-0 register to the macro, clock-to-output and wire take
-under 1 ns and the slowest setup (``A_MEN``) is under 1 ns at the slow corner, which leaves
-about 7 ns of slack before the early tap takes 0.3 to 0.5 ns of it. The tap also helps the
-macro's address hold time, which is up to 0.85 ns at the slow corner.
+The read-data register therefore sits at the macro's ``A_DOUT`` pins. The second full pass
+tapped each macro's clock 0.38 ns ahead of its read-data registers to add that much to the
+read path. On its extracted layout (build ``r6``, ECO database, slow corner) the read path had
+1.26 to 1.44 ns of slack with the lead in the function and MBIST modes, so without the lead the
+worst macro (the state RAM) keeps 0.93 ns. The lead, on the other hand, counts in the skew over
+every ``core_clk`` sink, where the macro clock pins belong, and takes setup from the address,
+data and BIST-mux paths into the macros. Each macro's clock pin is therefore tapped level with
+the mean of its read-data registers, within 0.15 ns either way. The macro's address hold time,
+up to 0.85 ns at the slow corner, is then met by hold buffers on the address and data paths
+alone, which the hold-buffer limit of 10% of the cell area covers (2.0% at the tree stage).
 
 Timing after placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -934,33 +936,73 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the southwest corner, where the demodulator's clock root sits, while
-most of its loads lie east. A trunk of placed buffers on Metal4 and Metal5, with double width
-and spacing, runs from the root to its taps: the west strip, the pin channels of the macro
-field, the state channel and the east logic, with segments past the lanes, the tracker and the
-MBIST controller. The large clock gates (the lanes, the tracker and MBIST) get a copy in each tap
-region that holds their registers, and every gate hangs on the nearest trunk buffer that is not
-a tap. No gated tree therefore crosses the macro field, where the router takes upright clock
-wires round the macros at three to six times their length. Below each tap and gate the tree is
-our own: the sinks are quartered by count until no part holds more than eight, the Liberty
-fanout limit, so every sink sits behind the same number of buffers, and long branches get
-repeaters on every sibling alike. Groups are then delayed to the latest, and each SRAM's clock
-pin hangs on the tree 0.38 ns ahead of its read-data registers.
+most of its loads lie east. A trunk of placed ``sg13g2_buf_16`` buffers on Metal4 and Metal5,
+with double width and spacing, runs from the root to eight taps: the west strip in two halves
+beside the macro field, the corner under the field, the two pin channels, the state channel and
+the east logic in two halves. Further segments end at the lanes' clock gates, the tracker and the
+MBIST controller. A trunk segment gets a buffer every 450 um and no more, because each stage adds
+about 0.11 ns (extracted) to 0.18 ns (placement estimate) to every sink behind it. The large clock
+gates (the lanes, the tracker and MBIST) get a copy in each tap region that holds their
+registers, and every gate hangs on the nearest trunk buffer that is not a tap. Registers inside
+the macro field belong to the nearest channel or to the corner under the field. No tree
+therefore crosses the macro field, where the router takes upright clock wires round the macros
+at three to six times their length.
 
-We estimate the slow-corner insertion delay at 1.0 ns of trunk, 0.6 ns for four tree levels
-and 0.3 ns for a clock gate, about 1.9 ns against the specification's 3.0 ns. The skew at the
-port registers must stay within 0.6 ns. The early macro taps (0.3 to 0.5 ns) are intended skew
-inside the block and also stay within that figure. ``fabric_clk`` and ``tck`` have small trees
-of their own.
+Below each tap and gate the tree is our own. Its sinks are split by count, level by level,
+until no part holds more than eight, the Liberty fanout limit, so every sink sits behind the
+same number of buffers, and long branches get repeaters on every sibling alike. The groups
+below taps and gates are then delayed to the latest one, and each SRAM's clock pin is tapped
+level with its read-data registers (section Read path budget). The groups are balanced again on
+the global route's parasitics and once more in the ECO on the extracted layout, since the
+placement estimate takes every clock wire at single width while the trunk is routed at double
+width. ``fabric_clk`` is built to the insertion delay of ``core_clk``, because the tester drives
+both from one source in shift and capture. Left early, it failed hold by up to 1.1 ns on every
+crossing from the fabric and at the AHB-Lite outputs in those modes. ``tck`` has a small
+balanced tree of its own.
+
+The insertion delay limit is 3.0 ns and the skew limit 0.6 ns over every ``core_clk`` sink,
+macro clock pins included, both at the slow corner on the final extraction. The budget below
+holds at the tree stage (placement estimate, slow corner) for the latest branch, lane 1's clock
+gate, 2,963 um of trunk from the root. It leaves routing drift and the ECO their share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Segment
+     - Insertion, ns
+     - Skew, ns
+   * - trunk to lane 1's gate, 7 stages
+     - 1.30
+     -
+   * - clock gate and the buffer at its output
+     - 0.45
+     -
+   * - tree below the gate, 4 levels with repeaters
+     - 0.80
+     - 0.25
+   * - balancing of the groups to the latest (delay buffers of about 0.13 ns)
+     - 0
+     - 0.10
+   * - SRAM clock pins within 0.15 ns of their read-data registers
+     - 0
+     - 0.10
+   * - tree stage
+     - 2.55
+     - 0.45
+   * - routing drift after the global route's balancing, and the ECO
+     - 0.30
+     - 0.15
+   * - limit
+     - 3.0
+     - 0.6
 
 The clock slew limit is 150 ps at the slow corner, the corner where slew is worst, and not at
-the typical corner. The tree is sized to meet it at the slow corner, and its slew is measured at
-every clock pin of the tree (buffers, gates, muxes and register clock pins) at every corner and
-in every mode on the final layout (``make layout-checks``). A pin over the limit fails
-sign-off. The first full pass misses all three figures (insertion 3.201 ns, skew 1.343 ns with
-the macro taps, 52 pins over 150 ps at the slow corner), as the run record *First full pass*
-gives. The tree of the second full pass still misses them, by less (insertion 3.137 ns, skew
-1.057 ns with the SRAM clock pins and 0.803 ns over the registers alone, 8 pins over 150 ps),
-as the run record *Second full pass* gives.
+the typical corner. The tree is sized to meet it at the slow corner, with repeaters wherever an
+estimated slew exceeds 120 ps, and its slew is measured at every clock pin of the tree
+(buffers, gates, muxes and register clock pins) at every corner and in every mode on the final
+layout (``make layout-checks``). A pin over the limit fails sign-off. The run record *Clock tree
+closure* gives the figures of each stage against this budget.
 
 Power grid
 ----------

@@ -36,24 +36,28 @@ row = to_dbu(float(setting('row_height')))
 core = block.getCoreArea()
 source_net = block.findBTerm('core_clk').getNet()
 
-# Segments from the root: parent, buffers along the way, and whether the path turns north first.
-# The field branch climbs the west strip and splits into the west strip and the two pin channels.
-# The south branch feeds the clock gates with the deepest trees first: lane 0, then the tracker,
-# then the east tap; the MBIST gate and the registers under the state RAM hang off lane 0's end.
-# The tree step delays each tap and gate to the latest.
+# Segments from the root: parent and whether the path turns north first. The field branch climbs
+# the west strip and splits into the west strip and the two pin channels. The south branch feeds
+# the clock gates with the deepest trees first: lane 0, then the tracker, then the east taps; the
+# MBIST gate and the registers under the state RAM hang off lane 0's end. Each segment gets a
+# buffer every 450 um and no more, since every stage adds about 0.11 ns to each sink behind it;
+# the tree step delays each tap and gate to the latest.
 segments = [
-    ('field', 'root', 6, True),
-    ('west', 'field', 6, True),
-    ('channel_a', 'field', 6, True),
-    ('channel_b', 'field', 6, True),
-    ('lanes', 'root', 4, False),
-    ('tracker', 'lanes', 2, False),
-    ('east', 'tracker', 2, False),
-    ('mbist', 'lanes', 4, False),
-    ('state_channel', 'mbist', 3, False),
-    ('lane_1', 'root', 4, False),
+    ('field', 'root', True),
+    ('west', 'field', True),
+    ('west_north', 'field', True),
+    ('channel_a', 'field', True),
+    ('channel_b', 'field', True),
+    ('south_west', 'root', False),
+    ('lanes', 'root', False),
+    ('tracker', 'lanes', False),
+    ('east', 'tracker', False),
+    ('east_north', 'tracker', True),
+    ('mbist', 'lanes', False),
+    ('state_channel', 'mbist', False),
+    ('lane_1', 'root', False),
 ]
-taps = ['west', 'channel_a', 'channel_b', 'state_channel', 'east']
+taps = ['west', 'west_north', 'south_west', 'channel_a', 'channel_b', 'state_channel', 'east', 'east_north']
 gates = {'lanes': 'g_lane[0]', 'lane_1': 'g_lane[1]', 'tracker': 'u_tracker', 'mbist': 'u_mbist'}
 
 # Field outline and pin channels from the placed macros
@@ -62,12 +66,15 @@ banks = [inst for inst in macros if inst.getMaster().getName() == setting('bank_
 state_ram = next(inst for inst in macros if inst.getMaster().getName() == setting('state_master'))
 field_west = min(inst.getBBox().xMin() for inst in banks) - halo
 field_east = max(inst.getBBox().xMax() for inst in banks) + halo
+field_south = min(inst.getBBox().yMin() for inst in banks) - halo
+east_split = (core.yMin() + core.yMax()) // 2
 bank_rows = sorted({(inst.getBBox().yMin(), inst.getBBox().yMax()) for inst in banks}, reverse=True)
 channels = [(lower[1], upper[0]) for upper, lower in zip(bank_rows, bank_rows[1:])
             if upper[0] - lower[1] > 4 * halo]
 if len(channels) != 2:
     sys.exit(f'expected two pin channels between bank rows, found {len(channels)}')
 state_box = state_ram.getBBox()
+west_split = (channels[1][0] + channels[1][1]) // 2
 
 # SRAM clock pins come off the tree here and go back on after it, ahead of their registers
 unhooked = 0
@@ -145,14 +152,20 @@ def region(iterm):
                 return name
         return 'small_gates'
     if x >= field_east:
-        return 'east'
+        return 'east_north' if y >= east_split else 'east'
     if x >= state_box.xMin() - halo and y < state_box.yMax():
         return 'state_channel'
+    if y < field_south:
+        return 'south_west'
     if x >= field_west:
         for name, (low, high) in zip(('channel_a', 'channel_b'), channels):
             if low - halo <= y <= high + halo:
                 return name
-    return 'west'
+        # Between macros: the nearest channel, or the south-west tap under the field
+        middles = {name: (low + high) // 2 for name, (low, high) in zip(('channel_a', 'channel_b'), channels)}
+        middles['south_west'] = field_south
+        return min(middles, key=lambda name: abs(middles[name] - y))
+    return 'west_north' if y >= west_split else 'west'
 
 
 # Large clock gates: a copy in each tap region that holds some of its registers, at their middle,
@@ -270,6 +283,7 @@ for name in ends_at:
 west_strip_x = (core.xMin() + field_west) // 2
 ends = {name: centre(sinks[name]) for name in ends_at}
 ends['west'] = (west_strip_x, ends['west'][1])
+ends['west_north'] = (west_strip_x, ends['west_north'][1])
 ends['field'] = (west_strip_x, (channels[1][0] + channels[1][1]) // 2)
 ends['root'] = (core.xMin() + 4 * site, core.yMin() + row)
 
@@ -307,9 +321,9 @@ def add_buffer(name, point, input_net):
 # Buffers from the root out, each segment after its parent, at most 450 um apart
 trunk_stage_length = to_dbu(450.0)
 nets = {'root': add_buffer('clock_trunk_root', ends['root'], source_net)}
-for name, parent, stages, north_first in segments:
+for name, parent, north_first in segments:
     points = path(ends[parent], ends[name], north_first)
-    stages = max(stages, -(-length(points) // trunk_stage_length))
+    stages = max(1, -(-length(points) // trunk_stage_length))
     net = nets[parent]
     for stage in range(1, stages + 1):
         net = add_buffer(f'clock_trunk_{name}_{stage}', point_along(points, length(points) * stage / stages), net)

@@ -247,13 +247,27 @@ proc mean_arrival {registers} {
   return [expr {$total / [llength $registers]}]
 }
 
+proc register_mean {clock} {
+  set total 0.0
+  set pins [get_pins [all_registers -clock $clock -clock_pins]]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Taps are the trunk's end nets with loads other than clock gates. A trunk net that goes on to
+# further trunk buffers is no tap, even where repeaters or delay buffers for a gate hang on it,
+# since its registers would then take in every tap downstream and a delay there would delay them all.
 proc tap_nets {} {
   global clock_gates
   set taps {}
   foreach net [get_nets -quiet clock_trunk_*] {
-    set loads [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"] \
-      -filter "name !~ clock_trunk_*"]
-    if {[llength [get_cells -quiet $loads -filter "ref_name !~ *gcp_1"]] > 0} {
+    set cells [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    if {[llength [get_cells -quiet $cells -filter "name =~ clock_trunk_*"]] > 0} {
+      continue
+    }
+    if {[llength [get_cells -quiet $cells -filter "ref_name !~ *gcp_1"]] > 0} {
       lappend taps [sta::sta_to_db_net $net]
     }
   }
@@ -482,8 +496,7 @@ proc hang_sram_clock {macro lead} {
   }
 }
 
-# SRAM clocks that lead by 0.1 ns more than they should get delay buffers, one a round, since the
-# tree's levels lie about 0.15 ns apart
+# SRAM clocks that lead by 0.08 ns more than they should get delay buffers, one a round
 proc trim_sram_clocks {lead} {
   global block dbu delays
   set added 0
@@ -492,7 +505,7 @@ proc trim_sram_clocks {lead} {
       continue
     }
     set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
-    if {[mean_arrival [read_registers $macro]] - $arrival <= $lead + 0.1} {
+    if {[mean_arrival [read_registers $macro]] - $arrival <= $lead + 0.08} {
       continue
     }
     set driver [[[$macro findITerm A_CLK] getNet] getFirstOutput]
@@ -562,7 +575,7 @@ proc cell_area {insts} {
 # (configure_cts_characterization -max_slew and set_max_transition -clock_path alike).
 set tree_buffers 0
 proc build_clock_tree {net} {
-  global dbu clock_gates block tree_buffers
+  global dbu clock_gates block tree_buffers tree_halvings
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
@@ -571,7 +584,7 @@ proc build_clock_tree {net} {
     }
   }
   set levels 0
-  while {[llength $sinks] > 8 * (1 << (2 * $levels))} {
+  while {[llength $sinks] > 8 * (1 << ($tree_halvings * $levels))} {
     incr levels
   }
   # A clock gate drives no wire longer than the one to its first buffer
@@ -610,8 +623,12 @@ proc split_sinks {sinks} {
 
 set tree_branch_reach 350
 set tree_leaf_reach 120
+# Each level quarters its sinks. Splitting in eight saved one level on the large groups, but
+# with repeaters on all eight branches it took 50% more tree buffers, more skew (0.59 against
+# 0.42 ns at the tree stage) and five times the global route's overflow rounds.
+set tree_halvings 2
 proc place_tree_part {net sinks levels {top 0} {whole 0}} {
-  global block tree_buffers dbu tree_branch_reach tree_leaf_reach
+  global block tree_buffers dbu tree_branch_reach tree_leaf_reach tree_halvings
   set sum_x 0
   set sum_y 0
   foreach item $sinks {
@@ -644,9 +661,13 @@ proc place_tree_part {net sinks levels {top 0} {whole 0}} {
     }
     return
   }
-  set halves {}
-  foreach half [split_sinks $sinks] {
-    lappend halves {*}[split_sinks $half]
+  set halves [list $sinks]
+  for {set cut 0} {$cut < $tree_halvings} {incr cut} {
+    set parts {}
+    foreach half $halves {
+      lappend parts {*}[split_sinks $half]
+    }
+    set halves $parts
   }
   set reach 0
   foreach half $halves {
@@ -708,7 +729,9 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_lead 0.38
+# Each SRAM's clock pin is tapped level with its read-data registers: the extracted read path of
+# the second full pass had 0.93 ns to spare without the 0.38 ns lead it was built with
+set sram_lead 0.0
 set setup_margin 0.1
 set hold_margin 0.05
 
@@ -739,7 +762,7 @@ estimate_parasitics -placement
 
 puts "Clock fanout buffers: [split_wide_clock_nets 8]"
 estimate_parasitics -placement
-puts "Clock repeaters: [repair_clock_slew [expr {$clock_slew_limit - 0.02}] 250]"
+puts "Clock repeaters: [repair_clock_slew [expr {$clock_slew_limit - 0.03}] 250]"
 balance_clock_groups 0.03 -placement
 
 foreach inst [$block getInsts] {
@@ -749,8 +772,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 estimate_parasitics -placement
-puts "Clock repeaters after the SRAM clocks: [repair_clock_slew [expr {$clock_slew_limit - 0.02}] 250]"
-foreach round {1 2 3} {
+puts "Clock repeaters after the SRAM clocks: [repair_clock_slew [expr {$clock_slew_limit - 0.03}] 250]"
+foreach round {1 2 3 4 5 6} {
   set added [trim_sram_clocks $sram_lead]
   puts "SRAM clock delay buffers, round $round: $added"
   if {$added == 0} {
@@ -758,12 +781,34 @@ foreach round {1 2 3} {
   }
   estimate_parasitics -placement
 }
-puts "Clock repeaters after the SRAM delays: [repair_clock_slew [expr {$clock_slew_limit - 0.02}] 250]"
+puts "Clock repeaters after the SRAM delays: [repair_clock_slew [expr {$clock_slew_limit - 0.03}] 250]"
+
+# fabric_clk level with core_clk. The tester drives both from one source in shift and capture, and
+# with the fabric tree 1.65 ns ahead of the core's, hold failed by up to 1.1 ns on every crossing
+# from the fabric and at the AHB-Lite outputs in those modes.
+estimate_parasitics -placement
+set fabric_gap [expr {[register_mean core_clk] - [register_mean fabric_clk]}]
+set fabric_delays [expr {max(0, int(round($fabric_gap / 0.1)))}]
+set port_box [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBBox]
+set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+for {set index 1} {$index <= $fabric_delays} {incr index} {
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets fabric_clk] -location $port_location \
+    -buffer_name clock_fabric_delay_$index -net_name clock_fabric_delay_$index
+}
+estimate_parasitics -placement
+puts [format "Fabric clock: %.3f ns ahead of core_clk, %d delay buffers, now %.3f ns" \
+  $fabric_gap $fabric_delays [expr {[register_mean core_clk] - [register_mean fabric_clk]}]]
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks
 report_clock_tree $clock_slew_limit
 write_db $build/4_2_tree.odb
+
+# SRAM enables: a buffer beside each macro's pins, since their drivers sit up to 650 um away
+source flow/sram_controls.tcl
+puts "SRAM control buffers: [buffer_sram_controls]"
+detailed_placement
 
 # Port budgets against the built tree, electrical repair, then setup and hold at both corners
 set_dont_touch [get_nets clock_trunk_*]

@@ -65,16 +65,8 @@ puts "ECO step load: [elapsed $start]"
 
 # fabric_clk is brought level with core_clk. The tester drives both from one source in shift
 # and capture, and with the fabric tree 1.7 ns ahead of the core's, hold failed by up to 1 ns on
-# every crossing from the fabric and at the AHB-Lite outputs in those modes.
-proc register_mean {clock} {
-  set total 0.0
-  set pins [get_pins [all_registers -clock $clock -clock_pins]]
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
+# every crossing from the fabric and at the AHB-Lite outputs in those modes. The tree stage
+# builds it so; this step adds buffers only where routing left it more than 0.2 ns ahead.
 set start [clock seconds]
 set fabric_gap [expr {[register_mean core_clk] - [register_mean fabric_clk]}]
 set fabric_delays [expr {max(0, int(($fabric_gap - 0.1) / 0.1))}]
@@ -97,12 +89,19 @@ foreach inst $held {
 }
 for {set index 1} {$index <= $fabric_delays} {incr index} {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets fabric_clk] -location $port_location \
-    -buffer_name clock_fabric_delay_$index -net_name clock_fabric_delay_$index
+    -buffer_name clock_fabric_eco_$index -net_name clock_fabric_eco_$index
 }
 read_sdc $::env(FLOW_SDC)
 puts [format "Fabric clock: %.3f ns ahead of core_clk, %d delay buffers, now %.3f ns ahead" \
   $fabric_gap $fabric_delays [expr {[register_mean core_clk] - [register_mean fabric_clk]}]]
 puts "ECO step fabric clock: [elapsed $start]"
+
+# Clock groups and SRAM clocks balanced once more on the extracted wires, since the detailed
+# route moves them apart again
+set start [clock seconds]
+balance_clock_groups 0.05
+puts "SRAM clock delay buffers: [trim_sram_clocks 0.0]"
+puts "ECO step clock groups: [elapsed $start]"
 
 # Repairs, with the trunk held
 set_dont_touch [get_nets clock_trunk_*]

@@ -71,9 +71,7 @@ proc route_over_srams {report args} {
 
 route_over_srams $build/5_groute_congestion.rpt -congestion_iterations 100 -verbose
 
-# Electrical repair and setup and hold at both corners on the routed parasitics. The clock
-# groups are not trimmed again here, because a delay buffer at a tap also delays the gated
-# groups below it, and on the routed estimate that took the latest registers to 3.3 ns. As in
+# Electrical repair and setup and hold at both corners on the routed parasitics. As in
 # the stock flow the changes come first and the incremental route follows the
 # legalized cells; estimating the parasitics again within an incremental route, or after cells
 # that were added without the resizer, stops the repair (EST-0104).
@@ -92,6 +90,12 @@ puts "Cells added by repair after global route: [expr {[llength [$block getInsts
 # round. Cells added outside the resizer end its work in this session (EST-0104), so this
 # comes after the repair.
 global_route -start_incremental
+
+# The groups drift apart once routed, since the placement estimate takes every clock wire at
+# single width while the trunk runs at double width; they are balanced once more on the routed
+# estimate, all at once, ahead of the repeaters, which the resizer does not add
+balance_clock_groups 0.03
+puts "SRAM clock delay buffers after global route: [trim_sram_clocks 0.0]"
 puts "Clock repeaters after global route: [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]"
 detailed_placement
 route_over_srams $build/5_groute_congestion_repair.rpt -end_incremental

@@ -50,7 +50,8 @@ $(LAYOUT_LOGS)/tm2.log: $(LAYOUT_GDS) scripts/tm2_spacing_check.py
 	$(call layout_record,$(PYTHON_EXE) scripts/tm2_spacing_check.py $(LAYOUT_GDS),$@)
 
 # Each check once more on a bad input or under a tightened limit, where it must fail. The clock
-# limits of 1.0 ns insertion, 0.1 ns skew and 50 ps slew are far below any built tree, and no
+# limits of 1.0 ns insertion, 0.1 ns skew and 50 ps slew are far below any built tree, a 1.0 ns
+# SRAM clock lead is far from the level taps, and no
 # layout reaches the 53% starting utilization with 50%.
 # $(1) the command, $(2) its log, $(3) what is wrong with the input
 layout_verdict = grep -hE '^(clock_tree_check|hold_buffer_check|utilization_check|tm2_spacing_check)\b.*: (PASS|FAIL)$$' $(1) | tail -n 1
@@ -62,7 +63,7 @@ $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slo
 	@mkdir -p $(LAYOUT_LOGS)
 	rm -f $@.run
 	$(call layout_must_fail,$(call layout_clock,slow,func) CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.1 \
-		CLOCK_SLEW_LIMIT=0.05 CLOCK_SRAM_LEAD='0.0 0.01' $(OPENROAD) scripts/clock_tree_check.tcl,$(LAYOUT_LOGS)/bad_clock_limits.log,clock limits tightened)
+		CLOCK_SLEW_LIMIT=0.05 CLOCK_SRAM_LEAD='1.0 1.01' $(OPENROAD) scripts/clock_tree_check.tcl,$(LAYOUT_LOGS)/bad_clock_limits.log,clock limits tightened)
 	test $$(grep -cE '^(Insertion delay|Skew|Clock slew)\b.*: FAIL$$' $(LAYOUT_LOGS)/bad_clock_limits.log) -eq 3
 	test $$(grep -cE '^SRAM clock .*: FAIL$$' $(LAYOUT_LOGS)/bad_clock_limits.log) -eq 14
 	$(call layout_must_fail,$(call layout_clock,slow,func) LAYOUT_PARASITICS=$(LAYOUT_LOGS)/missing.spef \

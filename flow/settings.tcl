@@ -19,7 +19,8 @@ foreach master $macro_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
-set threads 8
+# Runs repeat exactly only at a fixed thread count
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Synthesis
 set clock_period_ps 8333
