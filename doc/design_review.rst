@@ -6,7 +6,9 @@ below failed on the plan as it then stood. DR-1 to DR-8 come from the review of 
 and DR-9 to DR-13 from the review of the plan with those fixes folded in.
 *Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-20
 are weaknesses of the design as built, found by reasoning and with the reference model. They
-are open, and their fix column gives the reason why no fix has been made yet.
+are open, and their fix column gives the reason why no fix has been made yet. DR-21 to DR-27
+come from a review of the changed clock plan (the specification's sections Read path budget and
+Clock tree, as of the level SRAM taps) against the requirements alone.
 
 Testbench runs are named by their plusargs and flow runs by their make target. Runs that are
 not built yet say so.
@@ -198,6 +200,69 @@ not built yet say so.
      - Open. The crossing list takes it on its reason (the host releases the hold with no bus
        transfer to the block); a release synchronizer in the fabric domain would close it.
      - The crossings group of sign-off (listed as scheme other, not verified).
+
+   * - DR-21
+     - Each SRAM clock pin may sit 0.15 ns either side of its read-data registers' mean, but
+       the skew budget booked 0.10 ns for it. With the macro's registers the latest sinks the
+       tree stage reaches 0.50 ns and the final layout 0.65 ns against 0.6 ns.
+     - high
+     - The budget books 0.15 ns for the SRAM pins and 0.05 ns for the balancing of the groups
+       (tolerance 0.03 ns, delay steps of about 0.13 ns), 0.45 ns at the tree stage.
+     - ``make layout-checks`` judges skew over every ``core_clk`` sink, macro pins included,
+       and each macro's clock against the window.
+   * - DR-22
+     - Without the SRAM lead, the macros' address and data hold (0.95 ns on ``A_ADDR`` and
+       1.07 ns on the state RAM's ``A_DIN`` at the slow corner with a 120 to 150 ps clock slew,
+       not the 0.85 ns of the 8 ps Liberty row) needs about 0.38 ns more delay on some 1,300
+       pins, roughly 21,000 um2 of delay cells.
+     - medium
+     - None in the plan. Hold repair pays it, and the hold-buffer share is measured in every
+       mode on the final database against the 10% limit.
+     - ``make layout-checks`` (hold-buffer area) and the slack group of sign-off at both
+       corners.
+   * - DR-23
+     - ``fabric_clk`` is built to ``core_clk``'s insertion only at the tree stage, while
+       ``core_clk`` is balanced again after the global route and in the ECO. Lane 1's seven
+       trunk stages come about 0.5 ns earlier once extracted, so in capture a crossing into the
+       fabric could see ``fabric_clk`` late by that much.
+     - medium
+     - The ECO measures the two means on the extracted layout and adds delay at the
+       ``fabric_clk`` port where routing leaves it more than 0.2 ns early. A late
+       ``fabric_clk`` is left to hold repair.
+     - The slack group of sign-off in shift and capture at both corners on the ECO database.
+   * - DR-24
+     - The placement estimate takes every clock wire at single width, and the trunk is routed
+       at double width, about 0.07 ns a stage faster. Branches with seven stages and with one
+       then drift apart by up to 0.4 ns, over the 0.15 ns share of routing drift.
+     - medium
+     - The groups are balanced again on the global route's parasitics and in the ECO on the
+       extraction.
+     - The run record *Clock tree closure* gives insertion and skew at the tree stage, after
+       the global route and on the final extraction.
+   * - DR-25
+     - The read path's 0.93 ns without the lead holds only for the state RAM's own lead of
+       0.327 ns (1.257 - 0.327 ns). With 0.38 ns it would be 0.88 ns, and a macro 0.15 ns
+       late at the window's edge keeps 0.73 ns. The state RAM is the worst macro although its
+       clock-to-output is the shorter, so its read path carries about 1 ns of logic or wire.
+     - low
+     - The figure is given per macro and the window's cost named. Slack stays above the
+       0.3 ns that tapping the macros level needs.
+     - The read path of every macro on the final extraction, function and MBIST modes.
+   * - DR-26
+     - In function mode ``fabric_clk`` now arrives 2.5 ns after its port instead of 0.9 ns,
+       which adds hold on every AHB-Lite input at the fast corner unless the port budget's
+       minimum delay covers it.
+     - low
+     - Hold repair at the inputs pays it, measured with the rest, and the insertion delay of
+       ``fabric_clk`` is given to integration in the timing views.
+     - The slack group of sign-off in function mode at the fast corner.
+   * - DR-27
+     - Insertion and skew limits are stated at the slow corner only, and the port-register
+       skew that sign-off checks is not in the budget.
+     - low
+     - The own check judges insertion, skew and slew at the slow, typical and fast corners in
+       all five modes, and the clocks group of sign-off judges the port registers.
+     - ``make layout-checks`` and the clocks group of sign-off.
 
 The first review also added a holding register for the Doppler sum, which keeps bin k's sum
 while the accumulator restarts for bin k + 1, and re-added the unit estimates.

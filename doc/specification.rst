@@ -890,13 +890,17 @@ design (``make place``) at the slow corner with ideal clocks.
 The read-data register therefore sits at the macro's ``A_DOUT`` pins. The second full pass
 tapped each macro's clock 0.38 ns ahead of its read-data registers to add that much to the
 read path. On its extracted layout (build ``r6``, ECO database, slow corner) the read path had
-1.26 to 1.44 ns of slack with the lead in the function and MBIST modes, so without the lead the
-worst macro (the state RAM) keeps 0.93 ns. The lead, on the other hand, counts in the skew over
+1.26 to 1.44 ns of slack with the lead in the function and MBIST modes. Less each macro's own
+lead, the worst macro keeps 0.93 ns (the state RAM, 1.257 ns with a lead of 0.327 ns) and the
+banks 0.96 to 1.06 ns. A macro tapped 0.15 ns late, at the edge of the window below, keeps
+0.78 ns. The lead, on the other hand, counts in the skew over
 every ``core_clk`` sink, where the macro clock pins belong, and takes setup from the address,
 data and BIST-mux paths into the macros. Each macro's clock pin is therefore tapped level with
 the mean of its read-data registers, within 0.15 ns either way. The macro's address hold time,
-up to 0.85 ns at the slow corner, is then met by hold buffers on the address and data paths
-alone, which the hold-buffer limit of 10% of the cell area covers (2.0% at the tree stage).
+0.95 ns at the slow corner with the tree's clock slew (1.07 ns on the state RAM's ``A_DIN``),
+is then met by hold buffers on the address and data paths alone, about 0.38 ns more on each
+than with the lead. The hold-buffer share of the cell area, limited to 10%, is measured on the
+final layout.
 
 Timing after placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -955,8 +959,9 @@ below taps and gates are then delayed to the latest one, and each SRAM's clock p
 level with its read-data registers (section Read path budget). The groups are balanced again on
 the global route's parasitics and once more in the ECO on the extracted layout, since the
 placement estimate takes every clock wire at single width while the trunk is routed at double
-width. ``fabric_clk`` is built to the insertion delay of ``core_clk``, because the tester drives
-both from one source in shift and capture. Left early, it failed hold by up to 1.1 ns on every
+width. ``fabric_clk`` is built to the mean insertion delay of ``core_clk``'s registers, because
+the tester drives both from one source in shift and capture, and the ECO adds delay at its port
+where routing leaves it more than 0.2 ns early. Left early, it failed hold by up to 1.1 ns on every
 crossing from the fabric and at the AHB-Lite outputs in those modes. ``tck`` has a small
 balanced tree of its own.
 
@@ -981,12 +986,12 @@ gate, 2,963 um of trunk from the root. It leaves routing drift and the ECO their
    * - tree below the gate, 4 levels with repeaters
      - 0.80
      - 0.25
-   * - balancing of the groups to the latest (delay buffers of about 0.13 ns)
+   * - balancing of the groups to the latest (tolerance 0.03 ns, delay steps of about 0.13 ns)
      - 0
-     - 0.10
-   * - SRAM clock pins within 0.15 ns of their read-data registers
+     - 0.05
+   * - SRAM clock pins within 0.15 ns of their read-data registers' mean
      - 0
-     - 0.10
+     - 0.15
    * - tree stage
      - 2.55
      - 0.45
