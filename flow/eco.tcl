@@ -99,7 +99,8 @@ puts "ECO step fabric clock: [elapsed $start]"
 # Clock groups and SRAM clocks balanced once more on the extracted wires, since the detailed
 # route moves them apart again
 set start [clock seconds]
-balance_clock_groups 0.05
+source flow/clock_rebalance.tcl
+rebalance_clock_groups 0.05
 puts "SRAM clock delay buffers: [trim_sram_clocks 0.0]"
 puts "ECO step clock groups: [elapsed $start]"
 

@@ -93,9 +93,10 @@ global_route -start_incremental
 
 # The groups drift apart once routed, since the placement estimate takes every clock wire at
 # single width while the trunk runs at double width; they are balanced once more on the routed
-# estimate, all at once, ahead of the repeaters, which the resizer does not add
+# estimate, ahead of the repeaters, which the resizer does not add
+source flow/clock_rebalance.tcl
 unset_dont_touch [get_nets clock_trunk_*]
-balance_clock_groups 0.03
+rebalance_clock_groups 0.03
 puts "SRAM clock delay buffers after global route: [trim_sram_clocks 0.0]"
 set_dont_touch [get_nets clock_trunk_*]
 puts "Clock repeaters after global route: [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]"
