@@ -45,6 +45,7 @@ include flow/scan.mk
 include flow/route.mk
 include flow/sim_checks.mk
 include flow/layout_checks.mk
+include flow/views.mk
 
 # Continuous integration: the README's test command
 
@@ -52,9 +53,11 @@ ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorpl
 
 # Sign-off of the routed layout and the own checks, rebuilt from the sources
 
-# The final database is the ECO's (7_final), built from the sources by the chain above
+# The final database is the ECO's (7_final), built from the sources by the chain above; the
+# hand-off views follow the checks
 signoff: $(FLOW_BUILD)/$(FINAL).gds
-	FLOW_BUILD=$(FLOW_BUILD) FINAL=$(FINAL) scripts/signoff_all.sh
+	FLOW_BUILD=$(FLOW_BUILD) FINAL=$(FINAL) scripts/signoff_all.sh; status=$$?; \
+		$(MAKE) views FLOW_BUILD=$(FLOW_BUILD) FINAL=$(FINAL) || status=1; exit $$status
 
 # Layout picture of the final database for the README and runs/. It reads the database as it
 # stands and rebuilds no stage: a missing database is an error.
