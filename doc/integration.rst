@@ -1,153 +1,299 @@
 Notchback-DDT integration notes
 ===============================
 
-Notchback-DDT is one flat hard block, ``notchback_ddt``, placed beside the OFDM demodulator on
-its east side. The pilot stream comes in on the west edge, the report stream and the AHB-Lite
-slave face the system on the east edge, and test reaches the TAP and scan ports on the south
-edge. The core is a 3:2 rectangle of 2,271.36 x 1,515.78 um, sized from the synthesis of the
-frozen RTL, and the die with its margins is 2,291.52 x 1,538.46 um (*Notchback-DDT specification*, section
-Floorplan).
+Notchback-DDT is the delay-Doppler path tracker of the survey receiver. It takes the OFDM
+demodulator's channel estimates on the pilot stream, tracks eight paths and sends their state
+on the report stream. Software configures it over AHB-Lite, and production test reaches its
+scan chains and memory BIST through an IEEE 1149.1 TAP. It is delivered as one flat hard
+block, ``notchback_ddt``, in IHP SG13G2 with its fourteen SRAM macros inside. The block is
+meant to sit on the east side of the demodulator. The pilot stream comes in on the west edge,
+the report stream and the AHB-Lite slave face the system on the east edge, and the test pins
+and the core and fabric resets are on the south edge.
 
-Clocks
-------
+The outline is fixed by *Notchback-DDT specification*, section Floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 34 38
+   :widths: 30 70
 
-   * - Port
-     - Frequency
-     - Source
-     - Entry and notes
-   * - ``core_clk``
-     - 120 MHz
-     - the demodulator's clock root
-     - southwest corner. Insertion delay at most 3.0 ns and skew at most 0.6 ns at the port
-       registers, to match the demodulator's launch timing.
-   * - ``fabric_clk``
-     - 50 MHz
-     - the system bus clock
-     - east edge, asynchronous to ``core_clk``
-   * - ``tck``
-     - 20 MHz
-     - the test access controller
-     - south edge, asynchronous to both, 50 ns in every mode
+   * - Item
+     - Size
+   * - die
+     - 2,291.52 x 1,538.46 um (3.53 mm2)
+   * - core
+     - 2,271.36 x 1,515.78 um, 401 rows of 3.78 um and 4,732 sites of 0.48 um
+   * - margins, die to core
+     - 10.08 um east and west, 11.34 um north and south
 
-In shift and capture the tester drives ``core_clk`` and ``fabric_clk`` from one 25 MHz source.
-The clock drivers are assumed to be ``sg13g2_buf_8``.
-
-Resets
-------
-
-Each domain has its own active-low reset, and each may be asserted alone. The rules at the
-ports and the minimum lengths are given in *Notchback-DDT interface*, section Resets. For
-integration they come to the following.
-
-* ``core_rst_n`` may be asserted and released at any time, for at least four ``core_clk``
-  cycles. A core reset cuts an unfinished report packet, so the report consumer should be
-  reset with it or discard a packet that ends without ``rpt_tlast``.
-* ``fabric_rst_n`` should be the bus reset of the AHB-Lite segment. It must be held for at
-  least two ``fabric_clk`` cycles and released synchronously to ``fabric_clk``, because the
-  slave has no synchronizer and must take the first transfer after the release.
-* ``tap_trst_n`` must be released with TMS high and held for at least one ``tck`` cycle. It
-  must be asserted at power-up, or five ``tck`` cycles with TMS high given instead, so that test
-  mode is off before the block is used.
+Coordinates in these notes are in um from the lower left corner of the die.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 66 20
+The signal pins sit on the die edge, on Metal3 on the west and east edges and on Metal2 on the
+south edge. The north edge has none. The table below is generated from the final database, and
+its feed points are those of sign-off's IR analysis.
 
-   * - Edge
-     - Pins
-     - Count
-   * - west
-     - ``pil_valid``, ``pil_first``, ``pil_i[15:0]``, ``pil_q[15:0]``, ``pil_bin[8:0]``,
-       ``pil_ready``, with ``core_clk`` at the south end
-     - 45
-   * - east, middle third
-     - ``rpt_*`` (35), ``ahb_*`` (93), ``fabric_clk``
-     - 129
-   * - south
-     - ``tck``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``,
-       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, with ``core_rst_n`` at the west end
-       and ``fabric_rst_n`` at the east end
-     - 25
-   * - north
-     - none
-     - 0
+.. include:: pins.rst
 
 The port budgets are those of *Notchback-DDT interface*, section Ports. They assume drivers of
-``sg13g2_buf_4`` and loads of 10 fF on the pilot stream, 30 fF on the report stream and AHB-Lite,
-and 50 fF on the TAP, scan, clock and reset pins. The pilot budget of 3.3 ns assumes that the
-demodulator's registers sit next to the west edge. Signals route on Metal1 to Metal5. The block's
-grid uses TopMetal1 and TopMetal2 across the whole core, so no chip-level routing over the block
-is planned.
+``sg13g2_buf_4`` on the inputs and ``sg13g2_buf_8`` on the clock pins, and loads of 10 fF on
+the pilot stream, 30 fF on the report stream and AHB-Lite, and 50 fF on the other outputs. The
+pilot budget of 3.3 ns assumes that the demodulator's registers sit next to the west edge.
+Inside the block, signals route on Metal2 to Metal5, and the supply grid takes TopMetal1 and
+TopMetal2 across the whole core, so no chip-level routing over the block is planned.
+
+Clocks
+------
+
+Each clock has one root pin, and the three are asynchronous to each other in function. In
+shift and capture the tester drives ``core_clk`` and ``fabric_clk`` from one 25 MHz source, so
+the chip must bring that source to both pins with the same delay. ``tck`` keeps its 50 ns
+period in every mode.
+
+The port budgets count from the clock's arrival at the block's registers, not from the clock
+pin. Each stand-alone SDC names the register it counts from, the one nearest the mean arrival.
+The registers on the other side of a port (the demodulator's on the pilot stream, the report
+consumer's and the bus master's) should therefore be clocked level with that register. To the
+chip's clock tree, the block's clock pin is a sink with the mean insertion delay below behind
+it. If the chip balanced its tree to the pin alone, the block's registers would sit one
+insertion delay later than the demodulator's, and that would cost the output budgets as much
+and eat the hold margin of the inputs, whose minimum external delay is 0. ``fabric_clk`` is
+built to the mean insertion delay of ``core_clk``, so the two stay level in shift and capture.
+
+The figures are measured on the extracted layout at every clock sink, register and macro clock
+pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
+tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Clock
+     - Entry
+     - Period
+     - Mean insertion, slow
+     - Mean insertion, fast
+     - Latest sink, slow
+   * - ``core_clk``
+     - west edge, at the south end
+     - 8.333 ns, 40 ns in shift and capture
+     - (closing run)
+     - (closing run)
+     - (closing run)
+   * - ``fabric_clk``
+     - east edge
+     - 20 ns, 40 ns in shift and capture
+     - (closing run)
+     - (closing run)
+     - (closing run)
+   * - ``tck``
+     - south edge
+     - 50 ns
+     - (closing run)
+     - (closing run)
+     - (closing run)
+
+Resets
+------
+
+Each domain has its own active-low reset, and a reset of one domain alone leaves the others
+running. The behaviour at the ports and the minimum lengths are given in *Notchback-DDT
+interface*, section Resets. For the chip they mean the following.
+
+* ``core_rst_n`` can be asserted and released at any time, for at least four ``core_clk``
+  cycles. The core leaves reset two ``core_clk`` edges after the release. A core reset cuts an
+  unfinished report packet, so the report consumer should be reset with it or discard a packet
+  that ends without ``rpt_tlast``. Every path is unseeded afterwards, and software must seed
+  the paths again.
+* ``fabric_rst_n`` should be the bus reset of the AHB-Lite segment. It must be held for at
+  least two ``fabric_clk`` cycles and released synchronously to ``fabric_clk``, because the
+  slave has no synchronizer and takes the first transfer after the release. The block cannot
+  check this, so the chip's reset generator must guarantee it. After a fabric reset the next
+  copy brings ``CONTROL`` = 0, so every path stops reporting but stays seeded.
+* ``tap_trst_n`` must be held for at least one ``tck`` cycle and released while TMS is high.
+  Test mode and reset hold (``SCAN_CFG``) are undefined at power-up and switch the core and
+  fabric resets, and ``SCAN_CFG`` may change only while both of those domains are held in reset
+  or their clocks are stopped. At power-up the TAP must therefore be reset first, by
+  ``tap_trst_n`` or by five ``tck`` cycles with TMS high, while ``core_rst_n`` and
+  ``fabric_rst_n`` are still asserted. The order of the two functional releases is free.
 
 Power
 -----
 
-The block has one supply pair, VDD (1.2 V nominal, 1.08 V at the slow corner) and VSS. The
-macros' array supply joins VDD inside the block. Each rail is fed at six TopMetal2 feed points
-on bars along the north and south core edges, three on each edge at one sixth, one half and five
-sixths of the core width from its west edge.
+The block has one supply pair, VDD (1.2 V nominal, 1.08 V at the slow corner and 1.32 V at
+the fast corner) and VSS. The macros' array supply joins VDD inside the block. Each rail is fed
+at six feed points on TopMetal2 (see the feed point table in section Pins), three on the south
+edge and three on the north edge, at one sixth, one half and five sixths of the core width.
+Each edge has one 10 um bar per rail, 5 um apart. In the LEF abstract each feed point is a
+square as tall as the bar under it.
+
+The specification holds the block's static IR drop within 2% per rail at 1.25 times the power
+of its highest mode, measured from these feed points inward (*Notchback-DDT specification*,
+section Power grid). The drop of the chip's grid up to the feed points comes on top, so the
+chip must budget its own share separately.
+
+The figures below are the power of each mode on the routed netlist at the typical corner, with
+the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
+sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
+point carries a sixth of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 16 44 20 20
 
-   * - Core width
-     - W / 6
-     - W / 2
-     - 5 W / 6
-   * - 2,271.36 um
-     - 378.56 um
-     - 1,135.68 um
-     - 1,892.80 um
-
-The block's static IR drop is held within 2% per rail at 1.25 times its highest mode power,
-measured from these feed points inward. The drop of the chip grid up to the feed points adds to
-it, so the chip must budget its own share separately. On the routed block of the first full
-pass, tracking draws most: 59.84 mW at the typical corner (``make sim-checks``, with the SRAMs'
-access energy counted from Liberty), about 50 mA per rail, against 48.89 mW in MBIST and
-27.50 mW in shift. Sign-off's own power run gives 51.46 mW on its workload window, and a static
-drop of 0.44% at that power (run record *First full pass*).
+   * - Mode
+     - Activity
+     - Power, mW
+     - Current per rail, mA
+   * - tracking
+     - the workload at 120 MHz
+     - (closing run)
+     - (closing run)
+   * - MBIST
+     - a round of four macros at 120 MHz, datapath held
+     - (closing run)
+     - (closing run)
+   * - scan shift
+     - every chain shifting at 25 MHz
+     - (closing run)
+     - (closing run)
 
 Test
 ----
 
-Production test reaches the block through the TAP (*Notchback-DDT interface*, section TAP).
-Scan uses eight chains with test mode set through SCAN_CFG. MBIST tests all fourteen macros in
-20,495 ``core_clk`` cycles, about 171 us at 120 MHz, and reports a fail bit per macro.
-
-Hand-off views
---------------
-
-None of the hand-off views exists yet. They come with the routed database, from which ``make``
-builds them.
+Scan and MBIST are both set up and read through the TAP (*Notchback-DDT interface*, sections
+TAP and Scan). The TAP sequences come as SVF files for the tester in ``handoff/tap/``. They are
+generated from the TAP register map by ``scripts/gen_tap_svf.py``, and the gate-level benches
+of ``make sim-checks`` play them on the routed netlist. Each file begins with its conditions and
+the meaning of its compared bits.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
+   * - File
+     - Sequence
+   * - ``scan_setup.svf``
+     - TAP reset, IDCODE check, ``SCAN_CFG`` = ``2'b01`` (test mode on, reset hold off) and its
+       read-back. It ends in Run-Test/Idle with ``SCAN_CFG`` selected.
+   * - ``scan_exit.svf``
+     - ``SCAN_CFG`` = ``2'b00`` and its read-back, then Test-Logic-Reset through TMS.
+   * - ``mbist.svf``
+     - TAP reset, IDCODE check, start over all four rounds, a wait of 4,099 ``tck`` cycles
+       (204.9 us), then done, busy and the fourteen fail bits checked. The cycle count is read
+       but not compared.
+
+The scan chains are described by a chain file that ``scripts/write_scan_chains.py`` writes
+from the final database, by tracing every chain from its ``scan_in`` port to its ``scan_out``
+port (``make sim-checks``, in ``sim_checks/scan_chains.txt`` of the build folder). For each of
+the eight chains it gives the ports, the length, the segments on each clock tree, and every
+flop, buffer and lockup latch in shift order from ``scan_in``.
+
+A scan test runs as follows.
+
+1. Stop ``core_clk`` and ``fabric_clk``, or hold both domains in reset, and play
+   ``scan_setup.svf``.
+2. Drive ``core_clk`` and ``fabric_clk`` from one 25 MHz source, shift with ``scan_en`` = 1 and
+   capture with ``scan_en`` = 0, following the chain file. The TAP flops are not on a chain, so
+   the setting holds while the chains shift. Keep TMS low or ``tck`` stopped, because five
+   ``tck`` cycles with TMS high reset the TAP and with it test mode.
+3. Stop the clocks again and play ``scan_exit.svf``. Then reset the core and fabric domains,
+   since their flops still hold the last pattern.
+
+For MBIST, ``core_clk`` must run at 120 MHz with ``core_rst_n`` released and ``SCAN_CFG`` = 0.
+``mbist.svf`` then tests all fourteen macros in 20,495 ``core_clk`` cycles, about 171 us. A
+start holds the datapath first, so the demodulator sees ``pil_ready`` low for the whole run.
+After the run the datapath restarts as after a core reset, and software must seed the paths
+again.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database and its extraction, and ``make
+signoff`` ends with it. Every view comes from that one database. *Notchback-DDT hand-off
+views*, which is written beside them, lists each file with its size, the reference pins of the
+constraints and the results of the checks on the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
    * - View
+     - Files
      - Content
    * - GDS
-     - layout of the routed block
-   * - LEF
-     - abstract with pins, blockages and the TopMetal2 feed points
-   * - Liberty
-     - timing model at the slow (1.08 V, 125 C) and fast (1.32 V, -55 C) corners
+     - ``notchback_ddt.gds``
+     - layout with fill, as DRC and LVS read it
    * - netlist
-     - Verilog netlist of the routed block, with scan chains and lockup latches
+     - ``notchback_ddt.v``
+     - routed netlist with the scan chains and lockup latches, without physical-only cells but
+       with the antenna diodes, whose pins the SPEF connects
+   * -
+     - ``notchback_ddt_pwr.v``
+     - the same with VDD and VSS pins, every cell but the fillers, for LVS
+   * - LEF
+     - ``notchback_ddt.lef``
+     - abstract with the signal pins, six TopMetal2 feed points per rail and obstructions on
+       Metal1 to TopMetal2 with every pin cut out
+   * - Liberty
+     - ``notchback_ddt_<mode>_<corner>.lib``
+     - timing model of the extracted layout for func, shift, capture and tap at the slow and
+       the fast corner
    * - SPEF
-     - extracted parasitics per corner
+     - ``notchback_ddt_<corner>.spef``
+     - extracted parasitics at the slow, typical and fast corners
    * - SDC
-     - constraints per mode (func, shift, capture, mbist, tap)
-   * - scan chain definition
-     - order and length of the eight chains, with their scan inputs and outputs
-   * - TAP sequences
-     - the sequences of *Notchback-DDT interface*, section TAP sequences, as files for the
-       tester
+     - ``notchback_ddt_<mode>.sdc``
+     - stand-alone constraints for func, shift, capture, mbist and tap
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Corner
+     - Liberty
+     - SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - wire capacitance x 1.12
+   * - fast
+     - 1.32 V, -40 C for the standard cells, -55 C for the SRAM macros
+     - wire capacitance x 0.88
+   * - typical
+     -
+     - the extraction as written, for power
+
+Each Liberty model is written by ``write_timing_model`` with only its own corner loaded and
+propagated clocks, so its arcs count from the block's clock pins and already contain the
+block's insertion delay. The clock pins' driving cells are left out of the models, and the
+chip's own drivers count instead. The mbist mode has an SDC but no model, since the chip times
+the block's ports in func, shift, capture and tap.
+
+The SDC files give the port budgets as plain numbers. Each counts from the clock's arrival at
+one register's clock pin (``-reference_pin``), and the case analysis of each mode sits on the
+test-mode and MBIST-enable registers. Those are inner pins, so the files must be read with the
+routed netlist and cannot be read with the Liberty models alone. Every file was read back in
+plain OpenSTA on the routed netlist, and its port delays equal those of the mode's constraints.
+
+Open items
+----------
+
+The following questions are open for integration.
+
+* In the LEF abstract the inner bar on each edge, VDD on the south edge and VSS on the north
+  edge, is walled in on TopMetal2 by the other rail's outer bar towards the die edge and by the
+  other rail's first strap towards the core. Half of the feed points (the three inner ones of
+  each rail) may therefore be unreachable from chip-level TopMetal2 routing unless the chip
+  brings its own via scheme to them. How the chip reaches them is open, and so is the IR drop
+  if only the outer three feed points of each rail are connected, because sign-off feeds all
+  six.
+* ``write_timing_model`` ignores ``set_timing_derate``, so the Liberty models carry no OCV
+  derate. The block's own sign-off applies 0.95 early and 1.05 late. The chip must apply its
+  own derate to the block's arcs, and which derate it uses there is to be agreed.
+* The fast corner is -40 C for the standard cells and -55 C for the SRAM macros, the
+  temperatures of the kit's fast models at 1.32 V. The fast Liberty models and the block's
+  sign-off mix the two, while *Notchback-DDT specification*, section Modes, names -55 C. The
+  chip must decide whether its fast corner accepts that.

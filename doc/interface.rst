@@ -311,9 +311,12 @@ are ignored. IDLE and BUSY transfers get a zero-wait OKAY.
 Only 32-bit transfers (``ahb_hsize`` = 2) at word addresses are supported. Any other size, and
 any address with ``ahb_haddr[1:0]`` not 0, gets a two-cycle ERROR response. In the first cycle
 ``ahb_hresp`` = 1 and ``ahb_hreadyout`` = 0, in the second both are 1. A write that gets ERROR
-is ignored. Word addresses outside the map read 0 and ignore writes, with OKAY. Writes to
-read-only registers and to read-only bits are ignored. Unused bits read 0. A read directly
-after a write to the same register returns the written value.
+is ignored, and a read that gets ERROR returns 0. Word addresses outside the map read 0 and
+ignore writes, with OKAY. Writes to read-only registers and to read-only bits are ignored.
+Unused bits read 0. A read directly after a write to the same register returns the written
+value. Read data comes from the registers as they stand in the data phase, so a read whose
+data phase is the fabric cycle in which a copy or the mailbox loads a register returns the
+value from before that load. No register changes when it is read.
 
 Register map
 ~~~~~~~~~~~~
@@ -465,9 +468,11 @@ A write to ``SEED_CMD`` or ``MBOX_CMD`` with bit 31 (go) = 0 changes nothing. A 
 only when busy is 0, and then loads the path or address field and sets busy. A go while busy is
 ignored. A ``SEED_CMD`` go in the same fabric cycle as a copy's snapshot is judged on busy as it
 was before that cycle. With busy 1 it is ignored although the copy clears busy, and with busy 0
-it is taken and its seed goes with the next copy. The units of every field are given in
-*Notchback-DDT specification*, section Number formats, and the state RAM words
-(address 8 x path + word) in its section Tracker.
+it is taken and its seed goes with the next copy. An ``MBOX_CMD`` go in the fabric cycle in
+which a mailbox read completes is ignored as well, because busy is still 1 in that cycle.
+
+The units of every field are given in *Notchback-DDT specification*, section Number formats,
+and the state RAM words (address 8 x path + word) in its section Tracker.
 
 Register copy
 ~~~~~~~~~~~~~
@@ -571,7 +576,8 @@ The mailbox reads one 64-bit word of the state RAM. Software writes ``MBOX_CMD``
 set and the address, waits for busy to read 0, and reads ``MBOX_LO`` and ``MBOX_HI``. The fabric
 side holds its request and the address until the core acknowledges with the data, then loads
 both data registers and clears busy in one fabric cycle. Busy lasts a few fabric cycles plus any
-wait for the state RAM port.
+wait for the state RAM port. While busy is 1, ``MBOX_LO`` and ``MBOX_HI`` keep the word of the
+previous read, which is 0 after a fabric reset.
 
 Requests that meet
 ------------------
@@ -591,6 +597,10 @@ Requests that meet
      - the datapath is held first (``pil_ready`` low, sequencer and tracker stopped, the report
        unit finishes its packets). After the run it restarts as after a core reset, with every
        bank invalid and every path unseeded.
+   * - seed and MBIST start
+     - a seed that a copy took before the restart is lost with the path records, even if the
+       tracker had not yet applied it and busy already reads 0. A seed still busy at the restart
+       stays busy and is taken by the first copy after the run.
 
 Every other meeting of requests is settled in its own section. Ingest writes and pass reads
 never meet on a bank (section Pilot stream), and the rules for writes, commands and status

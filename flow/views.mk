@@ -21,6 +21,22 @@ views:
 	done
 	+$(MAKE) --no-print-directory -f flow/views.mk VIEWS_RULES=1 FLOW_BUILD=$(FLOW_BUILD) FINAL=$(FINAL) views
 
+# Pin table of the integration notes from the final database alone, and once with a feed point
+# moved off its rail, where the generator must fail
+.PHONY: pin-table
+PIN_TABLE = $(OPENROAD_PY) scripts/pin_table.py $(FLOW_BUILD)/$(FINAL).odb
+
+pin-table:
+	@test -f $(FLOW_BUILD)/$(FINAL).odb || { echo "no $(FLOW_BUILD)/$(FINAL).odb: run make eco first"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/logs
+	sed 's/^sources\.VDD = \[\["TopMetal2", [0-9.]*, [0-9.]*\]/sources.VDD = [["TopMetal2", 0.0, 0.0]/' \
+		signoff/notchback_ddt.toml > $(FLOW_BUILD)/logs/pin_table_bad.toml
+	if $(PIN_TABLE) --config $(FLOW_BUILD)/logs/pin_table_bad.toml --output $(FLOW_BUILD)/logs/pins_bad.rst \
+			> $(FLOW_BUILD)/logs/pin_table_bad.log 2>&1; then \
+		echo "pin_table.py passed a feed point off its rail"; exit 1; fi
+	grep -q 'VDD feed point (0.0, 0.0) lies on no TopMetal2 shape' $(FLOW_BUILD)/logs/pin_table_bad.log
+	$(PIN_TABLE) --output doc/pins.rst
+
 else
 
 SHELL := /bin/bash
