@@ -295,5 +295,5 @@ The following questions are open for integration.
   own derate to the block's arcs, and which derate it uses there is to be agreed.
 * The fast corner is -40 C for the standard cells and -55 C for the SRAM macros, the
   temperatures of the kit's fast models at 1.32 V. The fast Liberty models and the block's
-  sign-off mix the two, while *Notchback-DDT specification*, section Modes, names -55 C. The
-  chip must decide whether its fast corner accepts that.
+  sign-off mix the two, as *Notchback-DDT specification*, section Modes, states. The chip must
+  decide whether its fast corner accepts that.

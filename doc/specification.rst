@@ -752,7 +752,7 @@ behind the held controls, and the first full pass missed setup by 3.665 ns in ta
 MBIST enable's fanout, hold by 0.902 ns on the scan paths in shift, and the slew limit on the
 same nets.
 
-Every mode is timed at the slow (1.08 V, 125 C) and the fast (1.32 V, -55 C) corner with 5% OCV.
+Every mode is timed at the slow (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the standard cells and -55 C for the SRAMs, whose fast views are characterized there) with 5% OCV.
 Setup uncertainty is 3% of each period (0.25 ns at 120 MHz, 0.6 ns at 50 MHz, 1.2 ns at 25 MHz
 and 1.5 ns for ``tck``) and hold uncertainty is 50 ps.
 
