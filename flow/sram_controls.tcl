@@ -33,7 +33,7 @@ proc sram_control_star {point items} {
 proc sram_control_buffer {master loads point} {
   global block sram_control_count
   while {[$block findInst sram_control_[incr sram_control_count]] ne "NULL"
-         || [$block findNet sram_control_$sram_control_count] ne "NULL"} {}
+         || [$block findNet sram_control_${sram_control_count}_net] ne "NULL"} {}
   set name sram_control_$sram_control_count
   set master [[ord::get_db] findMaster $master]
   set input_net [[lindex $loads 0] getNet]
@@ -41,7 +41,8 @@ proc sram_control_buffer {master loads point} {
   $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [lindex $point 1]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  # A net named like a cell reads back from SPEF as that cell's pins (STA-1652)
+  set output_net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm X] connect $output_net
   foreach iterm $loads {
     $iterm disconnect
