@@ -314,9 +314,12 @@ for p, c in enumerate(assignment):
     forward = port_wire(pieces[p], c)[1]
     chains[c] = [chain_flops[i] for i in (pieces[p] if forward else pieces[p][::-1])]
 
-# Chain ends off first stages, by swapping with the nearest flop before
+# Chain ends off first stages and on core_clk flops, by swapping with the nearest flop before.
+# The scan outputs are timed against core_clk; a chain of run A that ended on a fabric snapshot
+# register failed crossings (scan_out[0] took u_config_ahb.snapshot with no synchronizer).
 for c, chain in enumerate(chains):
-    last = max(k for k, inst in enumerate(chain) if not first_stage.search(inst.getName()))
+    last = max(k for k, inst in enumerate(chain)
+               if not first_stage.search(inst.getName()) and domain_of[inst.getName()] == 'core_clk')
     if last != len(chain) - 1:
         print(f'Chain {c} ended on {chain[-1].getName()}, swapped with {chain[last].getName()}')
         chain[last], chain[-1] = chain[-1], chain[last]
