@@ -1,0 +1,149 @@
+Clock tree closure
+==================
+
+Runs: one ``make signoff`` from a clean checkout into an empty build folder, a second one that
+stopped, and trials of the tree stage on the stitched placement of build ``r5``.
+
+* Run A is ``make signoff`` at commit ``4c84385``: the ECO in the chain and the tree scripts of
+  the second full pass. It ran to the end and is the closing run of this record.
+* Run B is ``make signoff`` started at commit ``a12749b`` with the new tree. During its tree
+  stage its checkout was fast-forwarded to ``0738311``, which changed only the global route and
+  ECO scripts (capped rebalancing, below) ahead of their stages. It stopped in the final stage
+  with STA-1652: the planned SRAM enable buffers had nets named like their cells, and SPEF read
+  those nets back as the cells' pins. Commit ``207cf05`` names the nets apart.
+* Trial B+ continues run B by hand to get its figures: the 77 nets renamed on run B's routed
+  database, then the final stage, the own clock check and the ECO with the scripts of
+  ``0738311``. It is no ``make`` result, and its figures are marked so.
+* The tree trials ran the trunk, tree and global route stages by hand in folders of their own.
+
+Causes
+------
+
+The trunk to the channel taps was about twelve ``sg13g2_buf_16`` stages, six on the field
+segment and six more on segments of 123 to 1,143 um, while the tree step then delayed every
+group to the latest. The clock path of the latest register of the second pass shows it
+(extracted, slow corner, ECO database of build ``r6``)::
+
+    clock_trunk_root        in 0.046
+    clock_trunk_field_1     in 0.199
+    ...
+    clock_trunk_west_6      in 1.388
+    clock_delay_922837      in 1.486   (four delay buffers)
+    clock_tree_599          in 1.888   (four tree levels, 0.19 ns each)
+    clock_repeater_16       in 2.682   (three repeaters)
+    g_bank[11].compare_q    in 3.102
+
+The trunk now gets a buffer every 450 um and no more. The west tap's region took in the corner
+under the macro field and every register between the banks, so its tree crossed the field and
+needed repeaters. The west strip is now two taps, the corner under the field one of its own, the
+registers between the banks go to the nearest channel, and the east logic is split in two
+halves. Its group, spread over 0.36 ns before, went to two groups of 75 and 85 registers.
+
+The balancing step treated every trunk net with a delay buffer or repeater on it as a tap, so a
+group then held the registers of every tap downstream and a delay there delayed them all. Taps
+are now only the trunk's end nets. Balancing on the global route's parasitics, all at once in
+steps of 0.13 ns, took the latest register of a trial from 2.886 to 3.198 ns. The rebalancing
+after the global route and in the ECO now uses steps of 0.2 ns and never delays a group past
+the latest register, so skew can only shrink there.
+
+Each SRAM clock is tapped level with its read-data registers (specification, section Read path
+budget), and ``fabric_clk`` is built to the mean of ``core_clk``'s registers at the tree stage.
+
+Figures
+-------
+
+``core_clk`` register latency at the slow corner, min to max (skew), in ns. The tree stage and
+the global route use the flow's estimates; the last row reads the final extraction
+(``make layout-checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run A (old tree)
+     - trial: trunk, level SRAM, fabric
+     - trial: eight-way tree, west split
+     - run B (new tree)
+   * - tree stage
+     - 2.430 to 2.934 (0.504)
+     - 2.531 to 2.950 (0.419)
+     - 2.295 to 2.882 (0.587)
+     - 2.483 to 2.764 (0.280)
+   * - global route, before rebalancing
+     - 2.349 to 2.945 (0.596)
+     - 2.385 to 2.965 (0.580)
+     - 2.256 to 2.886 (0.630)
+     - 2.334 to 2.747 (0.413)
+   * - global route, after rebalancing
+     - none
+     - none
+     - 2.378 to 3.198 (0.820), steps of 0.13 ns all at once
+     - 2.455 to 2.767 (0.312)
+   * - final extraction before the ECO, every sink (registers alone)
+     - not measured
+     -
+     -
+     - trial B+: 2.410 to 3.004 (0.594; registers 0.549)
+   * - final extraction of the ECO database, every sink (registers alone)
+     - 2.043 to 2.935 (0.892; registers 0.635)
+     -
+     -
+     - trial B+: ECO_B
+
+The eight-way tree saved one level on the large groups, but with repeaters on all eight
+branches it took 4,158 tree buffers against 2,758, more skew and 34 overflow rounds in the
+global route against 7. It was dropped.
+
+Against the limits on the final extraction, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - run A, ECO database
+     - trial B+, before the ECO
+   * - insertion delay, ``core_clk``
+     - 3.0 ns
+     - 2.935 ns, pass
+     - 3.004 ns, miss by 4 ps
+   * - skew over every ``core_clk`` sink
+     - 0.6 ns
+     - 0.892 ns, miss
+     - 0.594 ns, pass
+   * - clock-tree slew over 150 ps
+     - none
+     - 1 pin (172 ps at ``clock_tree_602/A``)
+     - 6 pins (503 ps at delay buffers on ``clock_trunk_mbist_1_out``)
+   * - SRAM clock against its read-data registers
+     - window of the design
+     - 0.288 to 0.452 ns lead (window 0.3 to 0.5 ns then)
+     - -0.092 to +0.086 ns (window -0.15 to +0.15 ns)
+   * - ``fabric_clk`` mean against ``core_clk``'s
+     -
+     - the ECO's 14 delay buffers, 0.18 ns early after them
+     - 2.576 against 2.528 ns, built so by the tree stage
+
+At the typical corner trial B+ reads 1.952 ns insertion and 0.408 ns skew, and at the fast
+corner 1.376 ns and 0.324 ns.
+
+The six slew misses of trial B+ are the groups' delay buffers that the global route's
+rebalancing put in front of far clock gates. The gates hang on the nearest trunk buffer that
+feeds no tap, up to 500 um away, and each delay buffer sits at its gate, so the trunk net
+``clock_trunk_mbist_1_out`` now drives five long wires to them. A repeater at the trunk
+buffer, or the delay placed at the trunk end of that wire, would remove them.
+
+Budget
+------
+
+At the tree stage run B's latest register sits at 2.764 ns against the budget's 2.55 ns for the
+latest branch's mean, and its skew is 0.280 ns against 0.45 ns. From the tree stage to the final
+extraction the insertion rose by 0.24 ns and the skew over every sink came to 0.594 ns, so the
+drift share of 0.30 ns insertion and 0.15 ns skew held for the insertion and not for the skew.
+
+What was not run
+----------------
+
+The lanes and the tracker are still placed as the placer leaves them (lane 0 under the south-west
+banks and along the south edge, the tracker over the east half). Region guides were not tried,
+so whether their spread costs insertion delay is not shown.
