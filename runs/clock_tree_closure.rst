@@ -141,6 +141,23 @@ latest branch's mean, and its skew is 0.280 ns against 0.45 ns. From the tree st
 extraction the insertion rose by 0.24 ns and the skew over every sink came to 0.594 ns, so the
 drift share of 0.30 ns insertion and 0.15 ns skew held for the insertion and not for the skew.
 
+Power and IR of run A
+---------------------
+
+``make sim-checks`` in run A read each mode's own activity on the ECO database at the typical
+corner (Verilator runs of the tracking workload, the full MBIST and a scan flush)::
+
+    mode       total mW  internal  switching  leakage  macros  window
+    tracking     66.891    49.312     17.563   0.0159   3.452  1000 cycles of 8.334 ns
+    mbist        60.384    49.684     10.684   0.0161  19.433  1000 cycles of 8.334 ns
+    shift        29.730    20.645      9.068   0.0162   0.205  200 cycles of 40.000 ns
+    highest: tracking at 66.891 mW
+
+Tracking draws most. Sign-off's power check read 57.95 mW on its own workload window and its
+static IR check 0.417% (5.00 mV) at that power. Static drop with ideal supplies scales with the
+current, so at 1.25 times tracking's 66.89 mW (83.61 mW) the drop is 0.417% x 83.61 / 57.95 =
+0.60%, against the specification's 2%.
+
 What was not run
 ----------------
 

@@ -115,3 +115,48 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run; 16 opens in the routing check
      - 1,018,459 (67,712 cells)
      - second_full_pass.rst
+   * - tree trial: trunk without padding, level SRAM taps, fabric_clk built (r5 placement)
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 1,033,731 (tree stage)
+     - clock_tree_closure.rst
+   * - tree trial: eight-way tree, west strip split, rebalancing in steps of 0.13 ns
+     - global route
+     - 
+     - 
+     - 
+     - 0 (34 overflow rounds)
+     - not run
+     - 1,071,875 (tree stage)
+     - clock_tree_closure.rst
+   * - run A, make signoff at 4c84385 (closing run)
+     - sign-off of the ECO database
+     - -0.116 (tap); func +0.478
+     - -0.133 (tap)
+     - +0.036 (fast)
+     - 0
+     - clean
+     - 1,015,650 (67,717 cells)
+     - clock_tree_closure.rst
+   * - run B, make signoff from a12749b (new tree), stopped in the final stage
+     - detailed route
+     - +0.002 (global route)
+     - 0.000
+     - +0.038 (global route, fast)
+     - 0
+     - not run
+     - 1,033,284 (tree stage)
+     - clock_tree_closure.rst
+   * - trial B+, run B's route with the SRAM control nets renamed, final stage and ECO by hand
+     - ECO database
+     - TRIALB_WNS
+     - 
+     - TRIALB_HOLD
+     - 0
+     - not run
+     - 
+     - clock_tree_closure.rst

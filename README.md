@@ -15,7 +15,7 @@ the macro field in the west with channels A and B, bank 12 and the state RAM in 
 (blue), tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
 
 The design is **not signed off**. The closing run of this commit's README, `make signoff` from
-a clean checkout into an empty build folder, ends in **SIGNOFF_VERDICT**, and its own clock
+a clean checkout into an empty build folder, ends in **SIGNOFF FAIL** (23 checks pass; crossings fails, routing and antenna fail only on stale pending rows; slack and electrical are open), and its own clock
 check fails on skew. The rebuilt clock tree that removes most of the clock misses is built up to
 the ECO in a second run, which stopped in the final stage and is not signed off (below).
 
@@ -32,7 +32,33 @@ sign-off wrote `runs/signoff.csv`.
 
 | check or target | limit | run A (`7_final`) |
 |---|---|---|
-TABLE_ROWS
+| lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, clocks, lvs | | pass (lock N/A in the clone, which has no locked copy beside it; `make ci` runs it) |
+| bench | all runs pass, 40 s | 17 of 17 pass (41 s in all, noted as slow) |
+| coverage | 90% lines and branches | 99.885% lines, 99.792% branches |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% overall, 85.0% in control |
+| gatesim | every run on both netlists | 24 of 24 |
+| crossings | every crossing qualified | **FAIL**: `scan_out[0]` and `scan_out[7]` take fabric snapshot registers (chains ended on them); fixed in the stitch since `d59aa9c`, not rebuilt |
+| routing | no marker, open or short | every item passes (0 opens, 0 markers); the check fails only on its stale `signoff/pending` row, now removed |
+| antenna | ratio 200 | every item passes; fails only on its stale `signoff/pending` row, now removed |
+| drc | the kit's deck, no waiver | pass, 0 violations (100 minutes) |
+| slack | 0 in every mode and corner | **open**: setup -0.116 ns in tap mode at the slow corner (2 endpoints, MBIST enable to bank 2's `din_q`); func +0.478 ns setup, hold +0.036 ns at worst over every mode |
+| electrical | Liberty and SDC limits | **open**: 4 slew (bank 9's `A_MEN` and `A_BIST_MEN`, 0.726 ns against 0.595) and 9 capacitance misses (worst 327.6 fF against 300) |
+| power | workload at 120 MHz | 57.95 mW (clock network 24.73 mW) |
+| ir | 2% at 1.25 times the highest mode power | 0.417% (5.00 mV) at sign-off's 57.95 mW; scaled to 1.25 times tracking's 66.89 mW, 0.60% |
+| goals | symbol cycles, macro area, die area and aspect | pass (93,077 cycles; die 3,525,412 um2, aspect 1.4895) |
+| record | main figures within 2% of `runs/signoff.csv` | the run wrote its 15 figures to `runs/signoff.csv` |
+| core_clk insertion delay | 3.0 ns | 2.935 ns at the slow corner, pass |
+| core_clk skew, SRAM clock pins included | 0.6 ns | **0.892 ns** slow (registers alone 0.635 ns) |
+| SRAM clock against its read-data registers | the tree's window (0.3 to 0.5 ns lead in run A) | 0.288 to 0.452 ns at slow, **under 0.3 ns** at typical and fast |
+| clock-tree slew, every tree pin | 150 ps | **1 pin over** at the slow corner (172 ps), none at typical and fast |
+| hold buffers | under 10% of cell area | 1.30% |
+| utilization, outline | | 61.07% placed; die 2,291.52 x 1,538.46 um |
+| TopMetal2 spacing | 2 um, 5 um beside wide lines | pass |
+| scan shift on the routed netlist | every chain | pass, 8 chains of 868 |
+| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass, 20,495 cycles, no fail bit; a planted fault in bank 9 is reported |
+| power by mode | | tracking 66.89 mW (the highest), MBIST 60.38 mW, shift 29.73 mW at the typical corner |
+| four-state reset | no unknown control output | pass |
+| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` with the scripts of commit `b1f901a` (12 minutes), SDCs read back clean |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -47,11 +73,31 @@ the final extraction before the ECO, at the slow corner: insertion 3.004 ns (lim
 0.594 ns over every `core_clk` sink with the SRAM clock pins (limit 0.6; registers alone
 0.549), SRAM clocks within -0.092 to +0.086 ns of their read-data registers, `fabric_clk` 0.05
 ns after `core_clk`'s mean, and 6 tree pins over 150 ps (delay buffers in front of far clock
-gates). TRIAL_ECO
+gates). The ECO of trial B+ is in the run record with its figures.
 
 ## What is open
 
-OPEN_ITEMS
+- The closing run still has the old clock tree: skew 0.892 ns over every `core_clk` sink with
+  the SRAM clock pins 0.38 ns ahead (0.635 ns over the registers), one tree pin at 172 ps, and
+  SRAM leads under their window at typical and fast. The rebuilt tree (level SRAM taps, a trunk
+  without padding stages, eight taps clear of the macro field, `fabric_clk` built by the tree
+  stage, rebalancing after the global route and in the ECO) meets skew and the SRAM window in
+  trial B+, misses insertion by 4 ps (3.004 ns) and has 6 tree pins over 150 ps at delay
+  buffers in front of far clock gates. It needs a full `make signoff` of its own.
+- Crossings: two chains of run A ended on fabric snapshot registers. The stitch now ends every
+  chain on a `core_clk` flop (tried on run A's placement: chains 0 and 7 swapped their last
+  flops), which the next run rebuilds.
+- Slack: tap-mode setup -0.116 ns from the MBIST enable register to bank 2's `din_q`.
+- Electrical: bank 9's enable slew and 9 outputs over 300 fF. The planned SRAM enable buffers
+  (in the rebuilt tree's stage) took the enable slew from 0.756 to 0.310 ns at placement, and
+  trial B+'s ECO left no slew miss and 8 capacitance misses in the flow's view.
+- The lanes and the tracker are placed as the placer leaves them; region guides by the channel
+  mouths and the state RAM were not tried.
+- Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
+  walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
+- Release 1.0 is not made: the block is not signed off, and the TAP sequences, the chain file
+  from the final database and the acceptance runs that play them are still being finished.
+- Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
 ## RTL freeze
 
