@@ -63,7 +63,9 @@ built to the mean insertion delay of ``core_clk``, so the two stay level in shif
 
 The figures are measured on the extracted layout at every clock sink, register and macro clock
 pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
-tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner.
+tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner. The
+figures are those of the closing run (run A of the run record *Clock tree closure*, whose
+``core_clk`` skew of 0.892 ns misses that limit), and they change with the rebuilt tree.
 
 .. list-table::
    :header-rows: 1
@@ -78,21 +80,21 @@ tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow
    * - ``core_clk``
      - west edge, at the south end
      - 8.333 ns, 40 ns in shift and capture
-     - (closing run)
-     - (closing run)
-     - (closing run)
+     - 2.461 ns
+     - 1.080 ns
+     - 2.935 ns
    * - ``fabric_clk``
      - east edge
      - 20 ns, 40 ns in shift and capture
-     - (closing run)
-     - (closing run)
-     - (closing run)
+     - 2.284 ns
+     - 0.990 ns
+     - 2.324 ns
    * - ``tck``
      - south edge
      - 50 ns
-     - (closing run)
-     - (closing run)
-     - (closing run)
+     - 0.615 ns
+     - 0.264 ns
+     - 0.665 ns
 
 Resets
 ------
@@ -136,7 +138,8 @@ chip must budget its own share separately.
 The figures below are the power of each mode on the routed netlist at the typical corner, with
 the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
 sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
-point carries a sixth of it.
+point carries a sixth of it. The figures are those of the closing run (run A of the run record
+*Clock tree closure*).
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +151,16 @@ point carries a sixth of it.
      - Current per rail, mA
    * - tracking
      - the workload at 120 MHz
-     - (closing run)
-     - (closing run)
+     - 66.89
+     - 55.7
    * - MBIST
      - a round of four macros at 120 MHz, datapath held
-     - (closing run)
-     - (closing run)
+     - 60.38
+     - 50.3
    * - scan shift
      - every chain shifting at 25 MHz
-     - (closing run)
-     - (closing run)
+     - 29.73
+     - 24.8
 
 Test
 ----
