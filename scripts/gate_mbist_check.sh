@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 flow_build=${FLOW_BUILD:-build/flow}
 database=$flow_build/7_final.odb
 build=$flow_build/gate_mbist
+svf=handoff/tap/mbist.svf
 fault=
 activity=
 activity_start=1000
@@ -14,6 +15,7 @@ while [[ $# -gt 0 ]]; do
   case $1 in
     --db) database=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
+    --svf) svf=$2; shift 2 ;;
     --fault) fault=$2; shift 2 ;;
     --activity) activity=$2; shift 2 ;;
     --activity-start) activity_start=$2; shift 2 ;;
@@ -27,7 +29,7 @@ mkdir -p "$build"
 "$root/scripts/gate_netlist.sh" "$database" "$build"
 
 sources=("$build/netlist.v" "$build/cells.v" tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
-         tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/gate_cells.sv tb/gate_mbist_tb.sv)
+         tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/gate_cells.sv tb/svf_player.sv tb/gate_mbist_tb.sv)
 
 # One traced build serves the check and the activity run, since tracing costs time only while a
 # VCD is open
@@ -49,8 +51,12 @@ if [[ $stale == 1 ]]; then
   echo "compile: $((SECONDS - start)) s"
 fi
 
+# The TAP is driven by the SVF file alone, turned into TCK cycles
+vectors=$build/mbist.vectors
+python3 scripts/svf_vectors.py "$svf" --output "$vectors"
+
 log=$build/mbist.log
-run=()
+run=(+vectors="$vectors")
 if [[ -n $fault ]]; then
   log=$build/mbist_fault.log
   run+=(+mem_fault="$fault")
@@ -63,7 +69,7 @@ start=$SECONDS
 status=0
 "$binary" +verilator+rand+reset+2 +verilator+seed+5 "${run[@]}" > "$log" 2>&1 || status=$?
 echo "mbist: $((SECONDS - start)) s"
-grep -E "^(SRAM fault|MBIST|ERROR|GATE_MBIST|ACTIVITY)" "$log" | head -40
+grep -E "^(SRAM fault|MBIST|SVF|ERROR|GATE_MBIST|ACTIVITY)" "$log" | head -40
 if [[ -n $activity ]]; then
   if [[ $status != 0 ]] || ! grep -q "^ACTIVITY window ends" "$log"; then
     echo "gate_mbist_check: activity window not reached"

@@ -1,19 +1,18 @@
-// Scan shift bench for the stitched netlist: every chain must return its pattern after its length
+// Scan shift bench for the stitched netlist: every chain must return its pattern after its length.
+// Test mode is entered and left by the scan setup and scan exit SVF files.
 `timescale 1ns/1ps
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam time HALF_PERIOD = 20ns;
-  localparam time TCK_HALF_PERIOD = 25ns;
-  localparam logic [3:0] SCAN_CFG = 4'h2;
 
   logic       clk = 1'b0;
   logic       core_rst_n = 1'b0;
   logic       fabric_rst_n = 1'b0;
-  logic       tck = 1'b0;
-  logic       tap_trst_n = 1'b0;
-  logic       tap_tms = 1'b1;
-  logic       tap_tdi = 1'b0;
+  wire        tck;
+  wire        tap_trst_n;
+  wire        tap_tms;
+  wire        tap_tdi;
   wire        tap_tdo;
   wire        tap_tdo_en;
   logic       scan_en = 1'b1;
@@ -67,43 +66,30 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // TAP access, TMS and TDI set while TCK is low and TDO read just before the rising edge
-  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    #(TCK_HALF_PERIOD - 5ns);
-    tdo = tap_tdo;
-    #5ns;
-    tck = 1'b1;
-    #(TCK_HALF_PERIOD);
-    tck = 1'b0;
-  endtask
+  // Delays of one corner, for the event simulator only
+`ifndef VERILATOR
+  string sdf = "";
 
-  task automatic tap_move(input logic tms);
-    logic ignored;
-    tap_step(tms, 1'b0, ignored);
-  endtask
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf)) begin
+      $display("SDF annotation of %s", sdf);
+      $sdf_annotate(sdf, dut);
+    end
+  end
+`endif
 
-  // From Run-Test/Idle through a shift of width bits and back to Run-Test/Idle
-  task automatic tap_shift(input bit instruction, input int width, input logic [31:0] data,
-                           output logic [31:0] captured);
-    tap_move(1'b1);
-    if (instruction) begin
-      tap_move(1'b1);
-    end
-    tap_move(1'b0);
-    tap_move(1'b0);
-    captured = '0;
-    for (int bit_index = 0; bit_index < width; bit_index++) begin
-      tap_step(bit_index == width - 1, data[bit_index], captured[bit_index]);
-    end
-    tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
+  svf_player player (
+    .tck    (tck),
+    .trst_n (tap_trst_n),
+    .tms    (tap_tms),
+    .tdi    (tap_tdi),
+    .tdo    (tap_tdo)
+  );
 
   // Pattern of chain c at shift cycle k: 0011 shifted by c, a gap of zeros longer than any
-  // chain, and one walking one whose place differs from chain to chain. With +random the
-  // pattern is random data over two chain lengths, as a tester's fill shifts.
+  // chain, and one walking one whose place differs from chain to chain. Every bit passes every
+  // flop, so each flop goes from 0 to 1 and from 1 to 0. With +random the pattern is random
+  // data over two chain lengths, as a tester's fill shifts.
   int lengths [CHAINS];
   int longest;
   int pattern_end;
@@ -112,12 +98,17 @@ module scan_shift_tb;
 
   function automatic logic pattern(int c, int k);
     int one_at;
+    logic [CHAINS-1:0] word;
     one_at = pattern_end + longest + 8 + 3 * c;
     if (k < 0) begin
       return 1'b0;
     end
+    if (k < pattern_end && random_fill) begin
+      word = fill[k];
+      return word[c];
+    end
     if (k < pattern_end) begin
-      return random_fill ? fill[k][c] : logic'(((k + c) >> 1) & 1);
+      return ((k + c) >> 1) % 2 == 1;
     end
     return k == one_at;
   endfunction
@@ -127,7 +118,8 @@ module scan_shift_tb;
   int    activity_cycles = 200;
 
   initial begin
-    logic [31:0] captured;
+    string vectors;
+    int setup_scans;
     int cycles;
     int errors [CHAINS];
     int checked [CHAINS];
@@ -137,11 +129,13 @@ module scan_shift_tb;
 
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), lengths[c])) begin
+      int length;
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), length)) begin
         $display("SCAN_SHIFT FAIL: no +length%0d", c);
         $fatal(1);
       end
-      longest = lengths[c] > longest ? lengths[c] : longest;
+      lengths[c] = length;
+      longest = length > longest ? length : longest;
     end
     if (!$value$plusargs("length_offset=%d", length_offset)) begin
       length_offset = 0;
@@ -160,25 +154,20 @@ module scan_shift_tb;
     end
     cycles = pattern_end + 2 * longest + 8 + 3 * CHAINS + 16;
 
-    // TAP reset, released with TMS high, then test_mode = 1 and reset_hold = 0 in SCAN_CFG
+    // Scan setup SVF with the clock stopped and the resets held: TAP reset, IDCODE, test mode on
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      $display("SCAN_SHIFT FAIL: no +vectors");
+      $fatal(1);
+    end
+    player.open_vectors(vectors);
     #100ns;
-    tap_trst_n = 1'b1;
-    repeat (5) begin
-      tap_move(1'b1);
-    end
-    tap_move(1'b0);
-    tap_shift(1'b1, 4, {28'd0, SCAN_CFG}, captured);
-    if (captured[3:0] != 4'b0001) begin
-      $display("SCAN_SHIFT FAIL: IR captured %b, expected 0001", captured[3:0]);
+    player.play();
+    if (player.errors != 0 || player.finished || player.scans == 0) begin
+      $display("SCAN_SHIFT FAIL: scan setup SVF, %0d scans, %0d mismatches", player.scans, player.errors);
       $fatal(1);
     end
-    tap_shift(1'b0, 2, 32'b01, captured);
-    tap_shift(1'b0, 2, 32'b01, captured);
-    if (captured[1:0] != 2'b01) begin
-      $display("SCAN_SHIFT FAIL: SCAN_CFG read back %b, expected 01", captured[1:0]);
-      $fatal(1);
-    end
-    $display("SCAN_CFG test_mode = 1 through the TAP");
+    $display("SCAN_CFG test_mode = 1 through the scan setup SVF: %0d scans, %0d TCK cycles", player.scans,
+             player.cycles);
 
     // Resets released; test mode bypasses the reset synchronizers
     #100ns;
@@ -226,6 +215,19 @@ module scan_shift_tb;
       end
       #(HALF_PERIOD / 2);
       clk = 1'b0;
+    end
+
+    // Scan exit SVF with the clock stopped: test mode off and read back
+    if (activity == "") begin
+      #100ns;
+      setup_scans = player.scans;
+      player.play();
+      if (player.errors != 0 || player.scans == setup_scans) begin
+        $display("SCAN_SHIFT FAIL: scan exit SVF, %0d scans, %0d mismatches", player.scans - setup_scans,
+                 player.errors);
+        $fatal(1);
+      end
+      $display("SCAN_CFG back to function through the scan exit SVF: %0d scans", player.scans - setup_scans);
     end
 
     failed = 0;
