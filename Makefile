@@ -49,7 +49,7 @@ include flow/views.mk
 
 # Continuous integration: the README's test command
 
-ci: model-test lock signoff-function reset-x ci-flow signoff-early check-floorplan
+ci: model-test lock tap-svf-check signoff-function reset-x ci-flow signoff-early check-floorplan
 
 # Sign-off of the routed layout and the own checks, rebuilt from the sources
 

@@ -193,6 +193,37 @@ port (``make sim-checks``, in ``sim_checks/scan_chains.txt`` of the build folder
 the eight chains it gives the ports, the length, the segments on each clock tree, and every
 flop, buffer and lockup latch in shift order from ``scan_in``.
 
+Lines that begin with ``#`` are comments, and the first names the generator and the database.
+Each chain is a block from its ``chain`` line to its ``end`` line: the chain line, then the
+chain's segments, then every cell on the path in scan order from ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Line
+     - Content
+   * - ``chain NAME SCAN_IN SCAN_OUT length N lockups L buffers B segments S``
+     - chain name and ports, with its counts of scan flops, lockup latches, buffers and segments
+   * - ``segment K TREE first P last Q length N``
+     - the K-th run of flops on one clock tree (``core_clk``, ``fabric_clk`` or ``tck``), from
+       flop position P to Q
+   * - ``flop INSTANCE TREE``
+     - a scan flop and the clock tree at its CLK pin
+   * - ``buffer INSTANCE CELL``
+     - a buffer or delay cell on the scan path (hold buffer, repair buffer, ``scan_out`` driver)
+   * - ``lockup INSTANCE FROM TO``
+     - a lockup latch, clocked by the tree FROM of the flop before it, where the chain passes to
+       the tree TO
+   * - ``end NAME``
+     - end of the chain
+
+Flop positions count from 0 at ``scan_in``. A lockup latch passes its bit in the low phase of
+the same cycle, so a chain of N flops shifts in N cycles, and the flop at position p reaches
+``scan_out`` after N - 1 - p shift cycles. The ``chain``, ``flop`` and ``lockup`` lines keep the
+format of the file that the scan stitch stage writes after placement, so a reader that takes the
+length from the sixth field of the chain line reads both files.
+
 A scan test runs as follows.
 
 1. Stop ``core_clk`` and ``fabric_clk``, or hold both domains in reset, and play

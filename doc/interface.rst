@@ -938,4 +938,5 @@ Scan
 Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` with ``scan_en`` selecting
 shift. Before scan, test mode is set through the TAP as above while the clocks are stopped.
 The tester then drives ``core_clk`` and ``fabric_clk`` from one 25 MHz source. The chain order
-and lengths come with the scan chain definition after placement.
+and lengths come with the scan chain definition, traced from the final database
+(*Notchback-DDT integration notes*, section Test).

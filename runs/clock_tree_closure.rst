@@ -88,7 +88,7 @@ the global route use the flow's estimates; the last row reads the final extracti
      - 2.043 to 2.935 (0.892; registers 0.635)
      -
      -
-     - trial B+: ECO_B
+     - trial B+: 2.563 to 2.993 (0.431; registers 0.357)
 
 The eight-way tree saved one level on the large groups, but with repeaters on all eight
 branches it took 4,158 tree buffers against 2,758, more skew and 34 overflow rounds in the
@@ -103,29 +103,64 @@ Against the limits on the final extraction, slow corner:
      - limit
      - run A, ECO database
      - trial B+, before the ECO
+     - trial B+, ECO database
    * - insertion delay, ``core_clk``
      - 3.0 ns
      - 2.935 ns, pass
      - 3.004 ns, miss by 4 ps
+     - 2.993 ns, pass
    * - skew over every ``core_clk`` sink
      - 0.6 ns
      - 0.892 ns, miss
      - 0.594 ns, pass
+     - 0.431 ns, pass
    * - clock-tree slew over 150 ps
      - none
      - 1 pin (172 ps at ``clock_tree_602/A``)
      - 6 pins (503 ps at delay buffers on ``clock_trunk_mbist_1_out``)
+     - 4 pins (478 ps, the same delay buffers)
    * - SRAM clock against its read-data registers
      - window of the design
      - 0.288 to 0.452 ns lead (window 0.3 to 0.5 ns then)
      - -0.092 to +0.086 ns (window -0.15 to +0.15 ns)
+     - -0.081 to +0.106 ns
    * - ``fabric_clk`` mean against ``core_clk``'s
      -
      - the ECO's 14 delay buffers, 0.18 ns early after them
      - 2.576 against 2.528 ns, built so by the tree stage
+     - 2.580 against 2.693 ns, no ECO buffer needed
 
-At the typical corner trial B+ reads 1.952 ns insertion and 0.408 ns skew, and at the fast
-corner 1.376 ns and 0.324 ns.
+At the typical corner trial B+ reads 1.952 ns insertion and 0.408 ns skew before the ECO and
+1.941 ns and 0.317 ns after it, and at the fast corner 1.376 and 0.324 ns before and 1.360 and
+0.249 ns after. The ECO's rebalancing on the extraction delayed 45 groups by 55 buffers, capped
+at the latest register (2.959 ns in the ECO's view), which took the skew from 0.594 to 0.431 ns
+without raising the insertion delay. Its final stage read setup -0.161 ns at the slow corner in
+the flow's view (TNS -0.747 ns), hold +0.020 ns.
+
+Sign-off ran on trial B+'s ECO database in ``signoff run --only
+slack,electrical,clocks,routing,antenna`` (a folder of its own, not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run A, ECO database
+     - trial B+, ECO database
+   * - slack
+     - setup -0.116 ns in tap mode (2 endpoints)
+     - every item passes (setup +0.156 ns, hold +0.035 ns at worst); the check fails only on
+       the pending row written for run A
+   * - electrical
+     - 4 slew (bank 9's enables, 0.726 ns), 9 capacitance
+     - 8 slew (bank 12's ``A_DIN[19]`` and ``A_BIST_DIN[19]``, 0.668 ns against 0.595), 6
+       capacitance at slow (worst ``u_ingest.wr_addr[4]``, 343 fF) and the state RAM's
+       ``A_DOUT[39]`` at 72 fF against 64 at typical
+   * - clocks, routing, antenna
+     - pass (routing and antenna on stale rows)
+     - pass, 0 opens and 0 markers
+
+The planned SRAM enable buffers removed every enable-pin miss; the data pins that one register
+drives into two ports of a bank (``A_DIN`` and ``A_BIST_DIN``) are the next slew misses.
 
 The six slew misses of trial B+ are the groups' delay buffers that the global route's
 rebalancing put in front of far clock gates. The gates hang on the nearest trunk buffer that

@@ -153,9 +153,9 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clock_tree_closure.rst
    * - trial B+, run B's route with the SRAM control nets renamed, final stage and ECO by hand
      - ECO database
-     - TRIALB_WNS
+     - +0.156 (signoff --only)
      - 
-     - TRIALB_HOLD
+     - +0.035 (signoff --only)
      - 0
      - not run
      - 

@@ -73,7 +73,11 @@ the final extraction before the ECO, at the slow corner: insertion 3.004 ns (lim
 0.594 ns over every `core_clk` sink with the SRAM clock pins (limit 0.6; registers alone
 0.549), SRAM clocks within -0.092 to +0.086 ns of their read-data registers, `fabric_clk` 0.05
 ns after `core_clk`'s mean, and 6 tree pins over 150 ps (delay buffers in front of far clock
-gates). The ECO of trial B+ is in the run record with its figures.
+gates). After trial B+'s ECO the own clock check reads insertion 2.993 ns, skew
+0.431 ns (registers 0.357) and 4 tree pins over 150 ps, and `signoff run --only
+slack,electrical,clocks,routing,antenna` on it passes slack in every mode and corner (setup
++0.156 ns, hold +0.035 ns), clocks, routing and antenna, with 8 slew misses at bank 12's data
+pins and 7 capacitance misses left (run record *Clock tree closure*).
 
 ## What is open
 
@@ -119,7 +123,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants through signoff, four-state reset check, flow through placement with its checks, `signoff run --early`, floorplan check |
+| `make ci` | the test command: model tests, lock, TAP sequence check, design, bench, coverage and mutants through signoff, four-state reset check, flow through placement with its checks, `signoff run --early`, floorplan check |
 | `make bench` | all bench runs in Verilator, four at a time |
 | `make lanes` | the case runs at LANES = 2, 3 and 4 |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `droute`, `final`, `gds` | the flow stages, each saving its database under `build/flow/` (or `FLOW_BUILD`), all against `constraints/flow.sdc` |
@@ -128,7 +132,9 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 | `make views` | the hand-off views of the final database in `build/flow/views/` (GDS, netlists, LEF abstract, Liberty models by mode and corner, SPEF by corner, stand-alone SDC by mode, read back by OpenSTA); it rebuilds no stage |
 | `make pin-table` | regenerates `doc/pins.rst` from the final database |
 | `make layout-checks` | clock insertion, skew and slew at every tree pin per corner and mode, hold-buffer area, utilization, TopMetal2 spacing |
-| `make sim-checks` | scan shift and the full MBIST through the TAP on the routed netlist, and the power of tracking, MBIST and shift |
+| `make sim-checks` | on the routed netlist: the chain definition traced from the final database (`scan-chains-final`), scan shift and the full MBIST driven by the TAP sequences of `handoff/tap/`, and the power of tracking, MBIST and shift |
+| `make tap-svf`, `make tap-svf-check` | regenerate the TAP sequences (SVF) from the register map, and check the committed files against a fresh generation and the SVF player |
+| `make scan-shift-sdf` | the scan flush in Icarus with the SDF of the final extraction at the slow and fast corners, with the kit's cell models (about 30 minutes a corner) |
 | `make check-floorplan`, `make scan-shift` | floorplan and scan rules on the placed design, and the chain flush on the stitched one |
 | `make picture` | the layout picture of the final database in `runs/`; it rebuilds no stage |
 | `make cases` | regenerates `tests/cases` from the reference model |
