@@ -85,16 +85,18 @@ pins and 7 capacitance misses left (run record *Clock tree closure*).
   the SRAM clock pins 0.38 ns ahead (0.635 ns over the registers), one tree pin at 172 ps, and
   SRAM leads under their window at typical and fast. The rebuilt tree (level SRAM taps, a trunk
   without padding stages, eight taps clear of the macro field, `fabric_clk` built by the tree
-  stage, rebalancing after the global route and in the ECO) meets skew and the SRAM window in
-  trial B+, misses insertion by 4 ps (3.004 ns) and has 6 tree pins over 150 ps at delay
-  buffers in front of far clock gates. It needs a full `make signoff` of its own.
+  stage, rebalancing after the global route and in the ECO) meets insertion (2.993 ns), skew
+  (0.431 ns) and the SRAM window on trial B+'s ECO database, and has 4 tree pins over 150 ps
+  (478 ps) at delay buffers in front of far clock gates. It needs a full `make signoff` of its
+  own.
 - Crossings: two chains of run A ended on fabric snapshot registers. The stitch now ends every
   chain on a `core_clk` flop (tried on run A's placement: chains 0 and 7 swapped their last
   flops), which the next run rebuilds.
 - Slack: tap-mode setup -0.116 ns from the MBIST enable register to bank 2's `din_q`.
 - Electrical: bank 9's enable slew and 9 outputs over 300 fF. The planned SRAM enable buffers
-  (in the rebuilt tree's stage) took the enable slew from 0.756 to 0.310 ns at placement, and
-  trial B+'s ECO left no slew miss and 8 capacitance misses in the flow's view.
+  (in the rebuilt tree's stage) took the enable slew from 0.756 to 0.310 ns at placement and
+  left no enable-pin miss in trial B+, whose sign-off view still has 8 slew misses at bank 12's
+  data pins and 7 capacitance misses.
 - The lanes and the tracker are placed as the placer leaves them; region guides by the channel
   mouths and the state RAM were not tried.
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
