@@ -176,6 +176,48 @@ latest branch's mean, and its skew is 0.280 ns against 0.45 ns. From the tree st
 extraction the insertion rose by 0.24 ns and the skew over every sink came to 0.594 ns, so the
 drift share of 0.30 ns insertion and 0.15 ns skew held for the insertion and not for the skew.
 
+Routing of the ECO
+------------------
+
+The ECO database of the second full pass had 16 open nets and 21 minimum-area markers, all on
+clock trunk and delay nets, which the ECO had not changed::
+
+    16 of 67882 signal nets open: clock_trunk_lanes_1_out (clock_trunk_lanes_1/X on Metal1 at
+    310.020 17.015 um does not reach ANTENNA_351/A), clock_trunk_tracker_1_out ...
+    Min Area/Metal4: clock_trunk_channel_a_1_out at 44.640 1139.040 um
+
+The incremental detailed route tore up parts of those double-width nets near the changes and
+left them unjoined. The ECO now takes the wires off every clock net and routes them whole with
+the touched nets, and frees the trunk for antenna diodes as the detailed route stage does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO database
+     - opens
+     - router markers
+     - antenna nets
+   * - second full pass, ``r6`` (old ECO)
+     - 16
+     - 21
+     - 0
+   * - the same layout with the new ECO (trial, ``signoff run --only routing,antenna``)
+     - 0
+     - 0
+     - 0
+   * - run A
+     - 0
+     - 0
+     - 0
+   * - trial B+
+     - 0
+     - 0
+     - 0
+
+Rerouting every clock net costs about 2,700 more nets in the ECO's route (4,428 nets in run A
+against 1,880 in the second pass) and the three antenna rounds after it took 41 minutes in
+trial B+.
+
 Power and IR of run A
 ---------------------
 
@@ -195,6 +237,13 @@ current, so at 1.25 times tracking's 66.89 mW (83.61 mW) the drop is 0.417% x 83
 
 What was not run
 ----------------
+
+After run A's sign-off, a ``make sim-checks`` started with this repository's later scripts and
+run A's build folder as ``FLOW_BUILD`` rebuilt synthesis, floorplan, placement, the scan stage
+(with its chain file) and the trunk there, since their scripts' stamps had changed, before it
+was stopped. The tree stage and everything after it, with the final databases, are untouched
+(file dates), and every figure of this record was read before. The acceptance runs on run A's
+final database then ran with that database given as ``SIM_DB`` from a folder of their own.
 
 The lanes and the tracker are still placed as the placer leaves them (lane 0 under the south-west
 banks and along the south edge, the tracker over the east half). Region guides were not tried,
