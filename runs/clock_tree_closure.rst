@@ -235,6 +235,30 @@ static IR check 0.417% (5.00 mV) at that power. Static drop with ideal supplies 
 current, so at 1.25 times tracking's 66.89 mW (83.61 mW) the drop is 0.417% x 83.61 / 57.95 =
 0.60%, against the specification's 2%.
 
+Acceptance runs on run A
+------------------------
+
+``make sim-checks`` with the scripts of commit ``a0fb00b`` ran on run A's final database after
+its sign-off (zero delay, Verilator). The chain definition was traced from ``7_final``, and the
+TAP was driven by the delivered SVF files alone::
+
+    0  scan_in[0]  scan_out[0]  868  1  16  core_clk 0-852, fabric_clk 853-867
+    7  scan_in[7]  scan_out[7]  868  1   2  core_clk 0-264, fabric_clk 265-867
+    SCAN_CHAINS PASS: 8 chains traced in 7 s
+    SCAN_CFG test_mode = 1 through the scan setup SVF: 4 scans, 69 TCK cycles
+    chain 0: length 868, 1825 bits checked, 0 mismatches, walking one seen 1 times
+    SCAN_SHIFT PASS
+    MBIST_STATUS 500f0001: done 1, busy 0, fail 0000, cycles 20495, read 25144 core cycles after the start
+    SVF played: 9 scans, 4336 TCK cycles, 0 mismatches
+    GATE_MBIST PASS
+    fault 9:301:17:1: SVF mismatch and FAIL on bank 9 as required
+
+The traced file shows the crossings miss of run A: chain 0 ends on 15 ``fabric_clk`` flops.
+SDF was not annotated on run A. On the second pass's ECO database the Icarus flush with the SDF
+of the final extraction passed at the slow and fast corners with the kit's own cell models
+(cell delays, about 31 minutes a corner); the benches' own cell models have no specify blocks,
+Verilator ignores ``$sdf_annotate``, and Icarus checks no setup or hold.
+
 What was not run
 ----------------
 

@@ -26,8 +26,8 @@ empty build folder: synthesis, floorplan, placement, scan, tree, global and deta
 final stage, the ECO (`7_final`, the database that sign-off reads), then sign-off and the own
 checks side by side (`scripts/signoff_all.sh`). No stage was run by hand. Its scripts are those
 of this commit except the new clock tree (commits `dbc32fc` to `207cf05`), the scan chain end
-rule (`d59aa9c`), the views (`make views` was run on its final database afterwards, with the
-scripts of this commit) and documents. The run record is `runs/clock_tree_closure.rst`, and
+rule (`d59aa9c`), the views and acceptance runs (`make views` and `make sim-checks` ran on its
+final database afterwards, with the scripts of commits `b1f901a` and `a0fb00b`) and documents. The run record is `runs/clock_tree_closure.rst`, and
 sign-off wrote `runs/signoff.csv`.
 
 | check or target | limit | run A (`7_final`) |
@@ -54,8 +54,8 @@ sign-off wrote `runs/signoff.csv`.
 | hold buffers | under 10% of cell area | 1.30% |
 | utilization, outline | | 61.07% placed; die 2,291.52 x 1,538.46 um |
 | TopMetal2 spacing | 2 um, 5 um beside wide lines | pass |
-| scan shift on the routed netlist | every chain | pass, 8 chains of 868 |
-| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass, 20,495 cycles, no fail bit; a planted fault in bank 9 is reported |
+| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass, 8 chains of 868 (run A's own check); again with the chain definition traced from `7_final` and test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`: pass, 1,825 bits a chain, 0 mismatches |
+| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass, 20,495 cycles, no fail bit (run A's own check); again played from `handoff/tap/mbist.svf`: pass, 0 TDO mismatches, done 25,144 core cycles after the start; with bank 9 faulty the SVF compare fails and bank 9 is read back |
 | power by mode | | tracking 66.89 mW (the highest), MBIST 60.38 mW, shift 29.73 mW at the typical corner |
 | four-state reset | no unknown control output | pass |
 | hand-off views (`make views`) | every view, SDCs read back | built from `7_final` with the scripts of commit `b1f901a` (12 minutes), SDCs read back clean |
@@ -101,8 +101,11 @@ pins and 7 capacitance misses left (run record *Clock tree closure*).
   mouths and the state RAM were not tried.
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
   walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
-- Release 1.0 is not made: the block is not signed off, and the TAP sequences, the chain file
-  from the final database and the acceptance runs that play them are still being finished.
+- Release 1.0 is not made, since the block is not signed off. The TAP sequences and the chain
+  definition are delivered and the acceptance runs play them on run A's final netlist (zero
+  delay in Verilator). The scan flush with SDF passes in Icarus only with the kit's own cell
+  models (on the second pass's ECO database, cell delays at slow and fast), Icarus checks no
+  setup or hold, and MBIST with SDF was not run.
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
 ## RTL freeze
