@@ -67,7 +67,10 @@ proc add_clock_buffer {name master_name input_net location} {
 # own near them, or one step of at most the reach towards them, so that a long wire such as a
 # clock port's to its root buffer gets a chain of repeaters over the rounds. A buffer that
 # drives such a net is only made the strongest in its round, since a repeater makes its far
-# sinks later than the rest.
+# sinks later than the rest. On a trunk net only the loads that are no trunk buffers count: the
+# trunk's own stages are 450 um apart by design, but the banks' clock gates hang on the nearest
+# open trunk buffer, up to 800 um away, and on Metal4 and Metal5 (about 0.9 kohm over 1.3 mm)
+# such a branch reached 0.48 ns of slew at the slow corner in trial B+ of the run record.
 set repeaters 0
 proc split_long_clock_nets {limit reach} {
   global block dbu repeaters
@@ -79,14 +82,12 @@ proc split_long_clock_nets {limit reach} {
     }
   }
   foreach net [lsort -unique $nets] {
-    if {[string match clock_trunk_* [$net getName]]} {
-      continue
-    }
+    set trunk [string match clock_trunk_* [$net getName]]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
       lassign [location_of $driver] driver_x driver_y
       set master [[$driver getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_buf_16"} {
+      if {!$trunk && [string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_buf_16"} {
         [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         incr count
         continue
@@ -101,6 +102,9 @@ proc split_long_clock_nets {limit reach} {
     set far {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {$trunk && [string match clock_trunk_* [[$iterm getInst] getName]]} {
         continue
       }
       lassign [location_of $iterm] x y

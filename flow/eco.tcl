@@ -46,6 +46,121 @@ proc report_violation_counts {report} {
   puts [format "Electrical violations: %d slew, %d capacitance, %d fanout" {*}[dict values $counts]]
 }
 
+# Nets whose pins changed or moved between two cell states, including the nets of removed cells
+proc touched_nets {before after} {
+  set touched {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    if {[dict exists $before $name]} {
+      foreach net_name [lindex [dict get $before $name] 3] {
+        dict set touched $net_name 1
+      }
+    }
+    foreach net_name [lindex $state 3] {
+      dict set touched $net_name 1
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      foreach net_name [lindex $state 3] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  return $touched
+}
+
+# Liberty limits at the slow corner: the kit's cells take 300 fF and a transition of 2.507 ns at
+# their inputs, the SRAMs' outputs 64 fF and their inputs 0.595 ns
+proc capacitance_limit {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isBlock] ? 64e-15 : 300e-15}]
+}
+proc slew_limit {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isBlock] ? 0.5952 : 2.5074}]
+}
+
+# One buffer on each signal net whose capacitance or the slew at one of its loads comes over the
+# share of its limit (untouched for a net on extracted wires, touched for one to be rerouted), at
+# the slow corner. The buffer takes the loads more than 100 um from the driver (all loads if none
+# is) and stands halfway to their centre, at most 200 um from the driver; an eight-fold buffer
+# where those loads span more than 400 um.
+set splits 0
+proc split_loaded_nets {touched untouched_share touched_share} {
+  global block dbu splits
+  set scene [sta::cmd_scene]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+        || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set share [expr {[dict exists $touched [$net getName]] ? $touched_share : $untouched_share}]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set over [expr {[$sta_net capacitance $scene max] > $share * [capacitance_limit $driver]}]
+    foreach iterm [$net getITerms] {
+      if {!$over && $iterm ne $driver && [$iterm isInputSignal]} {
+        set slew [get_property [pin_of $iterm] slew_max]
+        if {$slew ne "" && $slew > $share * [slew_limit $iterm]} {
+          set over 1
+        }
+      }
+    }
+    if {$over} {
+      lappend nets $net
+    }
+  }
+  set count 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [location_of $driver] driver_x driver_y
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [location_of $iterm] x y
+      lappend loads [list $x $y $iterm]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if {[llength $far] == 0} {
+      set far $loads
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set xs [lmap item $far {lindex $item 0}]
+    set ys [lmap item $far {lindex $item 1}]
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $far])}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $far])}]
+    set span [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+    set share [expr {$span > 0 ? min(0.5, 200.0 * $dbu / $span) : 0.0}]
+    set x [expr {($driver_x + $share * ($center_x - $driver_x)) / $dbu}]
+    set y [expr {($driver_y + $share * ($center_y - $driver_y)) / $dbu}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set cell [expr {$extent > 400 * $dbu ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    while {[$block findInst eco_split_[incr splits]] ne "NULL"} {}
+    insert_buffer -buffer_cell $cell -load_pins [lmap item $far {pin_of [lindex $item 2]}] \
+      -location [list $x $y] -buffer_name eco_split_$splits -net_name eco_split_$splits
+    puts [format "Split %s: %d of %d loads to eco_split_%d (%s) %.0f um on" [$net getName] \
+      [llength $far] [llength $loads] $splits $cell [expr {$share * $span / $dbu}]]
+    incr count
+  }
+  return $count
+}
+
 proc elapsed {start} {
   return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 }
@@ -55,7 +170,7 @@ proc elapsed {start} {
 # then replaces it on every net that the repairs leave alone.
 set start [clock seconds]
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 read_corner_spef $build/6_final.spef
 report_corner_slack
@@ -111,6 +226,19 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_violation_counts $build/7_eco_drv_repaired.rpt
 puts "ECO step repair_design: [elapsed $start]"
 
+# Long nets that repair_design leaves near or over their limits get a buffer part of the way to
+# their far loads. The resizer judges a net by its own Steiner estimate at the platform's
+# 0.19 fF/um (slow corner), while the extracted wires of trial B+ of the run record carried
+# 0.26 to 0.28 fF/um, so it left extracted misses in place (the state RAM's A_DOUT[39] at 80 fF
+# against 64, u_ingest.wr_addr[4] at 343 fF against 300), and nets that the ECO reroutes came
+# out up to 0.07 ns over the SRAM input slew limit. A net on its extracted wires counts from 90%
+# of a limit, a net that this step reroutes from 80%.
+set start [clock seconds]
+set splits [split_loaded_nets [touched_nets $before [cell_states]] 0.9 0.8]
+puts "Long nets split: $splits"
+report_violation_counts $build/7_eco_drv_split.rpt
+puts "ECO step long nets: [elapsed $start]"
+
 set start [clock seconds]
 repair_timing -setup -verbose
 puts "ECO step setup repair: [elapsed $start]"
@@ -142,32 +270,19 @@ set after [cell_states]
 set added 0
 set resized 0
 set removed 0
-set touched {}
 dict for {name state} $after {
   if {![dict exists $before $name]} {
     incr added
-  } elseif {[dict get $before $name] ne $state} {
-    if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-      incr resized
-    }
-    foreach net_name [lindex [dict get $before $name] 3] {
-      dict set touched $net_name 1
-    }
-  } else {
-    continue
-  }
-  foreach net_name [lindex $state 3] {
-    dict set touched $net_name 1
+  } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+    incr resized
   }
 }
 dict for {name state} $before {
   if {![dict exists $after $name]} {
     incr removed
-    foreach net_name [lindex $state 3] {
-      dict set touched $net_name 1
-    }
   }
 }
+set touched [touched_nets $before $after]
 # Every clock net is routed again whole. On the ECO of build r6 the detailed route tore up parts
 # of untouched trunk nets (double width and spacing) and of delay nets near the changes and left
 # 16 of them open; with no old wire left, the router lays them as the first route did.
@@ -185,7 +300,7 @@ foreach net_name [dict keys $touched] {
   }
 }
 puts "ECO cells: $added added, $resized resized, $removed removed, [dict size $touched] nets rerouted ($clock_nets clock nets)"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "ECO step placement and global route: [elapsed $start]"
 
 # Detailed route. The router can stop on pins of untouched nets that lost their access points
