@@ -947,7 +947,13 @@ the east logic in two halves. Further segments end at the lanes' clock gates, th
 MBIST controller. A trunk segment gets a buffer every 450 um and no more, because each stage adds
 about 0.11 ns (extracted) to 0.18 ns (placement estimate) to every sink behind it. The large clock
 gates (the lanes, the tracker and MBIST) get a copy in each tap region that holds their
-registers, and every gate hangs on the nearest trunk buffer that is not a tap. Registers inside
+registers, and every gate hangs on the nearest trunk buffer that is not a tap, at most six
+loads to a buffer, so that some gates sit 500 to 800 um from their trunk buffer. Such a branch
+gets a repeater one step of 250 um towards its gate wherever its estimated slew exceeds 120 ps,
+as any long clock wire does; the trunk's own stages are left as they are. Unrepeated, the four
+gates on ``clock_trunk_mbist_1_out`` read 0.48 ns of slew at the slow corner on the extraction
+(trial B+ of the run record *Clock tree closure*), since Metal4 and Metal5 put about 0.9 kohm
+on such a net at 1.3 mm of wire. Registers inside
 the macro field belong to the nearest channel or to the corner under the field. No tree
 therefore crosses the macro field, where the router takes upright clock wires round the macros
 at three to six times their length.
