@@ -390,7 +390,13 @@ for k, inst in enumerate(tap_flops):
 
 lockups = []
 for c, chain in enumerate(chains):
-    net = block.findBTerm(f'scan_in[{c}]').getNet()
+    # A buffer beside the first flop takes the port, so that no scan input meets a flop directly.
+    # Without it, run D's sign-off found scan_in[0] and scan_in[2] on logic with no buffer between
+    # (port_buffers), where the hold repair had put no delay cell.
+    buffer = make_cell(buffer_cell[0], f'scan_in_buffer_{c}', chain[0])
+    buffer.findITerm(buffer_cell[1]).connect(block.findBTerm(f'scan_in[{c}]').getNet())
+    net = make_net(f'scan_in_buffer_{c}_out')
+    buffer.findITerm(buffer_cell[2]).connect(net)
     previous = None
     for inst in chain:
         hook(inst.findITerm('SCE'), scan_enable)
