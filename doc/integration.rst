@@ -64,8 +64,8 @@ built to the mean insertion delay of ``core_clk``, so the two stay level in shif
 The figures are measured on the extracted layout at every clock sink, register and macro clock
 pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
 tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner. The
-figures are those of the closing run (run A of the run record *Clock tree closure*, whose
-``core_clk`` skew of 0.892 ns misses that limit), and they change with the rebuilt tree.
+figures are those of the closing run (run D of the run record *Closing run D*, ECO database),
+where insertion (2.964 ns) and skew (0.431 ns) meet those limits.
 
 .. list-table::
    :header-rows: 1
@@ -80,21 +80,21 @@ figures are those of the closing run (run A of the run record *Clock tree closur
    * - ``core_clk``
      - west edge, at the south end
      - 8.333 ns, 40 ns in shift and capture
-     - 2.461 ns
-     - 1.080 ns
-     - 2.935 ns
+     - 2.696 ns
+     - 1.177 ns
+     - 2.964 ns
    * - ``fabric_clk``
      - east edge
      - 20 ns, 40 ns in shift and capture
-     - 2.284 ns
-     - 0.990 ns
-     - 2.324 ns
+     - 2.580 ns
+     - 1.120 ns
+     - 2.631 ns
    * - ``tck``
      - south edge
      - 50 ns
-     - 0.615 ns
-     - 0.264 ns
-     - 0.665 ns
+     - 0.710 ns
+     - 0.306 ns
+     - 0.769 ns
 
 Resets
 ------
@@ -138,8 +138,8 @@ chip must budget its own share separately.
 The figures below are the power of each mode on the routed netlist at the typical corner, with
 the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
 sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
-point carries a sixth of it. The figures are those of the closing run (run A of the run record
-*Clock tree closure*).
+point carries a sixth of it. The figures are those of the closing run (run D of the run record
+*Closing run D*).
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +151,16 @@ point carries a sixth of it. The figures are those of the closing run (run A of 
      - Current per rail, mA
    * - tracking
      - the workload at 120 MHz
-     - 66.89
-     - 55.7
+     - 69.99
+     - 58.3
    * - MBIST
      - a round of four macros at 120 MHz, datapath held
-     - 60.38
-     - 50.3
+     - 63.52
+     - 52.9
    * - scan shift
      - every chain shifting at 25 MHz
-     - 29.73
-     - 24.8
+     - 31.27
+     - 26.1
 
 Test
 ----

@@ -160,3 +160,30 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 
      - clock_tree_closure.rst
+   * - run C, make signoff at fec0414 (trial B+'s scripts), stopped at the start of sign-off
+     - ECO database
+     - -0.340 (flow SDC, test controls free, final extraction; not signed off)
+     - -3.824
+     - +0.025 (flow SDC, fast)
+     - 0
+     - not run
+     - 
+     - closing_run_d.rst
+   * - run D, make signoff at 5ca7d90 (closing run)
+     - sign-off of the ECO database
+     - +0.207
+     - 0.000
+     - +0.043 (fast)
+     - 0
+     - clean
+     - 1,043,657 (69,338 cells)
+     - closing_run_d.rst
+   * - trial D+, run D's route with ECO clock repeaters and a routed electrical round, by hand
+     - ECO database (repeaters); the routed round stopped on DRT-1010
+     - +0.166 (flow SDC, final extraction)
+     - 0.000
+     - +0.005 (flow SDC, fast)
+     - 0
+     - not run
+     - 
+     - closing_run_d.rst
