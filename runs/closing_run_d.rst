@@ -27,18 +27,18 @@ estimated slew exceeds 120 ps. On the same placement (runs C and D are equal up 
 .. list-table::
    :header-rows: 1
 
-   * - slow corner, ``core_clk`` registers
+   * - slow corner, ``core_clk``
      - run C (``fec0414``)
      - run D (``5ca7d90``)
    * - tree stage: repeaters
      - 6
      - 22
    * - tree stage, after repair
-     - 2.483 to 2.764 ns (0.280)
-     - 2.479 to 2.764 ns (0.284)
+     - registers 2.483 to 2.764 ns (0.280)
+     - registers 2.479 to 2.764 ns (0.284)
    * - global route, after rebalancing
-     - 2.470 to 2.750 ns (0.280), 4 pins over 150 ps (0.222 ns)
-     - 2.451 to 2.818 ns (0.368), none over 150 ps
+     - registers 2.470 to 2.750 ns (0.280), 4 pins over 150 ps (0.222 ns)
+     - registers 2.451 to 2.818 ns (0.368), none over 150 ps
    * - final extraction before the ECO, every sink
      - 2.408 to 2.940 ns (0.532; registers 0.459), 4 pins over (0.390 ns at the far gates' delay buffers)
      - 2.394 to 2.965 ns (0.571; registers 0.565), 3 pins over (0.249 ns at ``clock_repeater_13/A``)
@@ -46,11 +46,12 @@ estimated slew exceeds 120 ps. On the same placement (runs C and D are equal up 
      - not measured (stopped)
      - 2.534 to 2.964 ns (0.431; registers 0.337), 3 pins over
 
-The far gates' misses are gone. What remains at run D's ECO database is one long wire to a
-repeater that the global route stage added (``clock_repeater_7_net`` to ``clock_repeater_13``,
-0.249 ns at slow, 0.203 ns at typical and 0.169 ns at fast) and two tree pins at 152 and 155 ps
-at the slow corner. The ECO balances groups but added no repeater in run D. Since then the ECO
-repeats the tree stage's repeater step on the extraction, after its repairs; trial D+ below.
+The far gates' misses are gone. What remains at run D's ECO database is one long wire between
+two repeaters (``clock_repeater_7`` to ``clock_repeater_13``: 0.249 ns at slow, 0.203 ns at
+typical and 0.169 ns at fast), which the estimate at the tree and global route stages kept
+under 150 ps, and two tree pins at 152 and 155 ps at the slow corner. The ECO balances groups
+and adds no repeater. Repeaters added in the ECO on the extraction were tried (trial D+ below)
+and dropped.
 
 SRAM clocks at run D's ECO database lie within -0.076 to +0.102 ns of their read-data registers
 at the slow corner, -0.036 to +0.071 ns at typical and -0.025 to +0.046 ns at fast (window
@@ -83,11 +84,13 @@ fails (``signoff run``, electrical)::
     fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[2]
 
 The four are ``fanout24770/X`` (338.9 fF), ``place17969/X`` (307.1 fF), ``fanout24782/X``
-(306.4 fF) and the state RAM's ``A_DOUT[21]`` (67.7 fF against 64). The first three drive nets
-that the ECO rerouted and judged on global-route estimates under 80% of the limit; the state
-RAM output sat under 90% on the extraction before the ECO. The flow's own count after the ECO
-was 3 capacitance misses, so the estimates still run up to 40% under the extraction on such
-nets.
+(306.4 fF) and the state RAM's ``A_DOUT[21]`` (67.7 fF against 64). ``fanout24770`` and
+``fanout24782`` are ``sg13g2_buf_1`` cells that the ECO's own ``repair_design`` added (they are
+not in ``6_final``), driving 8 and 4 loads on nets that the ECO judged on global-route
+estimates and then routed. ``place17969`` (a ``sg13g2_buf_1`` of the placement stage) and the
+state RAM output were not split, so they stood under the thresholds in the ECO's view; whether
+the ECO rerouted their nets was not traced. The flow's own count after the ECO was 3 capacitance
+misses, so on nets that the ECO routes its estimates still run up to 40% under the extraction.
 
 ``port_buffers`` is new: the stitch hooks each scan input straight to its first flop's ``SCD``
 (so it stands in run D's stitched database), and only a later repair puts a cell between. The

@@ -60,9 +60,9 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## What is open
 
-- Electrical: three buffer outputs over 300 fF and one state RAM output over 64 fF, on nets that
-  the ECO rerouted and judged on global-route estimates, which ran up to 40% under the
-  extraction. An electrical round on the routed wires inside the ECO was tried on run D's
+- Electrical: three `sg13g2_buf_1` outputs over 300 fF (two of them added by the ECO's own
+  repair and judged on global-route estimates, which run up to 40% under the extraction) and one
+  state RAM output over 64 fF. An electrical round on the routed wires inside the ECO was tried on run D's
   database and stopped on DRT-1010 in its second detailed route (run record); it is not in the
   repository.
 - Electrical: `scan_in[0]` and `scan_in[2]` had no buffer. The stitch buffers every scan input
