@@ -1010,10 +1010,23 @@ gate, 2,963 um of trunk from the root. It leaves routing drift and the ECO their
 
 The clock slew limit is 150 ps at the slow corner, the corner where slew is worst, and not at
 the typical corner. The tree is sized to meet it at the slow corner, with repeaters wherever an
-estimated slew exceeds 120 ps, and its slew is measured at every clock pin of the tree
+estimated slew exceeds 120 ps and wherever a clock wire runs over 450 um, and its slew is
+measured at every clock pin of the tree
 (buffers, gates, muxes and register clock pins) at every corner and in every mode on the final
 layout (``make layout-checks``). A pin over the limit fails sign-off. The run record *Clock tree
 closure* gives the figures of each stage against this budget.
+
+Both estimates read long clock wires low. On the final extraction of closing run D, pins on
+wires of 470 um read about 1.5 times their placement estimate (0.155 ns against 0.102), while
+pins on short wires matched within 10 ps; hence the length rule. A wire whose route must go
+round the macro field is longer still: Metal4 is closed over the SRAMs and Metal5 runs east to
+west, so an upright clock wire crosses a row of macros only in a gap between them or beyond the
+field's ends. In run D one such wire, 338 um between its ends, was routed over 1,060 um round
+the state RAM and bank 10 and reached 0.249 ns. The tree stage therefore measures each clock
+wire along a path round the macros and puts a repeater halfway along it (at most 500 um on, on a
+row); after global routing, a wire whose guides run over 450 um and 100 um beyond the straight
+distance gets a repeater halfway along its guided path, since the router does not always take a
+gap that the tree stage counted as open.
 
 Power grid
 ----------

@@ -72,13 +72,180 @@ proc add_clock_buffer {name master_name input_net location} {
 # open trunk buffer, up to 800 um away, and on Metal4 and Metal5 (about 0.9 kohm over 1.3 mm)
 # such a branch reached 0.48 ns of slew at the slow corner in trial B+ of the run record.
 set repeaters 0
+
+# Routed length between two points round the macro field. Over an SRAM, Metal4 is closed and
+# Metal5 runs only east to west, so a clock wire crosses a row of macros north to south only in
+# a gap between them or beyond their ends. In closing run D, clock_repeater_7 below the state
+# RAM fed clock_repeater_13 above bank 10, 338 um away as the crow flies; the route went round
+# the state RAM's west end and up the gap east of bank 10, 1,060 um, and left 0.249 ns of slew at
+# the slow corner against the estimate's 0.145. The path runs along the first point's row, up or
+# down the nearest free column (a gap between macros or beyond the field's ends), and along the
+# second point's row. The global router does not always take a gap that this finds open: what it
+# takes instead is judged on its guides after global routing (split_detoured_clock_nets).
+set macro_boxes {}
+proc macro_boxes {} {
+  global block macro_boxes
+  if {![llength $macro_boxes]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $macro_boxes
+}
+
+proc macro_path {x0 y0 x1 y1} {
+  global dbu
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set blocked {}
+  foreach box [macro_boxes] {
+    lassign $box left bottom right top
+    # A macro's own clock pin lies just inside its outline
+    set inside [expr {($x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top)
+      || ($x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top)}]
+    if {!$inside && $bottom < $high && $top > $low} {
+      lappend blocked [list $left $right]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span left right
+    if {[llength $merged] && $left <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+    } else {
+      lappend merged [list $left $right]
+    }
+  }
+  set west [expr {min($x0, $x1)}]
+  set east [expr {max($x0, $x1)}]
+  # A free column between the two points: no detour
+  set free_x ""
+  set cursor $west
+  foreach span $merged {
+    lassign $span left right
+    if {$left > $cursor} {
+      break
+    }
+    set cursor [expr {max($cursor, $right)}]
+  }
+  if {$cursor <= $east} {
+    return [list [expr {abs($x1 - $x0) + $high - $low}] {}]
+  }
+  # Otherwise the nearest edge of the blocked stretch, halfway into the gap beyond it
+  set best ""
+  for {set index 0} {$index < [llength $merged]} {incr index} {
+    lassign [lindex $merged $index] left right
+    if {$right < $west || $left > $east} {
+      continue
+    }
+    set previous [expr {$index > 0 ? [lindex $merged [expr {$index - 1}] 1] : $left - 80 * $dbu}]
+    set next [expr {$index + 1 < [llength $merged] ? [lindex $merged [expr {$index + 1}] 0] : $right + 80 * $dbu}]
+    foreach column [list [expr {($previous + $left) / 2}] [expr {($right + $next) / 2}]] {
+      set length [expr {abs($x0 - $column) + abs($column - $x1) + $high - $low}]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length [list [list $x0 $y0] [list $column $y0] [list $column $y1] [list $x1 $y1]]]
+      }
+    }
+  }
+  return $best
+}
+
+# Rows by their index from the core's foot, to find where a cell can stand
+set row_spans {}
+proc placeable {x y} {
+  global block row_spans row_base row_pitch
+  if {![dict size $row_spans]} {
+    set row_base ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$row_base eq "" || [$box yMin] < $row_base} {
+        set row_base [$box yMin]
+        set row_pitch [expr {[$box yMax] - [$box yMin]}]
+      }
+    }
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend row_spans [expr {([$box yMin] - $row_base) / $row_pitch}] \
+        [list [$box xMin] [$box xMax]]
+    }
+  }
+  set index [expr {int(floor(($y - $row_base) / double($row_pitch)))}]
+  if {![dict exists $row_spans $index]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $index] {
+    if {$x >= [lindex $span 0] + 2000 && $x <= [lindex $span 1] - 6000} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The point at a distance along a path of corners, and the placeable point on the path nearest
+# to a target distance (sampled every 5 um) within a window; empty if the window has none
+proc point_along {points distance} {
+  set left $distance
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $length} {
+      set share [expr {$length > 0 ? $left / double($length) : 0.0}]
+      return [list [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]]
+    }
+    set left [expr {$left - $length}]
+  }
+  return [lindex $points end]
+}
+
+proc placeable_along {points target low high} {
+  global dbu
+  set step [expr {5 * $dbu}]
+  for {set offset 0} {$offset <= $high - $low} {incr offset $step} {
+    foreach distance [list [expr {$target - $offset}] [expr {$target + $offset}]] {
+      if {$distance < $low || $distance > $high} {
+        continue
+      }
+      lassign [point_along $points $distance] x y
+      # or a row beside the path, up to 20 um off it
+      foreach shift {0 5 10 15 20} {
+        set shift [expr {$shift * $dbu}]
+        foreach {dx dy} [list 0 0 $shift 0 -$shift 0 0 $shift 0 -$shift] {
+          if {[placeable [expr {$x + $dx}] [expr {$y + $dy}]]} {
+            return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
 proc split_long_clock_nets {limit reach} {
   global block dbu repeaters
   set count 0
   set nets {}
   foreach pin [clock_tree_inputs] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {[get_property $pin slew_max] > $limit} {
-      lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      lappend nets $net
+      continue
+    }
+    # A load over 1.8 times the reach away on the path round the macros counts as well. The
+    # placement estimate takes such wires at two thirds of their extracted slew: on the final
+    # extraction of closing run D, clock_tree_474/A, 471 um from its driver, had 0.155 ns against
+    # an estimate of 0.102, while pins on short wires matched their estimates within 10 ps.
+    set driver [$net getFirstOutput]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$driver ne "NULL" && $iterm ne "NULL"} {
+      lassign [location_of $driver] driver_x driver_y
+      lassign [location_of $iterm] x y
+      if {[lindex [macro_path $driver_x $driver_y $x $y] 0] > 1.8 * $reach * $dbu} {
+        lappend nets $net
+      }
     }
   }
   foreach net [lsort -unique $nets] {
@@ -108,7 +275,7 @@ proc split_long_clock_nets {limit reach} {
         continue
       }
       lassign [location_of $iterm] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set distance [lindex [macro_path $driver_x $driver_y $x $y] 0]
       if {$distance > $reach * $dbu} {
         lappend far [list $distance $x $y $iterm]
       }
@@ -135,11 +302,37 @@ proc split_long_clock_nets {limit reach} {
       }
       set center_x [expr {$sum_x / [llength $group]}]
       set center_y [expr {$sum_y / [llength $group]}]
-      set span [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
-      set step [expr {$span > 0 ? min(0.8, $reach * $dbu / double($span)) : 0.8}]
-      set x [expr {$driver_x + int($step * ($center_x - $driver_x))}]
-      set y [expr {$driver_y + int($step * ($center_y - $driver_y))}]
+      lassign [macro_path $driver_x $driver_y $center_x $center_y] length corners
+      if {[llength $corners]} {
+        # Round the macros: halfway along the path, at most twice the reach, on a row, and
+        # not within a fifth of the path of either end
+        set spot [placeable_along $corners [expr {min($length / 2, 2 * $reach * $dbu)}] \
+          [expr {$length / 5}] [expr {$length * 4 / 5}]]
+        if {![llength $spot]} {
+          continue
+        }
+        lassign $spot x y
+      } else {
+        set span [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+        set step [expr {$span > 0 ? min(0.8, $reach * $dbu / double($span)) : 0.8}]
+        # On a row: back towards the driver where the step ends over a macro
+        set back $step
+        while {$back > 0.2 * $step} {
+          set x [expr {$driver_x + int($back * ($center_x - $driver_x))}]
+          set y [expr {$driver_y + int($back * ($center_y - $driver_y))}]
+          if {[placeable $x $y]} {
+            break
+          }
+          set back [expr {$back - 5.0 * $dbu / max($span, 1)}]
+        }
+        if {![placeable $x $y]} {
+          set x [expr {$driver_x + int($step * ($center_x - $driver_x))}]
+          set y [expr {$driver_y + int($step * ($center_y - $driver_y))}]
+        }
+      }
       incr count
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       while {[$block findInst clock_repeater_[incr repeaters]] ne "NULL"} {}
       set output [add_clock_buffer clock_repeater_$repeaters sg13g2_buf_8 $net [list $x $y]]
       foreach item $group {
@@ -147,7 +340,184 @@ proc split_long_clock_nets {limit reach} {
         $iterm disconnect
         $iterm connect $output
       }
+      $net setDoNotTouch $held
     }
+  }
+  return $count
+}
+
+# After global routing: a clock wire that the router took a long way round, judged on its
+# guides. A load whose guided path from the driver is over 1.8 times the reach and 100 um longer
+# than the straight distance gets a repeater halfway along that path, on a row, together with
+# the loads within the reach of it. The placement estimate and the
+# global-route estimate both read such wires low (clock_repeater_13/A of closing run D: 0.145 ns
+# at global route, 0.249 ns extracted).
+proc guide_path {boxes from_x from_y to_x to_y} {
+  set count [llength $boxes]
+  set starts {}
+  set ends {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] level left bottom right top
+    if {$from_x >= $left && $from_x <= $right && $from_y >= $bottom && $from_y <= $top} {
+      lappend starts $i
+    }
+    if {$to_x >= $left && $to_x <= $right && $to_y >= $bottom && $to_y <= $top} {
+      lappend ends $i
+    }
+  }
+  if {![llength $starts] || ![llength $ends]} {
+    return {}
+  }
+  set centers {}
+  foreach box $boxes {
+    lassign $box level left bottom right top
+    lappend centers [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+  }
+  set distance {}
+  set previous {}
+  set done {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend distance [expr {[lsearch -exact $starts $i] >= 0 ? 0 : 1e18}]
+    lappend previous -1
+    lappend done 0
+  }
+  while {1} {
+    set best -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i] && [lindex $distance $i] < 1e18
+          && ($best < 0 || [lindex $distance $i] < [lindex $distance $best])} {
+        set best $i
+      }
+    }
+    if {$best < 0} {
+      return {}
+    }
+    lset done $best 1
+    if {[lsearch -exact $ends $best] >= 0} {
+      break
+    }
+    lassign [lindex $boxes $best] level left bottom right top
+    lassign [lindex $centers $best] x y
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $done $i]} {
+        continue
+      }
+      lassign [lindex $boxes $i] other_level other_left other_bottom other_right other_top
+      if {abs($other_level - $level) > 1 || $other_left > $right || $other_right < $left
+          || $other_bottom > $top || $other_top < $bottom} {
+        continue
+      }
+      lassign [lindex $centers $i] other_x other_y
+      set length [expr {[lindex $distance $best] + abs($other_x - $x) + abs($other_y - $y)}]
+      if {$length < [lindex $distance $i]} {
+        lset distance $i $length
+        lset previous $i $best
+      }
+    }
+  }
+  set points [list [list $to_x $to_y]]
+  for {set i $best} {$i >= 0} {set i [lindex $previous $i]} {
+    lappend points [lindex $centers $i]
+  }
+  lappend points [list $from_x $from_y]
+  set points [lreverse $points]
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return [list $length $points]
+}
+
+proc split_detoured_clock_nets {reach} {
+  global block dbu repeaters
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    # Only nets whose upper guides run well beyond their pins' box are traced
+    set boxes {}
+    set upper 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set level [[$guide getLayer] getRoutingLevel]
+      lappend boxes [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$level >= 4} {
+        incr upper [expr {max([$box dx], [$box dy])}]
+      }
+    }
+    set box [$net getTermBBox]
+    if {$upper < [$box dx] + [$box dy] + 200 * $dbu} {
+      continue
+    }
+    lassign [location_of $driver] driver_x driver_y
+    # Loads, less the trunk's own stages on a trunk net
+    set trunk [string match clock_trunk_* [$net getName]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]
+          && !($trunk && [string match clock_trunk_* [[$iterm getInst] getName]])} {
+        lappend loads [list $iterm {*}[location_of $iterm]]
+      }
+    }
+    set detoured {}
+    foreach load $loads {
+      lassign $load iterm x y
+      set path [guide_path $boxes $driver_x $driver_y $x $y]
+      if {![llength $path]} {
+        continue
+      }
+      set length [lindex $path 0]
+      set straight [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$length > 1.8 * $reach * $dbu && $length > $straight + 100 * $dbu} {
+        lappend detoured [list $length $x $y $iterm [lindex $path 1]]
+      }
+    }
+    if {![llength $detoured]} {
+      continue
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $detoured] 0] length seed_x seed_y seed points
+    # One repeater, an sg13g2_buf_16, halfway along the path on a row. Each repeater adds about
+    # 0.1 ns to a branch that the detour has already made the latest: on trial e26 of the run
+    # record a chain of two took the latest register to 2.88 ns and every other group with it.
+    set spots {}
+    set spot [placeable_along $points [expr {$length / 2}] [expr {$length / 5}] [expr {$length * 4 / 5}]]
+    if {[llength $spot]} {
+      lappend spots $spot
+    }
+    if {![llength $spots]} {
+      puts "Clock net [$net getName]: no row on its guided path for a repeater"
+      continue
+    }
+    set group {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach * $dbu} {
+        lappend group $iterm
+      }
+    }
+    incr count
+    # The trunk is held against the resizer; the repeater joins it all the same
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set output $net
+    set names {}
+    foreach spot $spots {
+      while {[$block findInst clock_repeater_[incr repeaters]] ne "NULL"} {}
+      set output [add_clock_buffer clock_repeater_$repeaters sg13g2_buf_16 $output $spot]
+      lappend names clock_repeater_$repeaters
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $net setDoNotTouch $held
+    puts [format "Clock net %s: guided path %.0f um to %s, repeaters %s for %d loads" \
+      [$net getName] [expr {$length / double($dbu)}] [[$seed getInst] getName] $names [llength $group]]
   }
   return $count
 }

@@ -7,7 +7,11 @@ read_libraries
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set_corner_rc
+# Estimates for the nets that the repairs make or change, raised to the extraction: the
+# platform's wire capacitance (0.19 fF/um at the slow corner) against 0.26 to 0.28 fF/um on the
+# extracted wires of trial B+ of the run record. On the estimate alone the repairs of closing
+# run D left a fanout buffer at 339 fF against 300 once routed.
+set_corner_rc 1.4
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -144,10 +148,22 @@ proc split_loaded_nets {touched untouched_share touched_share} {
     set ys [lmap item $far {lindex $item 1}]
     set center_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $far])}]
     set center_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $far])}]
-    set span [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
-    set share [expr {$span > 0 ? min(0.5, 200.0 * $dbu / $span) : 0.0}]
-    set x [expr {($driver_x + $share * ($center_x - $driver_x)) / $dbu}]
-    set y [expr {($driver_y + $share * ($center_y - $driver_y)) / $dbu}]
+    # Along the path round the macro field (macro_path of the tree stage), on a row: a buffer
+    # put on the straight line over a macro was legalised up to 314 um away on trial e21 of the
+    # run record, across the state RAM from its driver, and its input wire reached 2.66 ns
+    lassign [macro_path $driver_x $driver_y [expr {int($center_x)}] [expr {int($center_y)}]] span corners
+    if {![llength $corners]} {
+      set corners [list [list $driver_x $driver_y] [list $driver_x [expr {int($center_y)}]] \
+        [list [expr {int($center_x)}] [expr {int($center_y)}]]]
+    }
+    set on [expr {$span > 0 ? min(0.5 * $span, 200.0 * $dbu) : 0}]
+    set spot [placeable_along $corners $on 0 [expr {max($on, 0.8 * $span)}]]
+    if {![llength $spot]} {
+      set spot [point_along $corners $on]
+    }
+    set x [expr {[lindex $spot 0] / double($dbu)}]
+    set y [expr {[lindex $spot 1] / double($dbu)}]
+    set share [expr {$span > 0 ? $on / double($span) : 0.0}]
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set cell [expr {$extent > 400 * $dbu ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
@@ -231,10 +247,13 @@ puts "ECO step repair_design: [elapsed $start]"
 # 0.19 fF/um (slow corner), while the extracted wires of trial B+ of the run record carried
 # 0.26 to 0.28 fF/um, so it left extracted misses in place (the state RAM's A_DOUT[39] at 80 fF
 # against 64, u_ingest.wr_addr[4] at 343 fF against 300), and nets that the ECO reroutes came
-# out up to 0.07 ns over the SRAM input slew limit. A net on its extracted wires counts from 90%
-# of a limit, a net that this step reroutes from 80%.
+# out up to 0.07 ns over the SRAM input slew limit. Every net counts from 75% of a limit: in
+# closing run D, nets that the ECO rerouted after this step (for timing repair or pin access)
+# came out up to 30% longer than their extraction (the state RAM's A_DOUT[21] from 53 to 68 fF
+# against 64), and nets split from 80% of the estimate still missed.
 set start [clock seconds]
-set splits [split_loaded_nets [touched_nets $before [cell_states]] 0.9 0.8]
+set split_share 0.75
+set splits [split_loaded_nets [touched_nets $before [cell_states]] $split_share $split_share]
 puts "Long nets split: $splits"
 report_violation_counts $build/7_eco_drv_split.rpt
 puts "ECO step long nets: [elapsed $start]"
@@ -247,6 +266,18 @@ set start [clock seconds]
 repair_timing -hold -hold_margin 0.05 -verbose
 report_corner_slack
 puts "ECO step hold repair: [elapsed $start]"
+
+# Nets that the timing repairs made or changed, judged as above
+set start [clock seconds]
+set late_splits [split_loaded_nets [touched_nets $before [cell_states]] $split_share $split_share]
+puts "Long nets split after timing repair: $late_splits"
+report_violation_counts $build/7_eco_drv_late_split.rpt
+# Those buffers lengthen a few paths (setup -0.045 ns at the slow corner on closing run D's
+# database): timing is repaired once more
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+report_corner_slack
+puts "ECO step late long nets: [elapsed $start]"
 
 # Only new and resized cells move
 set start [clock seconds]

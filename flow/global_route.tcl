@@ -100,6 +100,10 @@ rebalance_clock_groups 0.03
 puts "SRAM clock delay buffers after global route: [trim_sram_clocks 0.0]"
 set_dont_touch [get_nets clock_trunk_*]
 puts "Clock repeaters after global route: [split_long_clock_nets [expr {$clock_slew_limit - 0.02}] 250]"
+# Wires that the route took round the macro field. New nets have no route before the end of this
+# round, so the balancing above cannot count them; the repeater is left to the next balancing,
+# in the ECO.
+puts "Clock repeaters on detoured wires: [split_detoured_clock_nets 250]"
 detailed_placement
 route_over_srams $build/5_groute_congestion_repair.rpt -end_incremental
 

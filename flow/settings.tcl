@@ -134,7 +134,9 @@ proc check_supplies {report_prefix} {
 # Wire RC by corner. Sign-off extracts the slow corner at 1.12 times the kit's capacitance and the
 # fast corner at 0.88 times, so every estimate and extraction of the flow is scaled the same way.
 set corner_capacitance {slow 1.12 fast 0.88}
-proc set_corner_rc {} {
+# An estimate_scale above one raises every estimated capacitance beyond the corner's scale (the
+# ECO sets it, see there); extracted nets keep their extraction.
+proc set_corner_rc {{estimate_scale 1.0}} {
   global platform_dir corner_capacitance
   set file [open $platform_dir/setRC.tcl]
   set lines [split [read $file] "\n"]
@@ -146,7 +148,8 @@ proc set_corner_rc {} {
       }
       set index [lsearch -exact $arguments -capacitance]
       if {$index >= 0} {
-        lset arguments [expr {$index + 1}] [expr {[lindex $arguments $index+1] * $scale}]
+        lset arguments [expr {$index + 1}] \
+          [expr {[lindex $arguments $index+1] * $scale * $estimate_scale}]
       }
       $command {*}$arguments -corner $corner
     }
