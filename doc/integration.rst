@@ -64,8 +64,9 @@ built to the mean insertion delay of ``core_clk``, so the two stay level in shif
 The figures are measured on the extracted layout at every clock sink, register and macro clock
 pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
 tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner. The
-figures are those of the closing run (run D of the run record *Closing run D*, ECO database),
-where insertion (2.964 ns) and skew (0.431 ns) meet those limits.
+figures are those of the closing run (run E of the run record *Closing run E*, ECO database),
+where skew (0.474 ns) meets its limit and insertion (3.031 ns, at bank 6's clock pin) misses it
+by 31 ps.
 
 .. list-table::
    :header-rows: 1
@@ -80,21 +81,21 @@ where insertion (2.964 ns) and skew (0.431 ns) meet those limits.
    * - ``core_clk``
      - west edge, at the south end
      - 8.333 ns, 40 ns in shift and capture
-     - 2.696 ns
-     - 1.177 ns
-     - 2.964 ns
+     - 2.691 ns
+     - 1.172 ns
+     - 3.031 ns
    * - ``fabric_clk``
      - east edge
      - 20 ns, 40 ns in shift and capture
-     - 2.580 ns
-     - 1.120 ns
-     - 2.631 ns
+     - 2.480 ns
+     - 1.076 ns
+     - 2.531 ns
    * - ``tck``
      - south edge
      - 50 ns
-     - 0.710 ns
-     - 0.306 ns
-     - 0.769 ns
+     - 0.918 ns
+     - 0.398 ns
+     - 0.994 ns
 
 Resets
 ------
@@ -138,8 +139,8 @@ chip must budget its own share separately.
 The figures below are the power of each mode on the routed netlist at the typical corner, with
 the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
 sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
-point carries a sixth of it. The figures are those of the closing run (run D of the run record
-*Closing run D*).
+point carries a sixth of it. The figures are those of the closing run (run E of the run record
+*Closing run E*).
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +152,16 @@ point carries a sixth of it. The figures are those of the closing run (run D of 
      - Current per rail, mA
    * - tracking
      - the workload at 120 MHz
-     - 69.99
-     - 58.3
+     - 70.43
+     - 58.7
    * - MBIST
      - a round of four macros at 120 MHz, datapath held
-     - 63.52
-     - 52.9
+     - 64.55
+     - 53.8
    * - scan shift
      - every chain shifting at 25 MHz
-     - 31.27
-     - 26.1
+     - 31.53
+     - 26.3
 
 Test
 ----

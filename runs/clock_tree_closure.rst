@@ -5,8 +5,8 @@ Runs: one ``make signoff`` from a clean checkout into an empty build folder, a s
 stopped, and trials of the tree stage on the stitched placement of build ``r5``.
 
 * Run A is ``make signoff`` at commit ``4c84385``: the ECO in the chain and the tree scripts of
-  the second full pass. It ran to the end and is the closing run of this record. Run D of the
-  run record *Closing run D* has since replaced it as the project's closing run.
+  the second full pass. It ran to the end and is the closing run of this record. Run E of the
+  run record *Closing run E* has since replaced it as the project's closing run.
 * Run B is ``make signoff`` started at commit ``a12749b`` with the new tree. During its tree
   stage its checkout was fast-forwarded to ``0738311``, which changed only the global route and
   ECO scripts (capped rebalancing, below) ahead of their stages. It stopped in the final stage

@@ -11,7 +11,8 @@ folder with eight threads, side by side on this machine, and trials on run D's d
   run C has.
 * Run D is ``make signoff`` at commit ``5ca7d90``: run C's scripts, plus repeaters on the
   branches from trunk buffers to far clock gates and the ECO's buffers on long nets (below). No
-  stage was run by hand. It is the closing run of this record and of the README.
+  stage was run by hand. It is the closing run of this record; run E of the run record
+  *Closing run E* has since replaced it as the project's closing run.
 * Trial D+ runs the ECO of later commits on run D's routed database (``6_final``) in a folder of
   its own. It is no ``make`` result, and its figures are marked so.
 

@@ -187,3 +187,21 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 
      - closing_run_d.rst
+   * - run E, make signoff at 1695884 (closing run); sign-off run again by hand with --record
+     - sign-off of the ECO database
+     - +0.376
+     - 0.000
+     - +0.027
+     - 0
+     - clean
+     - 1,051,122 (69,804 cells)
+     - closing_run_e.rst
+   * - trials e21 to e32 on the databases of runs D and E
+     - ECO, tree stage or global route
+     - e28 (ECO on run D): +0.139 (flow SDC, final extraction)
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - closing_run_e.rst

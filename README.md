@@ -10,78 +10,85 @@ level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MA
 
 ![Routed design](runs/7_final.png)
 
-Final database of the closing run (run D, ECO database `7_final`, drawn by `make picture`):
+Final database of the closing run (run E, ECO database `7_final`, drawn by `make picture`):
 the macro field in the west with channels A and B, bank 12 and the state RAM in row 5, lanes
 (blue), tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
 
-The design is **not signed off**. The closing run, `make signoff` at commit `5ca7d90` from a
+The design is **not signed off**. The closing run, `make signoff` at commit `1695884` from a
 clean checkout into an empty build folder, ends in **SIGNOFF FAIL** with 27 checks passing and
-one failing: electrical (four outputs over their capacitance limit, and two scan inputs with no
-buffer). Its own clock check fails on clock-tree slew alone (3 pins over 150 ps at the slow
-corner); insertion delay and skew pass. Release 1.0 is therefore not made.
+one failing: electrical (two outputs over their capacitance limit at the slow corner). Its own
+clock check fails on insertion delay (3.031 ns against 3.0 at one SRAM clock pin) and on two
+clock pins at 0.150 ns, over the 150 ps limit by under 1 ps; skew passes. Release 1.0 is
+therefore not made. The commit after the run record takes delay buffers out of a branch that
+routing made the latest; it is in no full run yet.
 
 ## Closing run
 
-Run D is `make signoff SIGNOFF_ARGS=--record` at commit `5ca7d90`, from a clean clone into an
-empty build folder with eight threads: synthesis, floorplan, placement, scan, tree, global and
-detailed route, final stage, the ECO (`7_final`, the database that sign-off reads), sign-off
-and the own checks side by side (`scripts/signoff_all.sh`), then `make views`. No stage was run
-by hand. Its scripts are those of this commit except the scan input buffers of `a0e99b2` and
-documents. The run record is `runs/closing_run_d.rst`; sign-off wrote `runs/signoff.csv`.
+Run E is `make signoff SIGNOFF_ARGS="--record --release"` at commit `1695884`, from a clean
+clone into an empty build folder with eight threads: synthesis, floorplan, placement, scan,
+tree, global and detailed route, final stage, the ECO (`7_final`, the database that sign-off
+reads), sign-off and the own checks side by side (`scripts/signoff_all.sh`), then `make views`.
+No flow stage was run by hand. Its sign-off step stopped at once, since `signoff` takes
+`--record` and `--release` only in separate runs; `signoff run ... --record` was then run by
+hand on run E's ECO database in its checkout, and the sign-off figures below are that run's.
+The run record is `runs/closing_run_e.rst`; sign-off wrote `runs/signoff.csv`. Its scripts are
+those of `1695884`; later commits change documents and the clock balancing (not yet run).
 
-| check or target | limit | run D (`7_final`) |
+| check or target | limit | run E (`7_final`) |
 |---|---|---|
 | lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, clocks, lvs | | pass (lock N/A in the clone, which has no locked copy beside it; `make ci` runs it) |
 | bench | all runs pass | 17 of 17 pass |
 | coverage, mutants, gatesim | | pass |
-| crossings | every crossing qualified | pass: every chain ends on a `core_clk` flop |
-| routing, antenna | no marker, open or short; ratio 200 | pass, 0 opens, 0 markers |
-| drc | the kit's deck, no waiver | pass, 0 violations (70 minutes) |
-| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.207 ns (slow, func), hold +0.043 ns (fast) |
-| electrical | Liberty and SDC limits | **FAIL**: no slew miss; capacitance `fanout24770/X` 338.9 fF, `place17969/X` 307.1 fF, `fanout24782/X` 306.4 fF against 300, state RAM `A_DOUT[21]` 67.7 fF against 64 (slow); `port_buffers`: `scan_in[0]` and `scan_in[2]` meet their first flops with no buffer |
-| power | workload at 120 MHz | 60.88 mW |
-| ir | 2% at 1.25 times the highest mode power | 0.42% (5.03 mV, VSS) at sign-off's 60.88 mW; scaled to 1.25 times tracking's 69.99 mW, 0.60% |
+| crossings | every crossing qualified | pass |
+| routing, antenna | no marker, open or short; ratio 200 | pass |
+| drc | the kit's deck, no waiver | pass (76 minutes) |
+| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.376 ns, hold +0.027 ns |
+| electrical | Liberty and SDC limits | **FAIL**: no slew miss; capacitance `fanout24824/X` 322 fF against 300 and the state RAM's `A_DOUT[21]` 65.14 fF against 64 (slow, every mode); `port_buffers` passes |
+| power | workload at 120 MHz | 61.33 mW |
+| ir | 2% at 1.25 times the highest mode power | 0.42% (5.05 mV, VSS) at sign-off's 61.33 mW; scaled to 1.25 times tracking's 70.43 mW, 0.60% |
 | goals | symbol cycles, macro area, die area and aspect | pass (93,077 cycles; die 3,525,412 um2, aspect 1.4895) |
 | record | | the run wrote its 15 figures to `runs/signoff.csv` |
-| core_clk insertion delay | 3.0 ns | 2.964 ns at the slow corner, pass |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.431 ns at slow (registers alone 0.337 ns), pass |
-| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.076 to +0.102 ns at slow, within the window at typical and fast, pass |
-| clock-tree slew, every tree pin | 150 ps | **3 pins over** at slow (0.249 ns at `clock_repeater_13/A`), 1 at typical (0.203 ns) and fast (0.169 ns) |
-| hold buffers | under 10% of cell area | 2.20% |
-| utilization, outline | | 61.88% placed; die 2,291.52 x 1,538.46 um |
+| core_clk insertion delay | 3.0 ns | **3.031 ns** at the slow corner, at bank 6's SRAM clock pin |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.474 ns at slow (registers alone 0.375 ns), pass |
+| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.093 to +0.140 ns at slow, pass |
+| clock-tree slew, every tree pin | 150 ps | **2 pins at 0.150 ns** at slow (bank 4's gate output and the buffer it drives), over by under 1 ps; 0.100 ns at typical, 0.067 ns at fast |
+| hold buffers | under 10% of cell area | 2.16% |
+| utilization, outline | | 62.10% placed; die 2,291.52 x 1,538.46 um |
 | TopMetal2 spacing | 2 um, 5 um beside wide lines | pass |
-| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 1,825 bits a chain, 0 mismatches; with SDF of the final extraction in Icarus (kit cell models) pass at slow and fast |
+| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 1,825 bits a chain, 0 mismatches (zero delay; the SDF runs are run D's) |
 | full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf` with 0 TDO mismatches; with bank 9 faulty the SVF compare fails and bank 9 is read back |
-| power by mode | | tracking 69.99 mW (the highest), MBIST 63.52 mW, shift 31.27 mW at the typical corner |
+| power by mode | | tracking 70.43 mW (the highest), MBIST 64.55 mW, shift 31.53 mW at the typical corner |
 | four-state reset | no unknown control output | pass |
-| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run (14 minutes): GDS, two netlists, LEF abstract (checked, and failing as it must on a broken copy), SPEF at three corners, five stand-alone SDCs read back by OpenSTA with no error, eight Liberty models written one corner a session |
+| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS, two netlists, LEF abstract (checked, and failing as it must on a broken copy), SPEF at three corners, five stand-alone SDCs read back by OpenSTA with no error, Liberty models one corner a session |
 
 Every miss stands in `signoff/pending` with its figure.
 
 ## What is open
 
-- Electrical: three `sg13g2_buf_1` outputs over 300 fF (two of them added by the ECO's own
-  repair and judged on global-route estimates, which run up to 40% under the extraction) and one
-  state RAM output over 64 fF. An electrical round on the routed wires inside the ECO was tried on run D's
-  database and stopped on DRT-1010 in its second detailed route (run record); it is not in the
-  repository.
-- Electrical: `scan_in[0]` and `scan_in[2]` had no buffer. The stitch buffers every scan input
-  since `a0e99b2`, tried on run D's placement and not yet in a full run.
-- Clock-tree slew: a long wire to a repeater that the global route stage added
-  (`clock_repeater_13/A`, 0.249 ns at slow) and two tree pins at 152 and 155 ps. Repeaters added
-  in the ECO on the extraction were tried (trial D+): they left a new pin at 0.216 ns and took
-  the insertion delay to 3.037 ns, and were dropped.
+- Clock insertion delay, 3.031 ns: bank 6's gate hangs on a trunk buffer in pin channel A
+  across two rows of banks; the route took the branch round the macro field's west end, and
+  the delay buffers that the tree stage had given it on the placement estimate stayed. The
+  commit after the run record lets the balancing at the global route and in the ECO take such
+  buffers out again (trials e30 and e31 of the run record: latest register 2.770 ns in the
+  ECO's balancing, against 2.975 ns in run E); no full run has it yet. Gates that hang on trunk
+  buffers across the field are the cause; feeding them along the path round the macros was
+  probed and still left such branches, since feeds are capped at six loads.
+- Clock-tree slew: two pins at 0.150 ns, where a `sg13g2_slgcp_1` gate drives the
+  `sg13g2_buf_16` at the top of its tree. Lighter buffers behind the gates were tried (trial
+  e32) and made the tree later and more skewed; dropped.
+- Electrical: two nets that the ECO rerouted further than it judged them, one of them across a
+  row of banks (run record).
 - The lanes and the tracker are placed as the placer leaves them; region guides by the channel
   mouths and the state RAM were not tried.
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
   walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
 - Release 1.0 is not made, since the block is not signed off. The full MBIST run was not
-  simulated with SDF, and Icarus checks no setup or hold in the SDF scan flush.
+  simulated with SDF, and Icarus checks no setup or hold in the SDF scan flush (run D).
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
 Earlier runs (run A at `4c84385` with the old tree, run B and trial B+ with the rebuilt tree, run
-C at `fec0414`) are recorded in `runs/clock_tree_closure.rst`, `runs/closing_run_d.rst` and the
-run table `runs/runs.rst`.
+C at `fec0414`, run D at `5ca7d90`) are recorded in `runs/clock_tree_closure.rst`,
+`runs/closing_run_d.rst`, `runs/closing_run_e.rst` and the run table `runs/runs.rst`.
 
 ## RTL freeze
 
