@@ -965,7 +965,12 @@ below taps and gates are then delayed to the latest one, and each SRAM's clock p
 level with its read-data registers (section Read path budget). The groups are balanced again on
 the global route's parasitics and once more in the ECO on the extracted layout, since the
 placement estimate takes every clock wire at single width while the trunk is routed at double
-width. ``fabric_clk`` is built to the mean insertion delay of ``core_clk``'s registers, because
+width. A gate's group that routing has made the latest, more than 0.08 ns after the next, first
+gives up the delay buffers in front of its gate, and an SRAM clock pin that lags its registers
+by more than 0.08 ns gives up its own delay buffers, before any other group is delayed: in
+closing run E the route took one bank gate's branch round the macro field, and its group and
+SRAM clock, balanced on the placement estimate, set an insertion delay of 3.059 ns on the final
+extraction before the ECO. ``fabric_clk`` is built to the mean insertion delay of ``core_clk``'s registers, because
 the tester drives both from one source in shift and capture, and the ECO adds delay at its port
 where routing leaves it more than 0.2 ns early. Left early, it failed hold by up to 1.1 ns on every
 crossing from the fabric and at the AHB-Lite outputs in those modes. ``tck`` has a small

@@ -16,6 +16,34 @@ proc rebalance_clock_groups {tolerance {step 0.2}} {
       lappend groups [list gate $inst [tree_registers [[$inst findITerm GCLK] getNet]]]
     }
   }
+  # A gate's group that routing made the latest, over 0.08 ns after the next, first sheds the
+  # delay buffers that the tree stage put in front of its gate, one at a time. In closing run E,
+  # the route took bank 6's gate branch round the macro field, and its group, balanced on the
+  # placement estimate with four delay buffers, came last on the final extraction.
+  set removed 0
+  for {set round 0} {$round < 8} {incr round} {
+    set means {}
+    foreach group $groups {
+      lassign $group kind object registers
+      if {[llength $registers] >= 8} {
+        lappend means [list [mean_arrival $registers] $kind $object]
+      }
+    }
+    set means [lsort -real -decreasing -index 0 $means]
+    lassign [lindex $means 0] top kind object
+    if {$kind ne "gate" || $top - [lindex $means 1 0] <= 0.08} {
+      break
+    }
+    set delays [delays_before [$object findITerm CLK] sg13g2_buf_4]
+    if {![llength $delays]} {
+      break
+    }
+    remove_clock_delay [lindex $delays 0]
+    incr removed
+  }
+  if {$removed} {
+    puts "Clock group delay buffers removed: $removed"
+  }
   set target 0.0
   set latest 0.0
   set spans {}

@@ -870,7 +870,49 @@ proc hang_sram_clock {macro lead} {
   }
 }
 
-# SRAM clocks that lead by 0.08 ns more than they should get delay buffers, one a round
+# One delay buffer taken out of a clock path: its loads go back on its input net. The resizer
+# does it, since a cell removed by odb alone leaves the parasitics estimate inconsistent
+# (EST-0104); remove_buffers with no name strips every buffer, so the name is checked first.
+proc remove_clock_delay {inst} {
+  global block
+  set name [$inst getName]
+  if {![string match clock_delay_* $name] || [$block findInst $name] eq "NULL"} {
+    error "remove_clock_delay: no delay buffer $name"
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  remove_buffers $name
+  $input_net setDoNotTouch $held
+  if {[$block findInst $name] ne "NULL"} {
+    error "remove_clock_delay: $name stayed"
+  }
+}
+
+# The delay buffers of one master in a row in front of a pin, nearest first
+proc delays_before {iterm master} {
+  set delays {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match clock_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      break
+    }
+    lappend delays $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $delays
+}
+
+# SRAM clocks that lead by 0.08 ns more than they should get delay buffers, one a round. One that
+# lags its registers by over 0.08 ns sheds the delay buffers that this step gave it, one at a time
+# while it still lags so: in closing run E's final extraction before the ECO, bank 6's clock pin
+# came 0.1 ns after its registers and set the insertion delay (3.059 ns), with five such buffers
+# in front of it.
 proc trim_sram_clocks {lead} {
   global block dbu delays
   set added 0
@@ -879,7 +921,20 @@ proc trim_sram_clocks {lead} {
       continue
     }
     set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
-    if {[mean_arrival [read_registers $macro]] - $arrival <= $lead + 0.08} {
+    set registers [read_registers $macro]
+    if {$arrival - [mean_arrival $registers] > 0.08} {
+      set sram_buffer [[[$macro findITerm A_CLK] getNet] getFirstOutput]
+      foreach delay [delays_before [[$sram_buffer getInst] findITerm A] sg13g2_buf_2] {
+        remove_clock_delay $delay
+        incr added -1
+        set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
+        if {$arrival - [mean_arrival $registers] <= 0.08} {
+          break
+        }
+      }
+      continue
+    }
+    if {[mean_arrival $registers] - $arrival <= $lead + 0.08} {
       continue
     }
     set driver [[[$macro findITerm A_CLK] getNet] getFirstOutput]
