@@ -249,11 +249,15 @@ after this record lets the balancing take them out again:
      - what
      - result
    * - e30
-     - the ECO of the commit after this record on run E's ``6_final``
+     - the ECO of the commit after this record on run E's ``6_final``, its final stage and the
+       own clock check
      - the ECO's balancing took 2 delay buffers out of the latest group and delayed 6 groups
        by 6 buffers, latest register 2.770 ns on the extraction (run E's own ECO: 48 groups by
-       54 buffers, 2.975 ns). Its detailed route and antenna rounds ran on four threads past the
-       end of this session, so no final figure of it is recorded
+       54 buffers, 2.975 ns). On the final extraction at the slow corner: insertion 2.753 ns
+       (pass), skew 0.310 ns (pass), but 6 clock pins over 150 ps, up to 0.158 ns, all at a bank
+       gate's output or the ``sg13g2_buf_16`` that it drives (banks 10 and 11); typical 0.103 ns
+       and fast 0.068 ns pass. Flow SDC on the final extraction: setup +0.446 ns, hold +0.015 ns
+       (fast). Sign-off was not run on it
    * - e31
      - the global route stage of the same commit on run E's tree database
      - one delay buffer taken out; registers 2.416 to 2.734 ns (0.317), no pin over 150 ps on
@@ -270,8 +274,11 @@ What was not run
 
 * ``signoff run --release`` was not run: the own clock check misses insertion and slew, and
   electrical fails, so release 1.0 is not made.
-* The removal of delay buffers is in no full run; trial e30 gave the ECO's balancing figures
-  only.
+* The removal of delay buffers is in no full run. Trial e30 shows it meeting insertion and
+  skew on run E's route, and the gate outputs' slew getting worse: with the delay buffers
+  beside a gate gone, the gate's clock input comes from a driver further off, and the weak
+  gate's output follows its input. The gate outputs need a lighter first load or a stronger
+  input, which the next change must bring together with the removal.
 * The ECO still judges a signal net by its estimate or its earlier extraction, and two nets
   that the route took further than that estimate missed their capacitance limit. A split for
   nets whose loads lie across a row of macros was not tried.

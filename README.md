@@ -69,8 +69,9 @@ Every miss stands in `signoff/pending` with its figure.
   across two rows of banks; the route took the branch round the macro field's west end, and
   the delay buffers that the tree stage had given it on the placement estimate stayed. The
   commit after the run record lets the balancing at the global route and in the ECO take such
-  buffers out again (trials e30 and e31 of the run record: latest register 2.770 ns in the
-  ECO's balancing, against 2.975 ns in run E); no full run has it yet. Gates that hang on trunk
+  buffers out again; on run E's route (trial e30 of the run record) it gives insertion 2.753 ns
+  and skew 0.310 ns, but six gate-output pins at up to 0.158 ns, since the gates then take
+  their clock from a driver further off. No full run has it yet. Gates that hang on trunk
   buffers across the field are the cause; feeding them along the path round the macros was
   probed and still left such branches, since feeds are capped at six loads.
 - Clock-tree slew: two pins at 0.150 ns, where a `sg13g2_slgcp_1` gate drives the
