@@ -96,7 +96,7 @@ proc macro_boxes {} {
   return $macro_boxes
 }
 
-proc macro_path {x0 y0 x1 y1} {
+proc macro_path {x0 y0 x1 y1 {closed_gap 0}} {
   global dbu
   set low [expr {min($y0, $y1)}]
   set high [expr {max($y0, $y1)}]
@@ -113,7 +113,7 @@ proc macro_path {x0 y0 x1 y1} {
   set merged {}
   foreach span [lsort -integer -index 0 $blocked] {
     lassign $span left right
-    if {[llength $merged] && $left <= [lindex $merged end 1]} {
+    if {[llength $merged] && $left <= [lindex $merged end 1] + $closed_gap} {
       lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
     } else {
       lappend merged [list $left $right]

@@ -88,11 +88,12 @@ proc slew_limit {iterm} {
 # One buffer on each signal net whose capacitance or the slew at one of its loads comes over the
 # share of its limit (untouched for a net on extracted wires, touched for one to be rerouted), at
 # the slow corner. The buffer takes the loads more than 100 um from the driver (all loads if none
-# is) and stands halfway to their centre, at most 200 um from the driver; an eight-fold buffer
-# where those loads span more than 400 um.
+# is) and stands on the way to their centre; an eight-fold buffer where those loads span more
+# than 400 um.
 set splits 0
+set signal_gap [expr {30 * $dbu}]
 proc split_loaded_nets {touched untouched_share touched_share} {
-  global block dbu splits
+  global block dbu splits signal_gap
   set scene [sta::cmd_scene]
   set nets {}
   foreach net [$block getNets] {
@@ -105,11 +106,37 @@ proc split_loaded_nets {touched untouched_share touched_share} {
       continue
     }
     set share [expr {[dict exists $touched [$net getName]] ? $touched_share : $untouched_share}]
+    # An SRAM output has 64 fF in all: rerouted by closing run E's ECO, the state RAM's
+    # A_DOUT[21] grew from 42 to 61.5 fF of wire and came to 65 fF after being judged at 45
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set share [expr {min($share, 0.6)}]
+    }
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} {
       continue
     }
-    set over [expr {[$sta_net capacitance $scene max] > $share * [capacitance_limit $driver]}]
+    set capacitance [$sta_net capacitance $scene max]
+    set limit [capacitance_limit $driver]
+    # The estimate runs straight over the macros, where the router cannot take an upright wire.
+    # A net whose far load lies across the field gets the wire of the way round it as well, at
+    # the extraction's 0.27 fF/um (closing run E: an ECO buffer judged under the share came to
+    # 322 fF against 300 with its far loads across banks 12 and 9). The 20 um gaps between the
+    # macro columns count as closed for signals: the clock trees fill them, and on trial e30 of
+    # the run record a net with a 608 um way through one came to 311 fF, about 1,100 um of wire.
+    if {$capacitance > 0.4 * $share * $limit} {
+      lassign [location_of $driver] driver_x driver_y
+      set straight 0
+      set around 0
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+          lassign [location_of $iterm] x y
+          set straight [expr {max($straight, abs($x - $driver_x) + abs($y - $driver_y))}]
+          set around [expr {max($around, [lindex [macro_path $driver_x $driver_y $x $y $signal_gap] 0])}]
+        }
+      }
+      set capacitance [expr {$capacitance + max(0, $around - $straight) / double($dbu) * 0.27e-15}]
+    }
+    set over [expr {$capacitance > $share * $limit}]
     foreach iterm [$net getITerms] {
       if {!$over && $iterm ne $driver && [$iterm isInputSignal]} {
         set slew [get_property [pin_of $iterm] slew_max]
@@ -151,12 +178,14 @@ proc split_loaded_nets {touched untouched_share touched_share} {
     # Along the path round the macro field (macro_path of the tree stage), on a row: a buffer
     # put on the straight line over a macro was legalised up to 314 um away on trial e21 of the
     # run record, across the state RAM from its driver, and its input wire reached 2.66 ns
-    lassign [macro_path $driver_x $driver_y [expr {int($center_x)}] [expr {int($center_y)}]] span corners
+    lassign [macro_path $driver_x $driver_y [expr {int($center_x)}] [expr {int($center_y)}] $signal_gap] span corners
     if {![llength $corners]} {
       set corners [list [list $driver_x $driver_y] [list $driver_x [expr {int($center_y)}]] \
         [list [expr {int($center_x)}] [expr {int($center_y)}]]]
     }
-    set on [expr {$span > 0 ? min(0.5 * $span, 200.0 * $dbu) : 0}]
+    # At most 200 um from the driver, unless that leaves the buffer over 700 um to drive: a way
+    # round the field runs up to 1,500 um, and each round of splits takes only one step
+    set on [expr {$span > 0 ? min(0.5 * $span, max(200.0 * $dbu, $span - 700.0 * $dbu)) : 0}]
     set spot [placeable_along $corners $on 0 [expr {max($on, 0.8 * $span)}]]
     if {![llength $spot]} {
       set spot [point_along $corners $on]
@@ -279,12 +308,119 @@ repair_timing -hold -hold_margin 0.05 -verbose
 report_corner_slack
 puts "ECO step late long nets: [elapsed $start]"
 
-# Only new and resized cells move
+# Clock gate outputs
+# Each gate drives one tree buffer. An sg13g2_slgcp_1 with 20 um of wire to its sg13g2_buf_16
+# came to 0.151 to 0.157 ns of slew at the slow corner on trial e30 of the run record, against
+# 0.127 to 0.136 ns where the two abut. The legaliser found no closer site around the gates
+# (trial e33), so a buffer more than 12 um off takes the site next to its gate, and the cells
+# standing there, clock delay buffers too, move to where the buffer was.
+proc place_beside {buffer gate neighbours} {
+  global block clock_gates
+  set gate_box [$gate getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [expr {[$gate_box yMax] - [$gate_box yMin]}]
+  set core [$block getCoreArea]
+  set spots [list [list [$gate_box xMax] [$gate_box yMin]] \
+    [list [expr {[$gate_box xMin] - $width}] [$gate_box yMin]] \
+    [list [$gate_box xMin] [expr {[$gate_box yMin] + $height}]] \
+    [list [$gate_box xMin] [expr {[$gate_box yMin] - $height}]]]
+  foreach spot $spots {
+    lassign $spot x y
+    if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} {
+      continue
+    }
+    set orient ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width} {
+        set orient [$row getOrient]
+      }
+    }
+    if {$orient eq ""} {
+      continue
+    }
+    set movers {}
+    set clear 1
+    foreach item $neighbours {
+      lassign $item inst left bottom right top
+      if {$inst eq $buffer || $right <= $x || $left >= $x + $width || $top <= $y || $bottom >= $y + $height} {
+        continue
+      }
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]
+          || [[$inst getMaster] getName] in $clock_gates || [string match clock_trunk_* [$inst getName]]} {
+        set clear 0
+      }
+      lappend movers $inst
+    }
+    if {!$clear} {
+      continue
+    }
+    lassign [$buffer getLocation] old_x old_y
+    foreach inst $movers {
+      $inst setLocation $old_x $old_y
+    }
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus LOCKED
+    return $movers
+  }
+  return ""
+}
+
 set start [clock seconds]
+set gate_buffers {}
+set moved_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gates} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y) <= 12 * $dbu} {
+    continue
+  }
+  set neighbours {}
+  foreach other [$block getInsts] {
+    lassign [$other getLocation] x y
+    if {abs($x - $gate_x) < 40 * $dbu && abs($y - $gate_y) < 40 * $dbu} {
+      set box [$other getBBox]
+      lappend neighbours [list $other [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set movers [place_beside $buffer $inst $neighbours]
+  if {![llength $movers] && [$buffer getPlacementStatus] ne "LOCKED"} {
+    puts "Clock gate [$inst getName]: no site beside it for [$buffer getName]"
+    continue
+  }
+  dict set gate_buffers [$buffer getName] [$inst getName]
+  foreach mover $movers {
+    dict set moved_cells [$mover getName] 1
+  }
+}
+
+# Only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && ![dict exists $moved_cells $name]
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -295,6 +431,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+dict for {buffer gate} $gate_buffers {
+  [$block findInst $buffer] setPlacementStatus PLACED
+  lassign [[$block findInst $buffer] getLocation] buffer_x buffer_y
+  lassign [[$block findInst $gate] getLocation] gate_x gate_y
+  puts [format "Clock gate %s: %s now %.1f um away" $gate $buffer \
+    [expr {(abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)) / double($dbu)}]]
+}
 
 # Wires off every net whose pins changed or moved, including the nets of removed cells
 set after [cell_states]
