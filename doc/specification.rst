@@ -1033,6 +1033,13 @@ row); after global routing, a wire whose guides run over 450 um and 100 um beyon
 distance gets a repeater halfway along its guided path, since the router does not always take a
 gap that the tree stage counted as open.
 
+A clock gate (``sg13g2_slgcp_1``, the only gate with a test enable) drives one
+``sg13g2_buf_16``, whose 16 fF input leaves it little room for wire: with the two abutting its
+output came to 0.127 to 0.136 ns, and with 20 um between them to 0.151 to 0.157 ns (trial e30
+of the run record *Closing run E*). The ECO therefore puts every such buffer that stands more
+than 12 um off on the site next to its gate, and moves the cells standing there to the
+buffer's old site.
+
 Power grid
 ----------
 

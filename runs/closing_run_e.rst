@@ -275,10 +275,11 @@ What was not run
 * ``signoff run --release`` was not run: the own clock check misses insertion and slew, and
   electrical fails, so release 1.0 is not made.
 * The removal of delay buffers is in no full run. Trial e30 shows it meeting insertion and
-  skew on run E's route, and the gate outputs' slew getting worse: with the delay buffers
-  beside a gate gone, the gate's clock input comes from a driver further off, and the weak
-  gate's output follows its input. The gate outputs need a lighter first load or a stronger
-  input, which the next change must bring together with the removal.
+  skew on run E's route, with 6 pins over the slew limit at three bank gates. Traced on e30's
+  final extraction, the gates' clock inputs are sharp (0.038 to 0.049 ns); what sets the output
+  is the wire to the ``sg13g2_buf_16`` that each gate drives. The three failing gates stand
+  about 20 um from that buffer (0.151 to 0.157 ns), the others about 8 um, abutting
+  (0.127 to 0.136 ns). The next change puts each buffer beside its gate in the ECO.
 * The ECO still judges a signal net by its estimate or its earlier extraction, and two nets
   that the route took further than that estimate missed their capacitance limit. A split for
   nets whose loads lie across a row of macros was not tried.
