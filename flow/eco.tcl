@@ -211,12 +211,15 @@ proc elapsed {start} {
 }
 
 # Extracted wires
-# Repaired nets take global-route estimates, so the estimate comes first and the extraction
-# then replaces it on every net that the repairs leave alone.
+# Repaired nets take placement estimates, so the estimate comes first and the extraction then
+# replaces it on every net that the repairs leave alone. Global-route estimates served until
+# closing run F, whose ECO stopped on them: with over 400 split buffers in, the incremental
+# router's update of a later split found an edge at 65,535 (GRT-0229), and the parasitics were
+# left inconsistent (EST-0104). The global router now runs once, at the end.
 set start [clock seconds]
 remove_fillers
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_corner_spef $build/6_final.spef
 report_corner_slack
 report_violation_counts $build/7_eco_drv_before.rpt
