@@ -24,11 +24,11 @@ fault_name = $(if $(filter 13,$(fault_macro)),state RAM,bank $(fault_macro))
 # Section $(1) of the summary from the lines of log $(2) that match $(3)
 sim_summary = { echo "$(1) on $(SIM_DB)"; grep -E '$(3)' $(2) | sed 's/^/  /'; echo "  $(4)"; } \
 	> $(SIM_BUILD)/$(1).summary; \
-	for section in scan-chains-final scan-shift-final scan-shift-sdf mbist-final mode-power; do \
+	for section in scan-chains-final scan-shift-final scan-shift-sdf mbist-final mbist-sdf mode-power; do \
 		if [[ -f $(SIM_BUILD)/$$section.summary ]]; then cat $(SIM_BUILD)/$$section.summary; fi; \
 	done > $(SIM_SUMMARY)
 
-.PHONY: tap-svf tap-svf-check scan-chains-final scan-shift-final scan-shift-sdf mbist-final mode-power sim-checks
+.PHONY: tap-svf tap-svf-check scan-chains-final scan-shift-final scan-shift-sdf mbist-final mbist-sdf mode-power sim-checks
 
 tap-svf:
 	python3 scripts/gen_tap_svf.py --output $(TAP_SVF_DIR)
@@ -82,7 +82,7 @@ scan-shift-final: $(SIM_DB) $(SIM_CHAINS) scripts/scan_shift_check.sh tb/scan_sh
 # The flush with the SDF of the slow and the fast corner in Icarus, side by side with the slow
 # corner one flop too long, which must fail. It takes about half an hour and is not part of
 # sim-checks.
-scan-shift-sdf: $(SIM_DB) $(SIM_CHAINS) scripts/scan_shift_check.sh tb/scan_shift_tb.sv $(SIM_SOURCES) tap-svf-check
+scan-shift-sdf: $(SIM_DB) $(SIM_CHAINS) scripts/scan_shift_check.sh scripts/corner_sdf.sh tb/scan_shift_tb.sv $(SIM_SOURCES) tap-svf-check
 	@mkdir -p $(SIM_BUILD)
 	pids=(); for run in slow:0 fast:0 slow:1; do \
 		corner=$${run%:*}; offset=$${run#*:}; \
@@ -112,6 +112,27 @@ mbist-final: $(SIM_DB) scripts/gate_mbist_check.sh tb/gate_mbist_tb.sv $(SIM_SOU
 	grep -q "fail bits [0-9a-f]*: $(fault_name)$$" $(SIM_BUILD)/gate_mbist_fault.log || \
 		{ echo "gate_mbist_check.sh failed, but not on $(fault_name) alone"; tail $(SIM_BUILD)/gate_mbist_fault.log; exit 1; }
 	@$(call sim_summary,mbist-final,$(SIM_BUILD)/gate_mbist.log,^MBIST_STATUS|^SVF played|^GATE_MBIST,fault $(SIM_FAULT): SVF mismatch and FAIL on $(fault_name) as required)
+
+# The full run with the SDF of the slow and the fast corner in Icarus, side by side with the
+# slow corner's fault run, which must fail on the faulty macro alone. It takes about half an
+# hour and is not part of sim-checks.
+mbist-sdf: $(SIM_DB) scripts/gate_mbist_check.sh scripts/corner_sdf.sh tb/gate_mbist_tb.sv $(SIM_SOURCES) tap-svf-check
+	@mkdir -p $(SIM_BUILD)
+	pids=(); for run in slow:pass fast:pass slow:fault; do \
+		corner=$${run%:*}; kind=$${run#*:}; \
+		scripts/gate_mbist_check.sh --db $(SIM_DB) --build $(SIM_BUILD)/gate_mbist_sdf_$$corner$$kind --sdf $$corner \
+			--spef $(basename $(SIM_SPEF))_$$corner.spef $$([[ $$kind == fault ]] && echo --fault $(SIM_FAULT)) \
+			> $(SIM_BUILD)/gate_mbist_sdf_$$corner$$kind.log 2>&1 & pids+=($$!); \
+	done; \
+	status=(); for pid in $${pids[@]}; do wait $$pid; status+=($$?); done; \
+	cat $(SIM_BUILD)/gate_mbist_sdf_slowpass.log $(SIM_BUILD)/gate_mbist_sdf_fastpass.log; \
+	if [[ $${status[0]} != 0 || $${status[1]} != 0 ]]; then echo "MBIST with SDF failed"; exit 1; fi; \
+	if [[ $${status[2]} == 0 ]]; then echo "gate_mbist_check.sh passed with $(fault_name) faulty with SDF"; exit 1; fi
+	grep -q "^SVF MISMATCH" $(SIM_BUILD)/gate_mbist_sdf_slowfault.log || \
+		{ echo "the fault run with SDF failed without an SVF mismatch"; tail $(SIM_BUILD)/gate_mbist_sdf_slowfault.log; exit 1; }
+	grep -q "fail bits [0-9a-f]*: $(fault_name)$$" $(SIM_BUILD)/gate_mbist_sdf_slowfault.log || \
+		{ echo "the fault run with SDF failed, but not on $(fault_name) alone"; tail $(SIM_BUILD)/gate_mbist_sdf_slowfault.log; exit 1; }
+	@$(call sim_summary,mbist-sdf,$(SIM_BUILD)/gate_mbist_sdf_slowpass.log $(SIM_BUILD)/gate_mbist_sdf_fastpass.log,^(MBIST_STATUS|SVF played|GATE_MBIST|SDF warnings),slow corner with fault $(SIM_FAULT): SVF mismatch and FAIL on $(fault_name) as required)
 
 # Power of each mode, and a failure when the shift activity is read at the function period
 mode-power: $(SIM_DB) $(SIM_CHAINS) scripts/mode_power.sh scripts/mode_power.tcl scripts/scan_shift_check.sh \

@@ -70,92 +70,14 @@ if [[ -n $sdf_corner ]]; then
     exit 1
   fi
 
-  # Delays of the corner from its own OpenROAD session
-  if [[ ! "$work/raw.sdf" -nt "$spef" || ! "$work/raw.sdf" -nt "$database" ]]; then
-    start=$SECONDS
-    cat > "$work/write_sdf.tcl" <<TCL
-source flow/settings.tcl
-foreach lib \$${sdf_corner}_libs {
-  read_liberty \$lib
-}
-read_lef \$tech_lef
-read_lef \$cell_lef
-foreach lef \$macro_lefs {
-  read_lef \$lef
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
-write_sdf -digits 4 $work/raw.sdf
-TCL
-    openroad -no_init -threads 2 -exit "$work/write_sdf.tcl" > "$work/write_sdf.log" 2>&1 ||
-      { tail -20 "$work/write_sdf.log"; exit 1; }
-    if grep -E '^\[ERROR|^Error' "$work/write_sdf.log"; then
-      exit 1
-    fi
-    echo "SDF of the $sdf_corner corner: $((SECONDS - start)) s"
+  # Delays of the corner, with the names and cell models Icarus can take
+  sdf_options=()
+  if [[ $sdf_wires == 1 ]]; then
+    sdf_options=(--wires)
   fi
-
-  # Icarus reads a dot in an SDF name as a hierarchy divider even when it is escaped, so escaped
-  # names become plain ones in the netlist and the SDF alike. It cannot parse COND entries or
-  # the macros' bit-selected IOPATH ports, and the macros' models have no specify paths, so those
-  # go. The interconnect delays are left out unless asked for, because annotating them takes
-  # Icarus more than an hour on this netlist.
-  echo "$sdf_wires" | cmp -s - "$work/wires" || echo "$sdf_wires" > "$work/wires"
-  if [[ ! "$work/icarus.sdf" -nt "$work/raw.sdf" || ! "$work/icarus.sdf" -nt "$build/netlist.v" ||
-        ! "$work/icarus.sdf" -nt "$work/wires" ]]; then
-    python3 - "$build/netlist.v" "$work/netlist.v" "$work/raw.sdf" "$work/icarus.sdf" "$sdf_wires" <<'PYTHON'
-import re
-import sys
-
-netlist_in, netlist_out, sdf_in, sdf_out, wires = sys.argv[1:]
-
-
-def plain(name):
-    text = name.replace('_', '_U').replace('.', '_D').replace('[', '_L').replace(']', '_R').replace('$', '_S')
-    return 'e_' + re.sub(r'[^A-Za-z0-9_]', lambda match: f'_{ord(match.group(0)):02x}', text)
-
-
-text = open(netlist_in).read()
-open(netlist_out, 'w').write(re.sub(r'\\(\S+)\s', lambda match: plain(match.group(1)) + ' ', text))
-
-# Icarus finds no path into an antenna diode, which has no output
-diodes = set(re.findall(r'^\s*sg13g2_antennanp\s+(\S+)\s*\(', text, re.M))
-
-kept = []
-skip = 0
-for line in open(sdf_in).read().split('\n'):
-    if skip:
-        skip -= 1
-        continue
-    if 'COND' in line:
-        skip = 1 if line.count('(') > line.count(')') else 0
-        continue
-    if line.lstrip().startswith('(INTERCONNECT') and (wires == '0' or line.split()[2].split('/')[0] in diodes):
-        continue
-    if '\\' in line:
-        line = re.sub(r'(?:[^\s()/\\]|\\.)*\\.(?:[^\s()/\\]|\\.)*',
-                      lambda match: plain(re.sub(r'\\(.)', r'\1', match.group(0))), line)
-    kept.append(line)
-text = '\n'.join(kept)
-text = re.sub(r' \(CELL\n  \(CELLTYPE "RM_IHPSG13[^"]*"\).*?\n \)\n', '', text, flags=re.S)
-text = re.sub(r' \(CELL\n  \(CELLTYPE "[^"]*"\)\n  \(INSTANCE\)\n  \(DELAY\n   \(ABSOLUTE\n   \)\n  \)\n \)\n', '', text)
-open(sdf_out, 'w').write(text)
-PYTHON
-  fi
-
-  # The kit's models of the cells in the netlist
+  scripts/corner_sdf.sh --db "$database" --spef "$spef" --corner "$sdf_corner" --sdc constraints/shift.sdc \
+    --netlist "$build/netlist.v" --work "$work" "${sdf_options[@]}"
   kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-  if [[ ! "$work/kit_cells.v" -nt "$work/netlist.v" ]]; then
-    {
-      echo '`timescale 1ns/10ps'
-      for cell in $(grep -oE '^ *sg13g2_[a-z0-9_]+ ' "$work/netlist.v" | sort -u); do
-        sed -n "/^module $cell (/,/^endmodule/p" "$kit/sg13g2_stdcell.v"
-      done
-    } > "$work/kit_cells.v"
-  fi
 
   # The max of each delay triple, which OpenSTA writes as (min::max)
   sources=("$kit/sg13g2_udp.v" "$work/kit_cells.v" "$work/netlist.v" tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv

@@ -73,6 +73,18 @@ module gate_mbist_tb;
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   always #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
 
+  // Delays of one corner, for the event simulator only
+`ifndef VERILATOR
+  string sdf = "";
+
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf)) begin
+      $display("SDF annotation of %s", sdf);
+      $sdf_annotate(sdf, dut);
+    end
+  end
+`endif
+
   svf_player player (
     .tck    (tck),
     .trst_n (tap_trst_n),
