@@ -117,13 +117,14 @@ proc split_loaded_nets {touched untouched_share touched_share} {
     }
     set capacitance [$sta_net capacitance $scene max]
     set limit [capacitance_limit $driver]
-    # The estimate runs straight over the macros, where the router cannot take an upright wire.
-    # A net whose far load lies across the field gets the wire of the way round it as well, at
-    # the extraction's 0.27 fF/um (closing run E: an ECO buffer judged under the share came to
-    # 322 fF against 300 with its far loads across banks 12 and 9). The 20 um gaps between the
-    # macro columns count as closed for signals: the clock trees fill them, and on trial e30 of
-    # the run record a net with a 608 um way through one came to 311 fF, about 1,100 um of wire.
-    if {$capacitance > 0.4 * $share * $limit} {
+    # The estimate of a net to be rerouted runs straight over the macros, where the router cannot
+    # take an upright wire. Such a net whose far load lies across the field gets the wire of the
+    # way round it as well, at the extraction's 0.27 fF/um (closing run E: an ECO buffer judged
+    # under the share came to 322 fF against 300 with its far loads across banks 12 and 9). The
+    # 20 um gaps between the macro columns count as closed for signals: the clock trees fill
+    # them, and on trial e30 of the run record a net with a 608 um way through one came to
+    # 311 fF, about 1,100 um of wire. A net on extracted wires is judged as it stands.
+    if {[dict exists $touched [$net getName]] && $capacitance > 0.4 * $share * $limit} {
       lassign [location_of $driver] driver_x driver_y
       set straight 0
       set around 0
@@ -211,15 +212,16 @@ proc elapsed {start} {
 }
 
 # Extracted wires
-# Repaired nets take placement estimates, so the estimate comes first and the extraction then
-# replaces it on every net that the repairs leave alone. Global-route estimates served until
-# closing run F, whose ECO stopped on them: with over 400 split buffers in, the incremental
-# router's update of a later split found an edge at 65,535 (GRT-0229), and the parasitics were
-# left inconsistent (EST-0104). The global router now runs once, at the end.
+# Repaired nets take global-route estimates, so the estimate comes first and the extraction
+# then replaces it on every net that the repairs leave alone. Closing run F's ECO split 645 nets
+# (the wire of the way round the field was then added to extracted nets too) and stopped on the
+# incremental router's update of a late split (GRT-0229, an edge at 65,535, then EST-0104).
+# With placement estimates instead, its global route ended congested and the detailed route
+# stuck at 720 violations.
 set start [clock seconds]
 remove_fillers
 global_route -start_incremental -allow_congestion
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 read_corner_spef $build/6_final.spef
 report_corner_slack
 report_violation_counts $build/7_eco_drv_before.rpt
