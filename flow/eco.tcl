@@ -220,7 +220,13 @@ proc elapsed {start} {
 # stuck at 720 violations.
 set start [clock seconds]
 remove_fillers
+# The router's capacities come from this first route, with Metal5 open over the SRAMs as in
+# the global route stage. Without it every clock net that the ECO reroutes across the field
+# met a closed Metal5, and on run F's route the ECO's global route ended congested and its
+# antenna round stopped on congested guides (DRT-0352, trial e37 of the run record).
+open_metal5_over_srams
 global_route -start_incremental -allow_congestion
+close_metal5_over_srams
 estimate_parasitics -global_routing
 read_corner_spef $build/6_final.spef
 report_corner_slack
@@ -479,7 +485,9 @@ foreach net_name [dict keys $touched] {
   }
 }
 puts "ECO cells: $added added, $resized resized, $removed removed, [dict size $touched] nets rerouted ($clock_nets clock nets)"
+open_metal5_over_srams
 global_route -end_incremental -allow_congestion
+close_metal5_over_srams
 puts "ECO step placement and global route: [elapsed $start]"
 
 # Detailed route. The router can stop on pins of untouched nets that lost their access points
@@ -525,6 +533,24 @@ proc route_eco {label} {
   error "detailed_route found pins without access points after $rounds rounds"
 }
 
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+    foreach guide $marked {
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  return $count
+}
+
 set start [clock seconds]
 route_eco main
 puts "ECO step detailed route: [elapsed $start]"
@@ -536,7 +562,13 @@ foreach round {1 2 3} {
   if {[check_antennas -report_file $build/7_eco_antenna_$round.rpt] == 0} {
     break
   }
+  open_metal5_over_srams
   repair_antennas -iterations 1 -ratio_margin 30
+  close_metal5_over_srams
+  # The antenna repair's own route marks guides as congested, and the detailed route then
+  # refuses them all (DRT-0352 on trials e37 and e39 of the run record), while it routed the
+  # ECO's congested global route clean. The marks are taken off.
+  puts "Congested guides unmarked: [unmark_congested_guides]"
   route_eco antenna$round
 }
 check_antennas -report_file $build/7_eco_antenna.rpt

@@ -165,3 +165,48 @@ proc read_corner_spef {spef} {
     read_spef -corner $corner $scaled
   }
 }
+
+# Metal5 over the SRAMs. The global router also closes the layer above a block's highest
+# obstruction, so the SRAMs' Metal4 obstructions take Metal5 with them and every net that
+# crosses the field overflows at a macro. For the route the SRAM masters count as plain cells,
+# and a Metal4 obstruction of the design's own keeps Metal4 closed over each SRAM, as the
+# floorplan does for Metal1 to Metal3. Both are undone before the database is written.
+proc open_metal5_over_srams {} {
+  global block sram_masters sram_covers
+  set tech [[ord::get_db] getTech]
+  set sram_masters {}
+  set sram_covers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend sram_covers [odb::dbObstruction_create $block [$tech findLayer Metal4] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$master ni $sram_masters} {
+      lappend sram_masters $master
+    }
+  }
+  foreach master $sram_masters {
+    $master setType CORE
+  }
+}
+
+proc close_metal5_over_srams {} {
+  global sram_masters sram_covers
+  foreach master $sram_masters {
+    $master setType BLOCK
+  }
+  foreach cover $sram_covers {
+    odb::dbObstruction_destroy $cover
+  }
+}
+
+# An environment setting of the own scripts, or its default
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}

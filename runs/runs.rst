@@ -205,3 +205,30 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 
      - closing_run_e.rst
+   * - trial e33, the ECO of 8e1fffd on run E's route
+     - ECO database, final stage, own clock check, sign-off electrical
+     - +0.396 (flow SDC, final extraction)
+     - 0.000
+     - +0.025 (flow SDC, fast)
+     - 0
+     - not run
+     - 
+     - closing_run_f.rst
+   * - run F, make signoff at 8e1fffd (closing run), again at 61f36c1 in the same folder
+     - 6_final; the ECO stopped (GRT-0229, EST-0104), then stuck at 720 routing violations
+     - -0.140 (6_final, flow SDC)
+     - -0.449
+     - -0.011 (6_final, fast)
+     - 0
+     - not run
+     - 
+     - closing_run_f.rst
+   * - trials e35 to e41, the ECO on run F's route
+     - ECO database
+     - see the record
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - closing_run_f.rst

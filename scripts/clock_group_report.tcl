@@ -1,13 +1,6 @@
 # Clock arrival and spread of the registers behind each clock gate, on the final extraction
 source flow/settings.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 set build [setting FLOW_BUILD build/flow]
 set db_file [setting LAYOUT_DB $build/7_final.odb]
 set corner [setting LAYOUT_CORNER slow]

@@ -1,13 +1,6 @@
 # Clock insertion delay, skew and clock-tree slew in one mode at one corner
 source flow/settings.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 # Database, corner, mode and parasitics from the environment. LAYOUT_PARASITICS is a SPEF file,
 # or placement to estimate them on a database that is not routed yet.
 set build [setting FLOW_BUILD build/flow]

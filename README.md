@@ -14,13 +14,17 @@ Final database of the closing run (run E, ECO database `7_final`, drawn by `make
 the macro field in the west with channels A and B, bank 12 and the state RAM in row 5, lanes
 (blue), tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
 
-The design is **not signed off**. The closing run, `make signoff` at commit `1695884` from a
-clean checkout into an empty build folder, ends in **SIGNOFF FAIL** with 27 checks passing and
-one failing: electrical (two outputs over their capacitance limit at the slow corner). Its own
-clock check fails on insertion delay (3.031 ns against 3.0 at one SRAM clock pin) and on two
-clock pins at 0.150 ns, over the 150 ps limit by under 1 ps; skew passes. Release 1.0 is
-therefore not made. The commit after the run record takes delay buffers out of a branch that
-routing made the latest; it is in no full run yet.
+The design is **not signed off**. The last complete closing run, run E (`make signoff` at
+commit `1695884` from a clean checkout into an empty build folder), ends in **SIGNOFF FAIL**
+with 27 checks passing and one failing: electrical (two outputs over their capacitance limit at
+the slow corner). Its own clock check fails on insertion delay (3.031 ns against 3.0 at one
+SRAM clock pin) and on two clock pins at 0.150 ns; skew passes. Release 1.0 is therefore not
+made. The next closing run, run F (`make signoff` at `8e1fffd`), built every stage to
+`6_final` and then stopped in the ECO; it gives no verdict (run record
+`runs/closing_run_f.rst`). The ECO changes since run E are shown on trials only: on run E's
+route (trial e33) they pass electrical in every item and the own clock check (insertion
+2.774 ns, skew 0.330 ns, worst clock slew 0.143 ns), and on run F's route the ECO was still
+being mended when these figures were written (see *What is open*).
 
 ## Closing run
 
@@ -61,30 +65,41 @@ those of `1695884`; later commits change documents and the clock balancing (not 
 | four-state reset | no unknown control output | pass |
 | hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS, two netlists, LEF abstract (checked, and failing as it must on a broken copy), SPEF at three corners, five stand-alone SDCs read back by OpenSTA with no error, Liberty models one corner a session |
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss of run E stands in `signoff/pending` with its figure and the trial figures since.
 
 ## What is open
 
-- Clock insertion delay, 3.031 ns: bank 6's gate hangs on a trunk buffer in pin channel A
-  across two rows of banks; the route took the branch round the macro field's west end, and
-  the delay buffers that the tree stage had given it on the placement estimate stayed. The
-  commit after the run record lets the balancing at the global route and in the ECO take such
-  buffers out again; on run E's route (trial e30 of the run record) it gives insertion 2.753 ns
-  and skew 0.310 ns, but six gate-output pins at up to 0.158 ns, since the gates then take
-  their clock from a driver further off. No full run has it yet. Gates that hang on trunk
-  buffers across the field are the cause; feeding them along the path round the macros was
-  probed and still left such branches, since feeds are capped at six loads.
-- Clock-tree slew: two pins at 0.150 ns, where a `sg13g2_slgcp_1` gate drives the
-  `sg13g2_buf_16` at the top of its tree. Lighter buffers behind the gates were tried (trial
-  e32) and made the tree later and more skewed; dropped.
-- Electrical: two nets that the ECO rerouted further than it judged them, one of them across a
-  row of banks (run record).
-- The lanes and the tracker are placed as the placer leaves them; region guides by the channel
-  mouths and the state RAM were not tried.
+- No complete closing run since run E. Run F (`make signoff` at `8e1fffd`) stopped in the
+  ECO: with the wire round the macro field added to extracted nets as well, the ECO split the
+  channel data buses across the field and its incremental global route stopped (GRT-0229, then
+  EST-0104). A second `make signoff` in the same folder with placement estimates got through
+  the splits but its detailed route stuck at 720 violations, and was stopped. The ECO was then
+  mended on run F's route in trials: the detour is added only to nets that the ECO reroutes
+  (trial e37: routed clean), and the antenna rounds unmark the guides that the antenna repair's
+  route marks congested, which the detailed route refused (DRT-0352 in trials e37 and e39).
+  The last of these trials is recorded in `runs/closing_run_f.rst`; the next closing run is
+  `make signoff` from a clean checkout at the commit that carries these ECO changes.
+- Clock insertion delay and clock slew (run E: 3.031 ns at bank 6's SRAM clock pin, two pins
+  at 0.150 ns): trial e33 of the ECO on run E's route gives 2.774 ns and 0.143 ns, with the
+  delay buffers of a latest branch taken out and each clock gate's buffer put beside its gate.
+  No full run has them yet. Gates that hang on trunk buffers across the field remain the
+  cause of the long branches; feeding them along the path round the macros was probed and
+  still left such branches, since feeds are capped at six loads.
+- Electrical (run E: two nets that the ECO rerouted further than it judged them): trial e33
+  passes every item. No full run has it yet.
+- The lanes and the tracker are placed as the placer leaves them, spread over the east half.
+  On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
+  trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
+  are tapped 0.35 to 0.7 ns earlier, so their latest registers (2.71 to 2.82 ns) stay under the
+  banks' (up to 2.95 ns): the spread costs clock power and tree depth but sets neither the
+  insertion delay nor the skew. Region guides by the channel mouths and the state RAM were not
+  tried.
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
   walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
-- Release 1.0 is not made, since the block is not signed off. The full MBIST run was not
-  simulated with SDF, and Icarus checks no setup or hold in the SDF scan flush (run D).
+- Release 1.0 is not made, since the block is not signed off. Icarus checks no setup or hold
+  in the SDF runs of the scan flush (run D) and of the full MBIST (run E's database: pass at
+  slow and fast, 20,495 cycles, and bank 9 reported with a planted fault); they show function
+  with cell delays, without wire delays.
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
 Earlier runs (run A at `4c84385` with the old tree, run B and trial B+ with the rebuilt tree, run
@@ -123,6 +138,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 | `make sim-checks` | on the routed netlist: the chain definition traced from the final database (`scan-chains-final`), scan shift and the full MBIST driven by the TAP sequences of `handoff/tap/`, and the power of tracking, MBIST and shift |
 | `make tap-svf`, `make tap-svf-check` | regenerate the TAP sequences (SVF) from the register map, and check the committed files against a fresh generation and the SVF player |
 | `make scan-shift-sdf` | the scan flush in Icarus with the SDF of the final extraction at the slow and fast corners, with the kit's cell models (about 30 minutes a corner) |
+| `make mbist-sdf` | the full MBIST through the TAP in Icarus with the SDF of the final extraction at the slow and fast corners, and a slow-corner run with a stuck bit in bank 9 that must fail on bank 9 (about 30 minutes, side by side) |
 | `make check-floorplan`, `make scan-shift` | floorplan and scan rules on the placed design, and the chain flush on the stitched one |
 | `make picture` | the layout picture of the final database in `runs/`; it rebuilds no stage |
 | `make cases` | regenerates `tests/cases` from the reference model |
