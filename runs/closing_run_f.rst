@@ -80,6 +80,58 @@ Trials on run F's route
      - global route still congested (GRT-0115); detailed route down to 9 violations by its
        eighth pass and clean at its end; the first antenna round (51 nets) stopped on DRT-0352
        again
+   * - e40
+     - e39 up to the ECO's global route, with every guide's congestion mark counted
+     - no guide marked after the ECO's own global route (allowed congestion); the marks come
+       from the antenna repair's route
+   * - e41
+     - the ECO of ``d71370d`` (Metal5 open for the ECO's global routes, the antenna repair's
+       congestion marks taken off its guides: 1,248 in the first round, 80 in the second) with
+       twelve threads, its final stage, the own clock check at three corners and ``signoff run
+       --only electrical,slack,routing,antenna,clocks``
+     - see below
+
+Trial e41
+---------
+
+The ECO of ``d71370d`` on run F's ``6_final``: 275 and 131 splits, 562 cells added, 2 delay
+buffers taken out of the latest gate group and 3 from SRAM clocks, 6 gate buffers put beside
+their gates (each 8.2 um off), detailed route clean after 16 passes, antennas clean after two
+rounds. Sign-off on its final database::
+
+    PASS  antenna      1 of 1 items passed, 67 s
+    PASS  electrical   46 of 46 items passed, 189 s
+    PASS  slack        105 of 105 items passed, 190 s
+    PASS  clocks       55 of 55 items passed, 324 s
+    PASS  routing      6 of 6 items passed, 330 s
+    figures: wire_length_um=3.5925e+06 period_ns=8.333 setup_slack_ns=0.094676 hold_slack_ns=0.019633
+
+Own clock check on the final extraction, ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion
+     - skew
+     - worst clock slew
+   * - slow
+     - 2.727 ns
+     - 0.383 ns
+     - 0.143 ns (``clock_tree_2280/A``)
+   * - typical
+     - 1.742 ns
+     - 0.252 ns
+     - 0.095 ns
+   * - fast
+     - 1.205 ns
+     - 0.190 ns
+     - 0.068 ns
+
+DRC, LVS, power, IR, the other modes of the own checks, the simulations and the views were not
+run on e41's database. The ECO's global route still ends congested (GRT-0115) with Metal5
+open over the SRAMs; where it is congested was not found, since the incremental route writes
+no congestion report.
 
 Trial e33
 ---------

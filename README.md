@@ -21,10 +21,11 @@ the slow corner). Its own clock check fails on insertion delay (3.031 ns against
 SRAM clock pin) and on two clock pins at 0.150 ns; skew passes. Release 1.0 is therefore not
 made. The next closing run, run F (`make signoff` at `8e1fffd`), built every stage to
 `6_final` and then stopped in the ECO; it gives no verdict (run record
-`runs/closing_run_f.rst`). The ECO changes since run E are shown on trials only: on run E's
-route (trial e33) they pass electrical in every item and the own clock check (insertion
-2.774 ns, skew 0.330 ns, worst clock slew 0.143 ns), and on run F's route the ECO was still
-being mended when these figures were written (see *What is open*).
+`runs/closing_run_f.rst`). The ECO changes since run E are shown on trials only. On run F's
+route (trial e41, the ECO of `d71370d`) sign-off passes electrical, slack, clocks, routing and
+antenna, and the own clock check passes (insertion 2.727 ns, skew 0.383 ns, worst clock slew
+0.143 ns at slow); on run E's route an earlier form (trial e33) passed electrical and the own
+clock check too (see *What is open*).
 
 ## Closing run
 
@@ -65,7 +66,7 @@ those of `1695884`; later commits change documents and the clock balancing (not 
 | four-state reset | no unknown control output | pass |
 | hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS, two netlists, LEF abstract (checked, and failing as it must on a broken copy), SPEF at three corners, five stand-alone SDCs read back by OpenSTA with no error, Liberty models one corner a session |
 
-Every miss of run E stands in `signoff/pending` with its figure and the trial figures since.
+The pending rows of run E's misses were taken out ahead of the next closing run on trial e41's figures; the misses themselves stand in this table and under *What is open*.
 
 ## What is open
 
@@ -77,16 +78,19 @@ Every miss of run E stands in `signoff/pending` with its figure and the trial fi
   mended on run F's route in trials: the detour is added only to nets that the ECO reroutes
   (trial e37: routed clean), and the antenna rounds unmark the guides that the antenna repair's
   route marks congested, which the detailed route refused (DRT-0352 in trials e37 and e39).
-  The last of these trials is recorded in `runs/closing_run_f.rst`; the next closing run is
-  `make signoff` from a clean checkout at the commit that carries these ECO changes.
+  With both (trial e41, the ECO of `d71370d` on run F's route) sign-off passes electrical,
+  slack (setup +0.095 ns, hold +0.020 ns), clocks, routing and antenna, and the own clock
+  check passes at every corner (insertion 2.727 ns, skew 0.383 ns, worst clock slew 0.143 ns
+  at slow). DRC, LVS and the rest were not run on it. The next closing run is `make signoff`
+  from a clean checkout at this commit or later.
 - Clock insertion delay and clock slew (run E: 3.031 ns at bank 6's SRAM clock pin, two pins
-  at 0.150 ns): trial e33 of the ECO on run E's route gives 2.774 ns and 0.143 ns, with the
-  delay buffers of a latest branch taken out and each clock gate's buffer put beside its gate.
-  No full run has them yet. Gates that hang on trunk buffers across the field remain the
+  at 0.150 ns): trials e33 (run E's route) and e41 (run F's route) give 2.774 and 2.727 ns,
+  and 0.143 ns, with the delay buffers of a latest branch taken out and each clock gate's
+  buffer put beside its gate. No full run has them yet. Gates that hang on trunk buffers across the field remain the
   cause of the long branches; feeding them along the path round the macros was probed and
   still left such branches, since feeds are capped at six loads.
-- Electrical (run E: two nets that the ECO rerouted further than it judged them): trial e33
-  passes every item. No full run has it yet.
+- Electrical (run E: two nets that the ECO rerouted further than it judged them): trials e33
+  and e41 pass every item. No full run has it yet.
 - The lanes and the tracker are placed as the placer leaves them, spread over the east half.
   On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
   trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
