@@ -555,16 +555,111 @@ set start [clock seconds]
 route_eco main
 puts "ECO step detailed route: [elapsed $start]"
 
+# Antenna diodes that the repair puts far from the pins that they protect. In closing run G,
+# repair_antennas put the four diodes of bank 12's A_DIN[19] net at the top of the west strip,
+# 1,180 um from the pin, and the wire out to them took the net to 284 fF and the pin to
+# 0.619 ns of slew against its 0.595 ns. A new diode more than 30 um from every input of its
+# net is put at the nearest input and legalised there with every other cell held, and its net
+# is routed again.
+proc diode_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
+# Distance in database units from a diode to the nearest other input of its net, and that
+# input's centre
+proc nearest_input {diode} {
+  set best {}
+  lassign [$diode getLocation] x y
+  foreach iterm [[[$diode findITerm A] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
+    }
+  }
+  if {$best eq ""} {
+    error "diode [$diode getName] has no other input on its net"
+  }
+  return $best
+}
+
+proc far_diodes {before limit} {
+  global block dbu
+  set far {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $before [$inst getName]]
+        && [lindex [nearest_input $inst] 0] > $limit * $dbu} {
+      lappend far $inst
+    }
+  }
+  return $far
+}
+
+proc place_far_diodes {before limit} {
+  global block dbu
+  set far [far_diodes $before $limit]
+  if {$far eq ""} {
+    return 0
+  }
+  open_metal5_over_srams
+  global_route -start_incremental -allow_congestion
+  set distances {}
+  foreach diode $far {
+    lassign [nearest_input $diode] distance pin_x pin_y
+    dict set distances [$diode getName] $distance
+    $diode setLocation $pin_x $pin_y
+    $diode setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $far $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach diode $far {
+    set net [[$diode findITerm A] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "Antenna diode %s on %s: %.1f um from the nearest input, now %.1f um" \
+      [$diode getName] [$net getName] [expr {[dict get $distances [$diode getName]] / double($dbu)}] \
+      [expr {[lindex [nearest_input $diode] 0] / double($dbu)}]]
+  }
+  global_route -end_incremental -allow_congestion
+  close_metal5_over_srams
+  return [llength $far]
+}
+
 # Antenna rounds. The trunk is held against the resizer, but antenna diodes must reach it too.
 set start [clock seconds]
 unset_dont_touch [get_nets clock_trunk_*]
+set eco_diodes_before [diode_names]
 foreach round {1 2 3} {
   if {[check_antennas -report_file $build/7_eco_antenna_$round.rpt] == 0} {
     break
   }
+  set diodes_before [diode_names]
   open_metal5_over_srams
   repair_antennas -iterations 1 -ratio_margin 30
   close_metal5_over_srams
+  puts "Antenna diodes placed again beside their pins: [place_far_diodes $diodes_before 30]"
   # The antenna repair's own route marks guides as congested, and the detailed route then
   # refuses them all (DRT-0352 on trials e37 and e39 of the run record), while it routed the
   # ECO's congested global route clean. The marks are taken off.
@@ -572,6 +667,7 @@ foreach round {1 2 3} {
   route_eco antenna$round
 }
 check_antennas -report_file $build/7_eco_antenna.rpt
+puts "ECO antenna diodes over 30 um from every input of their net: [llength [far_diodes $eco_diodes_before 30]]"
 puts "ECO step antennas: [elapsed $start]"
 
 # Fill, supplies and final checks

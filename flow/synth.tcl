@@ -45,8 +45,13 @@ opt -fast -keepdc
 hierarchy -check
 check
 
-# Readable flop names for equivalence
+# Readable flop names for equivalence. splitnets adds the new wires in an order that changes
+# from run to run: closing runs F and G, from the same RTL and script, got netlists with the same
+# cell counts but their cells and nets in another order and under other names, and so two
+# different layouts. sort puts every module's objects in name order after it; two syntheses
+# then gave the same netlist.
 splitnets
+sort
 yosys rename -wire t:*DFF*
 opt -purge -keepdc
 
@@ -65,6 +70,7 @@ close $constraints
 abc -script $abc_script -liberty [lindex $slow_libs 0] {*}$dont_use_args \
   -constr $build/abc.constr -D $clock_period_ps
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
 insbuf -buf {*}$pass_buffer
