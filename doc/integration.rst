@@ -64,9 +64,8 @@ built to the mean insertion delay of ``core_clk``, so the two stay level in shif
 The figures are measured on the extracted layout at every clock sink, register and macro clock
 pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
 tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner. The
-figures are those of the closing run (run E of the run record *Closing run E*, ECO database),
-where skew (0.474 ns) meets its limit and insertion (3.031 ns, at bank 6's clock pin) misses it
-by 31 ps.
+figures are those of the closing run (run G of the run record *Closing run G*, ECO database),
+where insertion (2.721 ns, at a register of bank 11) and skew (0.375 ns) meet their limits.
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +80,21 @@ by 31 ps.
    * - ``core_clk``
      - west edge, at the south end
      - 8.333 ns, 40 ns in shift and capture
-     - 2.691 ns
-     - 1.172 ns
-     - 3.031 ns
+     - 2.532 ns
+     - 1.105 ns
+     - 2.721 ns
    * - ``fabric_clk``
      - east edge
      - 20 ns, 40 ns in shift and capture
-     - 2.480 ns
-     - 1.076 ns
-     - 2.531 ns
+     - 2.483 ns
+     - 1.077 ns
+     - 2.534 ns
    * - ``tck``
      - south edge
      - 50 ns
-     - 0.918 ns
+     - 0.920 ns
      - 0.398 ns
-     - 0.994 ns
+     - 0.995 ns
 
 Resets
 ------
@@ -139,8 +138,8 @@ chip must budget its own share separately.
 The figures below are the power of each mode on the routed netlist at the typical corner, with
 the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
 sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
-point carries a sixth of it. The figures are those of the closing run (run E of the run record
-*Closing run E*).
+point carries a sixth of it. The figures are those of the closing run (run G of the run record
+*Closing run G*).
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +151,16 @@ point carries a sixth of it. The figures are those of the closing run (run E of 
      - Current per rail, mA
    * - tracking
      - the workload at 120 MHz
-     - 70.43
-     - 58.7
+     - 70.01
+     - 58.3
    * - MBIST
      - a round of four macros at 120 MHz, datapath held
-     - 64.55
-     - 53.8
+     - 64.36
+     - 53.6
    * - scan shift
      - every chain shifting at 25 MHz
-     - 31.53
-     - 26.3
+     - 31.50
+     - 26.2
 
 Test
 ----

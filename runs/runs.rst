@@ -232,3 +232,21 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 
      - closing_run_f.rst
+   * - run G, make signoff at 1de34e5 (closing run)
+     - sign-off of the ECO database: SIGNOFF FAIL, electrical (one net's slew)
+     - +0.377
+     - 0.000
+     - +0.022
+     - 0
+     - clean
+     - 1,049,888 (69,658 cells)
+     - closing_run_g.rst
+   * - trials e42 and e43, the ECO of 1de34e5 on run F's route and of 3e5bf8c on run G's
+     - ECO database, final stage, own clock check, sign-off electrical, slack, clocks, routing, antenna
+     - e43: +0.377
+     - 0.000
+     - e43: +0.022
+     - 0
+     - not run (e42: LVS pass)
+     - 
+     - closing_run_g.rst

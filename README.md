@@ -10,87 +10,74 @@ level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MA
 
 ![Routed design](runs/7_final.png)
 
-Final database of the closing run (run E, ECO database `7_final`, drawn by `make picture`):
+Final database of the closing run (run G, ECO database `7_final`, drawn by `make picture`):
 the macro field in the west with channels A and B, bank 12 and the state RAM in row 5, lanes
 (blue), tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
 
-The design is **not signed off**. The last complete closing run, run E (`make signoff` at
-commit `1695884` from a clean checkout into an empty build folder), ends in **SIGNOFF FAIL**
-with 27 checks passing and one failing: electrical (two outputs over their capacitance limit at
-the slow corner). Its own clock check fails on insertion delay (3.031 ns against 3.0 at one
-SRAM clock pin) and on two clock pins at 0.150 ns; skew passes. Release 1.0 is therefore not
-made. The next closing run, run F (`make signoff` at `8e1fffd`), built every stage to
-`6_final` and then stopped in the ECO; it gives no verdict (run record
-`runs/closing_run_f.rst`). The ECO changes since run E are shown on trials only. On run F's
-route (trial e41, the ECO of `d71370d`) sign-off passes electrical, slack, clocks, routing and
-antenna, and the own clock check passes (insertion 2.727 ns, skew 0.383 ns, worst clock slew
-0.143 ns at slow); on run E's route an earlier form (trial e33) passed electrical and the own
-clock check too (see *What is open*).
+The design is **not signed off**. The last complete closing run, run G (`make signoff` at
+commit `1de34e5` from a clean checkout into an empty build folder), ends in **SIGNOFF FAIL**
+with 27 checks passing and one failing: electrical (one net at bank 12's `A_DIN[19]` and
+`A_BIST_DIN[19]`, 0.619 ns of slew against 0.595 at the slow corner, whose antenna diodes the
+ECO's antenna repair put 1,180 um away). Every own check passes, the clock check among them
+(insertion 2.721 ns, skew 0.375 ns, worst clock slew 0.141 ns at slow). Release 1.0 is
+therefore not made. Commit `3e5bf8c` places such diodes again at their pins and makes synthesis
+repeat exactly; on run G's route (trial e43) sign-off then passes electrical, slack, clocks,
+routing and antenna. Run H (`make signoff` at `3e5bf8c`) is the next closing run.
 
 ## Closing run
 
-Run E is `make signoff SIGNOFF_ARGS="--record --release"` at commit `1695884`, from a clean
-clone into an empty build folder with eight threads: synthesis, floorplan, placement, scan,
-tree, global and detailed route, final stage, the ECO (`7_final`, the database that sign-off
-reads), sign-off and the own checks side by side (`scripts/signoff_all.sh`), then `make views`.
-No flow stage was run by hand. Its sign-off step stopped at once, since `signoff` takes
-`--record` and `--release` only in separate runs; `signoff run ... --record` was then run by
-hand on run E's ECO database in its checkout, and the sign-off figures below are that run's.
-The run record is `runs/closing_run_e.rst`; sign-off wrote `runs/signoff.csv`. Its scripts are
-those of `1695884`; later commits change documents and the clock balancing (not yet run).
+Run G is `make signoff SIGNOFF_ARGS=--record` at commit `1de34e5`, from a clean clone into an
+empty build folder with eight threads: synthesis, floorplan, placement, scan, tree, global and
+detailed route, final stage, the ECO (`7_final`, the database that sign-off reads), sign-off
+and the own checks side by side (`scripts/signoff_all.sh`), then `make views`. No stage was run
+by hand. The run record is `runs/closing_run_g.rst`; sign-off wrote `runs/signoff.csv`. Its
+scripts are those of `1de34e5`; later commits change the ECO's antenna diodes and synthesis
+(not yet in a full run).
 
-| check or target | limit | run E (`7_final`) |
+| check or target | limit | run G (`7_final`) |
 |---|---|---|
 | lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, clocks, lvs | | pass (lock N/A in the clone, which has no locked copy beside it; `make ci` runs it) |
 | bench | all runs pass | 17 of 17 pass |
 | coverage, mutants, gatesim | | pass |
 | crossings | every crossing qualified | pass |
 | routing, antenna | no marker, open or short; ratio 200 | pass |
-| drc | the kit's deck, no waiver | pass (76 minutes) |
-| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.376 ns, hold +0.027 ns |
-| electrical | Liberty and SDC limits | **FAIL**: no slew miss; capacitance `fanout24824/X` 322 fF against 300 and the state RAM's `A_DOUT[21]` 65.14 fF against 64 (slow, every mode); `port_buffers` passes |
-| power | workload at 120 MHz | 61.33 mW |
-| ir | 2% at 1.25 times the highest mode power | 0.42% (5.05 mV, VSS) at sign-off's 61.33 mW; scaled to 1.25 times tracking's 70.43 mW, 0.60% |
+| drc | the kit's deck, no waiver | pass (74 minutes) |
+| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.377 ns, hold +0.022 ns |
+| electrical | Liberty and SDC limits | **FAIL**: slew at bank 12's `A_DIN[19]` and `A_BIST_DIN[19]` (one net), 0.619 ns against 0.595 (slow, every mode); no capacitance miss; `port_buffers` passes |
+| power | workload at 120 MHz | 60.92 mW |
+| ir | 2% at 1.25 times the highest mode power | 0.418% (5.01 mV, VSS) at sign-off's 60.92 mW; scaled to 1.25 times tracking's 70.01 mW, 0.60% |
 | goals | symbol cycles, macro area, die area and aspect | pass (93,077 cycles; die 3,525,412 um2, aspect 1.4895) |
 | record | | the run wrote its 15 figures to `runs/signoff.csv` |
-| core_clk insertion delay | 3.0 ns | **3.031 ns** at the slow corner, at bank 6's SRAM clock pin |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.474 ns at slow (registers alone 0.375 ns), pass |
-| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.093 to +0.140 ns at slow, pass |
-| clock-tree slew, every tree pin | 150 ps | **2 pins at 0.150 ns** at slow (bank 4's gate output and the buffer it drives), over by under 1 ps; 0.100 ns at typical, 0.067 ns at fast |
-| hold buffers | under 10% of cell area | 2.16% |
-| utilization, outline | | 62.10% placed; die 2,291.52 x 1,538.46 um |
+| core_clk insertion delay | 3.0 ns | 2.721 ns at the slow corner, pass |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.375 ns at slow (registers alone 0.375 ns), pass |
+| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.093 to +0.062 ns at slow, pass |
+| clock-tree slew, every tree pin | 150 ps | 0.141 ns at slow, 0.094 ns at typical, 0.071 ns at fast, pass |
+| hold buffers | under 10% of cell area | 2.15% |
+| utilization, outline | | 62.06% placed; die 2,291.52 x 1,538.46 um |
 | TopMetal2 spacing | 2 um, 5 um beside wide lines | pass |
-| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 1,825 bits a chain, 0 mismatches (zero delay; the SDF runs are run D's) |
-| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf` with 0 TDO mismatches; with bank 9 faulty the SVF compare fails and bank 9 is read back |
-| power by mode | | tracking 70.43 mW (the highest), MBIST 64.55 mW, shift 31.53 mW at the typical corner |
+| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 0 mismatches (zero delay; the SDF runs are run D's) |
+| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf`; with bank 9 faulty the SVF compare fails and bank 9 is read back (zero delay; the SDF runs are on run E's database) |
+| power by mode | | tracking 70.01 mW (the highest), MBIST 64.36 mW, shift 31.50 mW at the typical corner |
 | four-state reset | no unknown control output | pass |
 | hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS, two netlists, LEF abstract (checked, and failing as it must on a broken copy), SPEF at three corners, five stand-alone SDCs read back by OpenSTA with no error, Liberty models one corner a session |
 
-The pending rows of run E's misses were taken out ahead of the next closing run on trial e41's figures; the misses themselves stand in this table and under *What is open*.
+`signoff/pending` is empty: run G's one miss stands in this table and under *What is open*, and
+the next closing run is under way.
 
 ## What is open
 
-- No complete closing run since run E. Run F (`make signoff` at `8e1fffd`) stopped in the
-  ECO: with the wire round the macro field added to extracted nets as well, the ECO split the
-  channel data buses across the field and its incremental global route stopped (GRT-0229, then
-  EST-0104). A second `make signoff` in the same folder with placement estimates got through
-  the splits but its detailed route stuck at 720 violations, and was stopped. The ECO was then
-  mended on run F's route in trials: the detour is added only to nets that the ECO reroutes
-  (trial e37: routed clean), and the antenna rounds unmark the guides that the antenna repair's
-  route marks congested, which the detailed route refused (DRT-0352 in trials e37 and e39).
-  With both (trial e41, the ECO of `d71370d` on run F's route) sign-off passes electrical,
-  slack (setup +0.095 ns, hold +0.020 ns), clocks, routing and antenna, and the own clock
-  check passes at every corner (insertion 2.727 ns, skew 0.383 ns, worst clock slew 0.143 ns
-  at slow). DRC, LVS and the rest were not run on it. The next closing run is `make signoff`
-  from a clean checkout at this commit or later.
-- Clock insertion delay and clock slew (run E: 3.031 ns at bank 6's SRAM clock pin, two pins
-  at 0.150 ns): trials e33 (run E's route) and e41 (run F's route) give 2.774 and 2.727 ns,
-  and 0.143 ns, with the delay buffers of a latest branch taken out and each clock gate's
-  buffer put beside its gate. No full run has them yet. Gates that hang on trunk buffers across the field remain the
-  cause of the long branches; feeding them along the path round the macros was probed and
-  still left such branches, since feeds are capped at six loads.
-- Electrical (run E: two nets that the ECO rerouted further than it judged them): trials e33
-  and e41 pass every item. No full run has it yet.
+- Electrical (run G): the split buffer that the ECO put on bank 12's `A_DIN[19]` net left a
+  cumulative antenna ratio of 222 at the pins, and `repair_antennas` put the net's four diodes
+  at the top of the west strip, 1,180 um from the pins; the wire out to them gave 284 fF and
+  0.619 ns. Commit `3e5bf8c` sets every new diode more than 30 um from its net's inputs at the
+  nearest input and legalises it there. On run G's route (trial e43) the four came to 20 to
+  28 um from the pin and sign-off passed electrical (46 of 46), slack (setup +0.377 ns, hold
+  +0.022 ns), clocks, routing and antenna, with the own clock check passing at every corner
+  (2.721 ns, 0.376 ns, 0.141 ns at slow). DRC and LVS were not run on it. No full run has it yet.
+- Two syntheses of the same RTL and script gave two netlists and two layouts (runs F and G). `3e5bf8c`
+  sorts each module after `splitnets`; two syntheses then gave one netlist, byte for byte. The
+  sorted netlist is a new one (51,283 cells in the units' count against 50,743), so run H's
+  layout is a new one too.
 - The lanes and the tracker are placed as the placer leaves them, spread over the east half.
   On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
   trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
@@ -98,17 +85,23 @@ The pending rows of run E's misses were taken out ahead of the next closing run 
   banks' (up to 2.95 ns): the spread costs clock power and tree depth but sets neither the
   insertion delay nor the skew. Region guides by the channel mouths and the state RAM were not
   tried.
+- Gates that hang on trunk buffers across the macro field still make the longest branches;
+  feeding them along the path round the macros was probed and still left such branches, since
+  feeds are capped at six loads. Run G meets insertion with 0.28 ns to spare.
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
   walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
 - Release 1.0 is not made, since the block is not signed off. Icarus checks no setup or hold
   in the SDF runs of the scan flush (run D) and of the full MBIST (run E's database: pass at
   slow and fast, 20,495 cycles, and bank 9 reported with a planted fault); they show function
-  with cell delays, without wire delays.
+  with cell delays, without wire delays. Run G's database was simulated without SDF only.
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
 Earlier runs (run A at `4c84385` with the old tree, run B and trial B+ with the rebuilt tree, run
-C at `fec0414`, run D at `5ca7d90`) are recorded in `runs/clock_tree_closure.rst`,
-`runs/closing_run_d.rst`, `runs/closing_run_e.rst` and the run table `runs/runs.rst`.
+C at `fec0414`, run D at `5ca7d90`, run E at `1695884`, run F at `8e1fffd`) are recorded in
+`runs/clock_tree_closure.rst`, `runs/closing_run_d.rst`, `runs/closing_run_e.rst`,
+`runs/closing_run_f.rst` and the run table `runs/runs.rst`. Run E ended in SIGNOFF FAIL on two
+capacitance misses, with the own clock check failing on insertion (3.031 ns) and two clock pins
+at 0.150 ns.
 
 ## RTL freeze
 
