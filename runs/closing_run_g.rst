@@ -130,5 +130,5 @@ Own clock check on its final extraction: slow 2.721/0.376/0.141 ns, typical 1.73
 fast 1.201/0.187/0.071 ns (insertion, skew, worst clock slew), all pass. DRC and LVS were not
 run on it.
 
-Run H, ``make signoff SIGNOFF_ARGS=--record`` at ``3e5bf8c`` from a clean clone, started at
-16:29 (run record *Closing run H*).
+Run H, ``make signoff SIGNOFF_ARGS=--record`` at ``3e5bf8c`` from a clean clone into an empty
+build folder, was started at 16:29 and had not ended when this record was written.
