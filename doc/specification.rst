@@ -815,7 +815,11 @@ The height sqrt(3,438,953 / 1.5) = 1,514.15 um is rounded to 401 rows of 3.78 um
 1,515.78 um, and the width 1.5 x 1,514.15 um to 4,732 sites of 0.48 um, which is 2,271.36 um.
 The core is then 3,442,882 um2 at a utilization of 0.5294 and an aspect ratio of 1.4985. With
 margins of 10.08 um east and west and 11.34 um north and south, the die is
-2,291.52 x 1,538.46 um (3.53 mm2). This outline is the die size goal of the block.
+2,291.52 x 1,538.46 um (3.53 mm2). This outline is the die size goal of the block, and the
+floorplan stage builds it as given rather than sizing it again from each synthesis: sized from
+the netlist of closing run H (0.35% more cell area), the core came out three sites wider and the
+die at 3,527,631 um2, over the goal's 3,526,000 um2. The starting utilization then follows the
+synthesized area (0.5298 in closing run H).
 
 Data flows from west to east. The macros sit in a field in the west so that the ingest and the
 read path are short, and the logic lies east of it. The floorplan as built is listed below, with

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, rows, tracks and scan flops
+# Floorplan: the specification's outline, rows, tracks and scan flops
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $threads
@@ -23,18 +23,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the starting utilization, 3:2, snapped to sites and rows
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_aspect * $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# Core of the specification's outline; the starting utilization follows the synthesized area
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Outline: cell area %.0f um2 + macro area %.0f um2 = %.0f um2" \
   $cell_area $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "Outline: / %.2f = %.0f um2, 3:2 core %.2f x %.2f um (%.0f um2, utilization %.4f, ratio %.4f)" \
-  $core_utilization $core_area $core_width $core_height [expr {$core_width * $core_height}] \
-  $utilization [expr {$core_width / $core_height}]]
+puts [format "Outline: core %.2f x %.2f um (%.0f um2, utilization %.4f against %.2f, ratio %.4f)" \
+  $core_width $core_height [expr {$core_width * $core_height}] $utilization $core_utilization \
+  [expr {$core_width / $core_height}]]
 set outline [open $build/outline.txt w]
 puts $outline "cell_area_um2 $cell_area"
 puts $outline "macro_area_um2 $macro_area"

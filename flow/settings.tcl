@@ -40,6 +40,13 @@ set site_width 0.48
 set row_height 3.78
 set core_utilization 0.53
 set core_aspect 1.5
+# The outline of the specification's section Floorplan, sized once from the synthesized area at
+# the starting utilization and the aspect above, and now the die size goal: 4,732 sites by 401
+# rows. Sized again from each synthesis, it followed the netlist: closing run H's synthesis
+# (0.35% more area) gave a core 3 sites wider and a die of 3,527,631 um2, over the goal's
+# 3,526,000.
+set core_width 2271.36
+set core_height 1515.78
 set core_margin_x 10.08
 set core_margin_y 11.34
 set track_x_pitch 0.48
