@@ -314,15 +314,28 @@ for p, c in enumerate(assignment):
     forward = port_wire(pieces[p], c)[1]
     chains[c] = [chain_flops[i] for i in (pieces[p] if forward else pieces[p][::-1])]
 
-# Chain ends off first stages and on core_clk flops, by swapping with the nearest flop before.
-# The scan outputs are timed against core_clk; a chain of run A that ended on a fabric snapshot
-# register failed crossings (scan_out[0] took u_config_ahb.snapshot with no synchronizer).
+# Chain ends off first stages and on core_clk flops. The scan outputs are timed against core_clk;
+# a chain of run A that ended on a fabric snapshot register failed crossings (scan_out[0] took
+# u_config_ahb.snapshot with no synchronizer). The end trades places with the nearest core_clk
+# flop of any chain that does not end a chain, so both stand among near neighbours. Swapping it
+# with the last core_clk flop in its own chain's order, as before, put a fabric flop between two
+# core flops 455 um away on the trial floorplan of the fixed outline, over the longest hop
+# allowed, and the nearest core_clk flop of that chain stood 443 um off.
+def may_end(inst):
+    return not first_stage.search(inst.getName()) and domain_of[inst.getName()] == 'core_clk'
+
+
 for c, chain in enumerate(chains):
-    last = max(k for k, inst in enumerate(chain)
-               if not first_stage.search(inst.getName()) and domain_of[inst.getName()] == 'core_clk')
-    if last != len(chain) - 1:
-        print(f'Chain {c} ended on {chain[-1].getName()}, swapped with {chain[last].getName()}')
-        chain[last], chain[-1] = chain[-1], chain[last]
+    end = chain[-1]
+    if not may_end(end):
+        d, k = min(((d, k) for d, other in enumerate(chains) for k, inst in enumerate(other[:-1])
+                    if may_end(inst)),
+                   key=lambda dk: distance(centre(chains[dk[0]][dk[1]]), centre(end)))
+        other = chains[d][k]
+        print(f'Chain {c} ended on {end.getName()}; now ends on {other.getName()} of chain {d}, '
+              f'{distance(centre(other), centre(end)):.1f} um from it, which takes its place {k}')
+        chains[d][k], chain[-1] = end, other
+
 
 # Connections
 scan_enable = block.findBTerm('scan_en').getNet()
