@@ -250,3 +250,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run (e42: LVS pass)
      - 
      - closing_run_g.rst
+   * - run H, make signoff at 3e5bf8c (closing run)
+     - sign-off of the ECO database: SIGNOFF FAIL, goals (die area: the outline followed the new netlist)
+     - +0.471
+     - 0.000
+     - +0.030
+     - 0
+     - clean
+     - 1,052,245 (70,118 cells)
+     - closing_run_h.rst
