@@ -819,7 +819,7 @@ margins of 10.08 um east and west and 11.34 um north and south, the die is
 floorplan stage builds it as given rather than sizing it again from each synthesis: sized from
 the netlist of closing run H (0.35% more cell area), the core came out three sites wider and the
 die at 3,527,631 um2, over the goal's 3,526,000 um2. The starting utilization then follows the
-synthesized area (0.5298 in closing run H).
+synthesized area: 0.5301 for the netlist of closing run H on this outline.
 
 Data flows from west to east. The macros sit in a field in the west so that the ingest and the
 read path are short, and the logic lies east of it. The floorplan as built is listed below, with

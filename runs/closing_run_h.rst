@@ -113,7 +113,10 @@ the nearest ``core_clk`` flop of chain 4 itself stood 443 um from the end. Commi
 trades the end with the nearest ``core_clk`` flop of any chain that does not end a chain (here
 ``u_config_core.core_status[84]`` of chain 6, 40.8 um off). On the same placement: longest hop
 98.8 um, 7 lockup latches (5 before), and ``make scan-shift`` passes (8 chains of 868, 1,825
-bits a chain, 0 mismatches, and the wrong-length run fails as it must).
+bits a chain, 0 mismatches, and the wrong-length run fails as it must). The same trial went on
+through the tree stage (registers 2.390 to 2.774 ns, 0.384 ns) and the global route: registers
+2.359 to 2.755 ns (0.395 ns) after rebalancing, setup -0.001 ns, hold +0.027 ns (fast) on the
+flow SDC. It was not routed further.
 
 What was not run
 ----------------
