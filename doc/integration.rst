@@ -64,8 +64,9 @@ built to the mean insertion delay of ``core_clk``, so the two stay level in shif
 The figures are measured on the extracted layout at every clock sink, register and macro clock
 pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
 tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner. The
-figures are those of the closing run (run G of the run record *Closing run G*, ECO database),
-where insertion (2.721 ns, at a register of bank 11) and skew (0.375 ns) meet their limits.
+figures are those of the closing run (run I of the run record *Closing run I*, ECO database),
+where insertion (2.790 ns, at a register of the MBIST controller) and skew (0.405 ns) meet their
+limits.
 
 .. list-table::
    :header-rows: 1
@@ -80,21 +81,21 @@ where insertion (2.721 ns, at a register of bank 11) and skew (0.375 ns) meet th
    * - ``core_clk``
      - west edge, at the south end
      - 8.333 ns, 40 ns in shift and capture
-     - 2.532 ns
-     - 1.105 ns
-     - 2.721 ns
+     - 2.523 ns
+     - 1.107 ns
+     - 2.790 ns
    * - ``fabric_clk``
      - east edge
      - 20 ns, 40 ns in shift and capture
-     - 2.483 ns
-     - 1.077 ns
-     - 2.534 ns
+     - 2.522 ns
+     - 1.088 ns
+     - 2.550 ns
    * - ``tck``
      - south edge
      - 50 ns
-     - 0.920 ns
-     - 0.398 ns
-     - 0.995 ns
+     - 0.899 ns
+     - 0.391 ns
+     - 0.978 ns
 
 Resets
 ------
@@ -138,8 +139,8 @@ chip must budget its own share separately.
 The figures below are the power of each mode on the routed netlist at the typical corner, with
 the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
 sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
-point carries a sixth of it. The figures are those of the closing run (run G of the run record
-*Closing run G*).
+point carries a sixth of it. The figures are those of the closing run (run I of the run record
+*Closing run I*).
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +152,16 @@ point carries a sixth of it. The figures are those of the closing run (run G of 
      - Current per rail, mA
    * - tracking
      - the workload at 120 MHz
-     - 70.01
-     - 58.3
+     - 70.07
+     - 58.4
    * - MBIST
      - a round of four macros at 120 MHz, datapath held
-     - 64.36
-     - 53.6
+     - 64.08
+     - 53.4
    * - scan shift
      - every chain shifting at 25 MHz
-     - 31.50
-     - 26.2
+     - 31.59
+     - 26.3
 
 Test
 ----
@@ -258,7 +259,7 @@ constraints and the results of the checks on the views.
      - Content
    * - GDS
      - ``notchback_ddt.gds``
-     - layout with fill, as DRC and LVS read it
+     - layout with filler cells (no metal or Activ density fill), as DRC and LVS read it
    * - netlist
      - ``notchback_ddt.v``
      - routed netlist with the scan chains and lockup latches, without physical-only cells but
@@ -331,3 +332,7 @@ The following questions are open for integration.
   temperatures of the kit's fast models at 1.32 V. The fast Liberty models and the block's
   sign-off mix the two, as *Notchback-DDT specification*, section Modes, states. The chip must
   decide whether its fast corner accepts that.
+* The GDS has filler cells in every row but no metal or Activ density fill, and the block's
+  sign-off did not check the density rules (run I of the run record *Closing run I*). The chip's
+  fill must cover the block's area, or fill is added in the block, and the density rules are
+  then to be run on the chip's GDS.

@@ -259,3 +259,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean
      - 1,052,245 (70,118 cells)
      - closing_run_h.rst
+   * - run I, make signoff at 26ccd72 (closing run)
+     - sign-off of the ECO database: SIGNOFF PASS, every own check passing
+     - +0.284
+     - 0.000
+     - +0.024
+     - 0
+     - clean
+     - 1,053,196 (70,273 cells)
+     - closing_run_i.rst
