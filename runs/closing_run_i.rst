@@ -129,7 +129,11 @@ extraction:
 * scan flush at slow and at fast: 8 chains of 868, 1,825 bits a chain, 0 mismatches; 7,049
   SDF warnings, all on timing checks that Icarus does not support; the run with one chain a
   flop too long fails as it must.
-* full MBIST through ``handoff/tap/mbist.svf``: see the run table's row for run I.
+* full MBIST through ``handoff/tap/mbist.svf`` at slow and at fast: done after 20,495 cycles
+  with no fail bit, the SVF played with 0 mismatches (9 scans, 4,336 TCK cycles), 7,049 SDF
+  warnings, all on unsupported timing checks; at slow with a stuck bit in bank 9 the SVF
+  compare fails and ``fail bits 0200: bank 9`` is read back, as it must. Each run took 33 to
+  35 minutes.
 
 Icarus checks no setup or hold here: these runs show function with the cell and wire delays of
 the SDF, not timing.

@@ -53,7 +53,7 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
 | utilization, outline | the specification's outline | pass: core 2,271.36 x 1,515.78 um; 62.16% placed |
 | TopMetal2 spacing | 2 um, 5 um beside wide lines | pass |
 | scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 0 mismatches at zero delay, and with the SDF at slow and fast |
-| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf`; with bank 9 faulty the SVF compare fails and bank 9 is read back (zero delay; SDF: see `runs/closing_run_i.rst`) |
+| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf`; with bank 9 faulty the SVF compare fails and bank 9 is read back, at zero delay and with the SDF at slow and fast |
 | power by mode | | tracking 70.07 mW (the highest), MBIST 64.08 mW, shift 31.59 mW at the typical corner |
 | four-state reset | no unknown control output | pass |
 | hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS, two netlists, LEF abstract, SPEF at three corners, five stand-alone SDCs read back by OpenSTA, Liberty models one corner a session |
