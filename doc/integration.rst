@@ -335,4 +335,6 @@ The following questions are open for integration.
 * The GDS has filler cells in every row but no metal or Activ density fill, and the block's
   sign-off did not check the density rules (run I of the run record *Closing run I*). The chip's
   fill must cover the block's area, or fill is added in the block, and the density rules are
-  then to be run on the chip's GDS.
+  then to be run on the chip's GDS. Without fill, the kit's density deck finds every layer but
+  GatPoly under its minimum global density (Activ 33.28% against 35%, Metal2 17.50% against
+  35%, TopMetal1 5.65% against 25%, run I of the run record *Closing run I*).

@@ -144,4 +144,19 @@ What was not run
 * ``signoff run --release`` was not run; release 1.0 needs ``make signoff
   SIGNOFF_ARGS=--release`` from a clean checkout at the commit that holds this run's
   ``runs/signoff.csv``, as a run of its own.
-* Sign-off's DRC left density out, and the block has no density fill.
+* Sign-off's DRC left density out, and the block has no density fill. The kit's density deck
+  (``density.drc``, four threads) ran on run I's ``7_final.gds`` outside sign-off, as a probe,
+  in 16 minutes, and gave 52 markers::
+
+      Activ      Density % = 33.28%  [Min = 35.00%,  Max = 55.00%]
+      GatPoly    Density % = 22.33%  [Min = 15.00%]
+      Metal1     Density % = 28.07%  [Min = 35.00%,  Max = 60.00%]
+      Metal2     Density % = 17.50%  [Min = 35.00%,  Max = 60.00%]
+      Metal3     Density % = 22.38%  [Min = 35.00%,  Max = 60.00%]
+      Metal4     Density % = 17.63%  [Min = 35.00%,  Max = 60.00%]
+      Metal5     Density % = 12.81%  [Min = 35.00%,  Max = 60.00%]
+      TopMetal1  Density % =  5.65%  [Min = 25.00%,  Max = 70.00%]
+      TopMetal2  Density % =  8.25%  [Min = 25.00%,  Max = 70.00%]
+
+  Every layer but GatPoly is under its minimum: the block needs fill in its GDS, or the chip's
+  fill must cover it.

@@ -66,8 +66,11 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
   SIGNOFF_ARGS=--release` from a clean checkout at the commit that holds run I's figures; it
   takes about four and a half hours.
 - Density: sign-off's DRC did not check the density rules (its note), and the GDS has filler
-  cells but no metal or Activ density fill; the chip's fill must cover the block, or fill is
-  added in the block before release.
+  cells but no metal or Activ density fill. The kit's density deck, run on run I's GDS outside
+  sign-off (16 minutes), gives 52 markers: global density Activ 33.28% (at least 35%), Metal1
+  28.07%, Metal2 17.50%, Metal3 22.38%, Metal4 17.63%, Metal5 12.81% (each at least 35%),
+  TopMetal1 5.65% and TopMetal2 8.25% (at least 25%); GatPoly 22.33% passes. The block needs
+  fill in its GDS, or the chip's fill must cover it; neither is built.
 - Repeatability: synthesis repeats exactly since `3e5bf8c`, and run I's stages through global
   route repeat the trial of `3681c82` figure for figure; the ECO repeats at 8 and 12 threads
   (trials e41 and e42 of *Closing run G*). Whether a whole run repeats is shown only once the release run is made.
