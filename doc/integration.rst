@@ -259,7 +259,8 @@ constraints and the results of the checks on the views.
      - Content
    * - GDS
      - ``notchback_ddt.gds``
-     - layout with filler cells (no metal or Activ density fill), as DRC and LVS read it
+     - layout with filler cells and density fill (Activ, Metal1 to Metal5, TopMetal1 and
+       TopMetal2 on the filler datatype 22, in the top cell), as DRC and LVS read it
    * - netlist
      - ``notchback_ddt.v``
      - routed netlist with the scan chains and lockup latches, without physical-only cells but
@@ -269,8 +270,9 @@ constraints and the results of the checks on the views.
      - the same with VDD and VSS pins, every cell but the fillers, for LVS
    * - LEF
      - ``notchback_ddt.lef``
-     - abstract with the signal pins, six TopMetal2 feed points per rail and obstructions on
-       Metal1 to TopMetal2 with every pin cut out
+     - abstract with the signal pins, six TopMetal2 feed points per rail, and Metal1 to
+       TopMetal2 obstructed over the whole die (the density fill covers it) with every pin
+       cut out
    * - Liberty
      - ``notchback_ddt_<mode>_<corner>.lib``
      - timing model of the extracted layout for func, shift, capture and tap at the slow and
@@ -332,9 +334,10 @@ The following questions are open for integration.
   temperatures of the kit's fast models at 1.32 V. The fast Liberty models and the block's
   sign-off mix the two, as *Notchback-DDT specification*, section Modes, states. The chip must
   decide whether its fast corner accepts that.
-* The GDS has filler cells in every row but no metal or Activ density fill, and the block's
-  sign-off did not check the density rules (run I of the run record *Closing run I*). The chip's
-  fill must cover the block's area, or fill is added in the block, and the density rules are
-  then to be run on the chip's GDS. Without fill, the kit's density deck finds every layer but
-  GatPoly under its minimum global density (Activ 33.28% against 35%, Metal2 17.50% against
-  35%, TopMetal1 5.65% against 25%, run I of the run record *Closing run I*).
+* The GDS carries density fill on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
+  (``flow/fill.py``, run record *Density fill*). The fill is not in the routed database, so the
+  extraction behind the SPEF and the Liberty models has no fill capacitance; fill stands 0.5 um
+  from drawn metal on Metal1 to Metal5 (0.45 um on Metal3) and 3.05 um on the top metals. Its
+  effect on the block's slack was not measured. The block covers every routing layer with fill,
+  so the abstract obstructs each of them over the whole die and the chip cannot route over the
+  block. Activ's global density stands 0.45 points over its 35% minimum on run I's layout.

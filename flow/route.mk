@@ -44,6 +44,6 @@ $(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_eco.odb $(call stamp,flow/finish.tcl 
 	$(call flow_run,$(FLOW_ENV) FINISH_INPUT=7_eco FINISH_OUTPUT=7_final $(OPENROAD) flow/finish.tcl,$(FLOW_LOGS)/7_final.log)
 	grep -E '^(Setup|Hold)' $(FLOW_LOGS)/7_final.log
 
-$(FLOW_BUILD)/7_final.gds: $(FLOW_BUILD)/7_final.odb $(call stamp,flow/gds.sh)
-	$(call flow_run,FLOW_BUILD=$(FLOW_BUILD) FINISH_OUTPUT=7_final flow/gds.sh,$(FLOW_LOGS)/7_gds.log)
+$(FLOW_BUILD)/7_final.gds: $(FLOW_BUILD)/7_final.odb $(call stamp,flow/gds.sh flow/fill.py)
+	$(call flow_run,FLOW_BUILD=$(FLOW_BUILD) FINISH_OUTPUT=7_final FILL=1 flow/gds.sh,$(FLOW_LOGS)/7_gds.log)
 	! grep -E '^\[ERROR' $(FLOW_LOGS)/7_gds.log

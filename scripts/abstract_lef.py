@@ -116,6 +116,9 @@ for line in lines[start + 1:end]:
         sys.exit(f'unexpected line in the obstructions: {line.strip()}')
 
 
+FILLED = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
+
+
 def um(value):
     return f'{value / dbu:.3f}'.rstrip('0').rstrip('.')
 
@@ -123,6 +126,14 @@ def um(value):
 def overlaps(rect, other):
     return rect[0] < other[2] and other[0] < rect[2] and rect[1] < other[3] and other[1] < rect[3]
 
+
+# The GDS carries density fill on every routing layer across the block (flow/fill.py), which
+# the database does not hold: each of these layers is obstructed over the whole die, but the pins
+die = block.getDieArea()
+for layer in FILLED:
+    if layer not in order:
+        order.append(layer)
+    obstructions[layer] = [(die.xMin(), die.yMin(), die.xMax(), die.yMax())]
 
 body = ['  OBS']
 for layer in order:

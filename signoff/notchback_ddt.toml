@@ -91,3 +91,8 @@ reason = "lockup latches of the scan chains, transparent while the clock is low,
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave serves every transfer alike, so burst kind and protection carry nothing it needs, and HTRANS[0] only tells SEQ from NONSEQ, which it treats the same"
+
+# The GDS carries density fill (flow/fill.py), so the kit's density rules are checked on it
+
+[decks]
+density = true
