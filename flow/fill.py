@@ -26,6 +26,7 @@
 # GatPoly is not filled: it meets its minimum density without fill. The fill is not in the
 # routed database, so the extraction that timing reads has no fill capacitance, and the LEF
 # abstract obstructs every routing layer over the whole die.
+# Errors raise: KLayout ends with a non-zero status on an exception, but with zero on sys.exit
 import multiprocessing
 import sys
 import time
@@ -43,7 +44,7 @@ layout = pya.Layout()
 layout.read(in_gds)  # noqa: F821 (set by -rd)
 top = layout.cell(top)  # noqa: F821
 if top is None:
-    sys.exit("fill: no top cell in the layout")
+    raise RuntimeError("fill: no top cell in the layout")
 dbu = layout.dbu
 workers = int(globals().get("workers", "8"))
 probe = "probe" in globals()
@@ -88,7 +89,7 @@ def sized(region, value):
 boundary = shapes(189, 0, flat=False)
 die = boundary.bbox() if not boundary.is_empty() else top.bbox()
 if die.empty():
-    sys.exit("fill: empty layout")
+    raise RuntimeError("fill: empty layout")
 
 cells = pya.Region()
 macros = pya.Region()
@@ -99,7 +100,7 @@ for inst in top.each_inst():
 cells.merged_semantics = False
 macros.merged_semantics = False
 if macros.is_empty():
-    sys.exit("fill: no SRAM macro found")
+    raise RuntimeError("fill: no SRAM macro found")
 step(f"{cells.count()} instances, {macros.count()} macros")
 
 

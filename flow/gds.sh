@@ -30,7 +30,9 @@ GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con
   -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
 
 if [[ "$fill" == 1 ]]; then
+  rm -f "$build/$final.gds" "$build/${final}_fill.txt"
   klayout -b -r flow/fill.py -rd in_gds="$streamed" -rd out_gds="$build/$final.gds" \
     -rd top=notchback_ddt -rd fill_report="$build/${final}_fill.txt" -rd workers="$fill_workers"
+  test -s "$build/$final.gds" || { echo "fill wrote no $build/$final.gds"; exit 1; }
   cat "$build/${final}_fill.txt"
 fi
