@@ -268,3 +268,21 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean
      - 1,053,196 (70,273 cells)
      - closing_run_i.rst
+   * - release run R1, make signoff --release at 824f7f1
+     - sign-off of the ECO database: SIGNOFF FAIL, antenna (two nets), 29 checks passing
+     - +0.331
+     - 0.000
+     - +0.041
+     - 0
+     - clean (no extra rules at a release)
+     - 1,053,608 (70,274 cells)
+     - release_run_r1.rst
+   * - fill trials fill1 to fill5 on run I's GDS
+     - GDS with density fill; density deck, sign-off LVS and DRC
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+     - density_fill.rst

@@ -18,9 +18,13 @@ The design is **signed off** at commit `26ccd72`: the closing run, run I (`make 
 `26ccd72` from a clean checkout into an empty build folder), ends in **SIGNOFF PASS** with 28
 checks passing and none failing, and every own check passes (insertion 2.790 ns, skew 0.405 ns,
 worst clock slew 0.141 ns at slow; scan shift and the full MBIST on the routed netlist).
-**Release 1.0 is not made yet**: it needs `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout at the commit that holds run I's `runs/signoff.csv`, as a run of its own, and that has
-not been run. The commits after `26ccd72` change records and documents only.
+**Release 1.0 is not made.** The first release run, R1 (`make signoff SIGNOFF_ARGS=--release`
+at `824f7f1`, run record `runs/release_run_r1.rst`), ends in SIGNOFF FAIL on one check:
+two antenna nets on Metal2 (ratios 358.69 and 366.83 against 200) that the ECO's antenna rounds
+did not clear; its other 29 checks pass, the lock among them. Run I's GDS and R1's have no
+density fill. The fill stage (`flow/fill.py`, run record `runs/density_fill.rst`) landed after
+R1, at `dc59a81`; on run I's layout the kit's density deck finds no marker and sign-off's LVS
+passes with the fill, and its DRC trial is recorded there. Neither run I nor R1 includes it.
 
 ## Closing run
 
@@ -38,7 +42,7 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
 | coverage, mutants, gatesim | | pass |
 | crossings | every crossing qualified | pass |
 | routing, antenna | no marker, open or short; ratio 200 | pass |
-| drc | the kit's deck, no waiver | pass (87 minutes); density not checked (sign-off's note), and the block has no density fill |
+| drc | the kit's deck, no waiver | pass (87 minutes); density not checked (sign-off's note): run I's GDS has no density fill |
 | slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.284 ns, hold +0.024 ns |
 | electrical | Liberty and SDC limits | pass, 46 of 46 (worst slew 0.480 ns at bank 10's `A_DIN[27]` against 0.595) |
 | power | workload at 120 MHz | 60.94 mW |
@@ -62,18 +66,21 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
 
 ## What is open
 
-- Release 1.0: `signoff run --release` has not been run. The release run is `make signoff
-  SIGNOFF_ARGS=--release` from a clean checkout at the commit that holds run I's figures; it
-  takes about four and a half hours.
-- Density: sign-off's DRC did not check the density rules (its note), and the GDS has filler
-  cells but no metal or Activ density fill. The kit's density deck, run on run I's GDS outside
-  sign-off (16 minutes), gives 52 markers: global density Activ 33.28% (at least 35%), Metal1
-  28.07%, Metal2 17.50%, Metal3 22.38%, Metal4 17.63%, Metal5 12.81% (each at least 35%),
-  TopMetal1 5.65% and TopMetal2 8.25% (at least 25%); GatPoly 22.33% passes. The block needs
-  fill in its GDS, or the chip's fill must cover it; neither is built.
-- Repeatability: synthesis repeats exactly since `3e5bf8c`, and run I's stages through global
-  route repeat the trial of `3681c82` figure for figure; the ECO repeats at 8 and 12 threads
-  (trials e41 and e42 of *Closing run G*). Whether a whole run repeats is shown only once the release run is made.
+- Release 1.0: R1 failed on two antenna nets (run record *Release run R1*). Both are long
+  Metal2 wires up the 20 um channel between the first two macro columns, landing on a gate;
+  the ECO's diodes stand beside the gate but join the net on Metal3, so three rounds did not
+  clear them. A jump to an upper layer or a split of such a wire is not built. The next
+  release run is to be made from a clean checkout at a commit with the fill and that fix.
+- Density: the fill stage is built but no `make signoff` has run with it. Its trial on run I's
+  layout (run record *Density fill*): the kit's density deck gives no marker (Activ 35.45%
+  against 35%, the closest; Metal1 to Metal5 41.1% to 46.3%; TopMetal1 and TopMetal2 47.2%
+  and 47.8% against 25%), sign-off's LVS passes, and sign-off's DRC result is in the record.
+  The fill is not in the database, so the extraction that timing reads has no fill
+  capacitance; its effect on slack was not measured.
+- Repeatability: a whole run does not repeat. R1 and run I, from the same sources, give
+  identical files through the trunk, but the tree stage's databases differ and every figure
+  after it moves a little (setup +0.284 ns in run I, +0.331 ns in R1; 351 and 350 clock delay
+  buffers). The cause inside the tree stage was not found.
 - The lanes and the tracker are placed as the placer leaves them, spread over the east half.
   On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
   trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
