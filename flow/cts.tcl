@@ -224,6 +224,17 @@ proc placeable_along {points target low high} {
   return {}
 }
 
+# Database objects in the order of their names. lsort on the objects themselves sorts SWIG
+# pointer strings, whose order follows memory addresses and changes from run to run: the tree
+# stage of release run R1 named and placed its clock repeaters in another order than run I's.
+proc by_name {objects} {
+  set named {}
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc split_long_clock_nets {limit reach} {
   global block dbu repeaters
   set count 0
@@ -248,7 +259,7 @@ proc split_long_clock_nets {limit reach} {
       }
     }
   }
-  foreach net [lsort -unique $nets] {
+  foreach net [by_name $nets] {
     set trunk [string match clock_trunk_* [$net getName]]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
@@ -789,7 +800,7 @@ proc read_registers {macro} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [by_name $registers]
 }
 
 # SRAM clocks: each macro's clock pins hang on a buffer that taps the ungated tree above its
