@@ -30,7 +30,11 @@ Sign-off's figures: setup +0.331 ns, hold +0.041 ns, power 60.955 mW, cell area 
 wire length 3,639,800 um, die 3,525,400 um2 at aspect 1.4895. The record check holds them to
 run I's ``runs/signoff.csv`` and passes. The own layout checks pass: insertion 2.767 ns, skew
 0.398 ns, clock slew 0.142 ns at slow; hold buffers 2.19% of cell area; utilization 0.6217;
-TopMetal2 spacing. Release 1.0 is not made: R1 fails on two antenna nets.
+TopMetal2 spacing. Sign-off's IR drop is 0.423% (5.07 mV) at 60.95 mW. The own simulations on
+R1's routed netlist pass (``sim-checks``, 2,478 s): 8 scan chains traced and flushed, the full
+MBIST through the TAP done in 20,495 cycles with no fail bit, bank 9's planted fault read back,
+and tracking the highest mode power at 70.07 mW. Release 1.0 is not made: R1 fails on two
+antenna nets.
 
 The two antenna nets
 --------------------
@@ -55,9 +59,18 @@ and the trunk give identical files (``3_place.odb``, ``3_scan.odb`` and ``4_1_tr
 byte for byte the same), but the tree stage's database ``4_2_tree.odb`` differs, and from the
 group balancing on the figures part: the latest group mean is 2.476 ns in run I and 2.475 ns in
 R1, run I adds 351 delay buffers and R1 350, and everything downstream follows (6_final setup
--0.385 ns in run I, -0.417 ns in R1; after the ECO +0.284 ns and +0.331 ns). The cause inside
-the tree stage was not found. A release run is therefore not a replay of the closing run, and
-its pass is not implied by run I's.
+-0.385 ns in run I, -0.417 ns in R1; after the ECO +0.284 ns and +0.331 ns). A release run at
+``824f7f1`` is therefore not a replay of the closing run, and its pass is not implied by run
+I's.
+
+The cause: the tree stage's slew repair sorted the clock nets to split with ``lsort -unique``
+on their database handles, which are SWIG pointer strings whose order follows memory
+addresses, and the tree's register lists were sorted the same way. Two runs of the tree stage
+from R1's trunk (``FLOW_THREADS=2``, trials det2a and det2b) named and placed their clock
+repeaters in different orders (52 lines of the sorted cell and net lists differ). Sorted by
+name (commit ``da41734``), two more such runs (det3a and det3b) give identical cell and net
+lists and identical logs: 354 delay buffers, registers at 2.390 to 2.774 ns, skew 0.384 ns at
+the tree stage.
 
 What R1 did not cover
 ---------------------

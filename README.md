@@ -24,7 +24,8 @@ two antenna nets on Metal2 (ratios 358.69 and 366.83 against 200) that the ECO's
 did not clear; its other 29 checks pass, the lock among them. Run I's GDS and R1's have no
 density fill. The fill stage (`flow/fill.py`, run record `runs/density_fill.rst`) landed after
 R1, at `dc59a81`; on run I's layout the kit's density deck finds no marker and sign-off's LVS
-passes with the fill, and its DRC trial is recorded there. Neither run I nor R1 includes it.
+passes with the fill, and sign-off's DRC with the extra and the density rules passes on the
+final fill. Neither run I nor R1 includes it.
 
 ## Closing run
 
@@ -74,13 +75,15 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
 - Density: the fill stage is built but no `make signoff` has run with it. Its trial on run I's
   layout (run record *Density fill*): the kit's density deck gives no marker (Activ 35.45%
   against 35%, the closest; Metal1 to Metal5 41.1% to 46.3%; TopMetal1 and TopMetal2 47.2%
-  and 47.8% against 25%), sign-off's LVS passes, and sign-off's DRC result is in the record.
+  and 47.8% against 25%), sign-off's DRC with the extra and the density rules passes (4,697
+  s), and sign-off's LVS passes on the trial before the last (fill2).
   The fill is not in the database, so the extraction that timing reads has no fill
   capacitance; its effect on slack was not measured.
-- Repeatability: a whole run does not repeat. R1 and run I, from the same sources, give
-  identical files through the trunk, but the tree stage's databases differ and every figure
-  after it moves a little (setup +0.284 ns in run I, +0.331 ns in R1; 351 and 350 clock delay
-  buffers). The cause inside the tree stage was not found.
+- Repeatability: R1 and run I, from the same sources, give identical files through the
+  trunk, but their tree stages differ and every figure after moves a little (setup +0.284 ns
+  in run I, +0.331 ns in R1). The tree stage sorted clock nets by their database handles,
+  whose order follows memory addresses; since `da41734` it sorts them by name, and two runs of
+  the tree stage give identical databases. Whether a whole run now repeats is not shown.
 - The lanes and the tracker are placed as the placer leaves them, spread over the east half.
   On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
   trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
