@@ -647,13 +647,120 @@ proc place_far_diodes {before limit} {
   return [llength $far]
 }
 
+# Pins that an antenna report gives as violated, each with its net
+proc antenna_violations {report} {
+  set stream [open $report]
+  set pins {}
+  set net ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin $net
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# Wires that diodes do not clear. In release run R1 two nets kept their violation through three
+# rounds: each was one Metal2 wire of over 400 um up the channel between two macro columns,
+# landing on a small gate, and the router joined the diodes beside the gate on Metal3, so at
+# Metal2 the gate still saw the whole wire. Here a buffer with a large input (sg13g2_buf_16,
+# 1.45 um2 of gate against 0.24 um2 for the gates that failed) goes beside the gate and takes
+# the net's inputs within `reach` um of it, so that the long wire ends on the buffer's input at
+# about a sixth of the ratio, and the net is routed again.
+set antenna_buffers 0
+proc buffer_antenna_pins {pins reach} {
+  global block dbu antenna_buffers
+  set count 0
+  set buffers {}
+  open_metal5_over_srams
+  global_route -start_incremental -allow_congestion
+  foreach pin [dict keys $pins] {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna buffer: no cell $name"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "antenna buffer: no net on $pin"
+    }
+    set net [$iterm getNet]
+    if {[string match antenna_buffer_* [$net getName]]} {
+      continue
+    }
+    lassign [location_of $iterm] x y
+    set loads {}
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$other getIoType] ne "INPUT" || [$master getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [location_of $other] other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) <= $reach * $dbu} {
+        lappend loads [pin_of $other]
+      }
+    }
+    while {[$block findInst antenna_buffer_[incr antenna_buffers]] ne "NULL"} {}
+    set buffer antenna_buffer_$antenna_buffers
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name $buffer
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # insert_buffer adds a number to the name; the gate's new driver is the buffer
+    set inserted [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$inserted getMaster] getName] ne "sg13g2_buf_16"} {
+      error "antenna buffer: $pin is not driven by the new buffer"
+    }
+    puts "Antenna buffer [$inserted getName] on [$net getName] beside $pin for [llength $loads] inputs"
+    lappend buffers $inserted
+    incr count
+  }
+  # insert_buffer leaves the buffer where it is put, over the gate's neighbours (DPL-0033 at the
+  # final placement check of the first trial): it is legalised with every other cell held
+  if {$count > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  close_metal5_over_srams
+  return $count
+}
+
 # Antenna rounds. The trunk is held against the resizer, but antenna diodes must reach it too.
+# The first two rounds add diodes; a net still violated in the third round gets a buffer.
 set start [clock seconds]
 unset_dont_touch [get_nets clock_trunk_*]
 set eco_diodes_before [diode_names]
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   if {[check_antennas -report_file $build/7_eco_antenna_$round.rpt] == 0} {
     break
+  }
+  if {$round >= 3} {
+    set pins [antenna_violations $build/7_eco_antenna_$round.rpt]
+    puts "Antenna buffers: [buffer_antenna_pins $pins 50]"
+    puts "Congested guides unmarked: [unmark_congested_guides]"
+    route_eco antenna$round
+    continue
   }
   set diodes_before [diode_names]
   open_metal5_over_srams

@@ -48,8 +48,21 @@ y = 1,251 to 1,278, and the detailed router takes it up the 20 um channel betwee
 macro columns (x = 507 to 527) as one Metal2 wire from y = 828 to y = 1,253, which lands on
 ``_76299_/A2``. The diodes stand beside that gate, but the router joins them to the net on
 Metal3, so at Metal2 the gate still sees the whole wire (ratio 358.69 against 200). More
-diodes do not help such a net; a jump to an upper layer near the gate, or a split of the wire,
-does. Neither was tried in this session.
+diodes do not help such a net.
+
+The ECO now gives a net that is still violated in its third antenna round a buffer with a large
+input (``sg13g2_buf_16``, 1.45 um2 of gate against 0.24 um2) beside the failing gate; the buffer
+takes the net's inputs within 50 um of that gate, so the long wire ends on the buffer's input at
+about a sixth of the ratio, and a fourth round follows. Trial ant2 ran the ECO with this change
+on R1's ``6_final``: it repeated R1's rounds (42, 4 and 2 violating nets), put
+``antenna_buffer_1*`` on ``net21235`` beside ``_76299_/A2`` (three inputs) and
+``antenna_buffer_2*`` on ``eco_split_36825459`` beside bank 8's ``din_q[0]`` register (one
+input), and the check after the reroute found 0 net and 0 pin violations. The trial then
+stopped at the final placement check (DPL-0033, two overlaps): ``insert_buffer`` had left the
+buffers over their neighbours. The buffers are now legalised with every other cell held; a
+harness on R1's final database (fillers removed, global route stubbed) moved them 5.5 um at most
+and the placement check passed. The ECO with both changes has not run end to end, and the
+timing of the two buffered nets after the ECO was not read.
 
 Repeatability
 -------------

@@ -70,8 +70,10 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
 - Release 1.0: R1 failed on two antenna nets (run record *Release run R1*). Both are long
   Metal2 wires up the 20 um channel between the first two macro columns, landing on a gate;
   the ECO's diodes stand beside the gate but join the net on Metal3, so three rounds did not
-  clear them. A jump to an upper layer or a split of such a wire is not built. The next
-  release run is to be made from a clean checkout at a commit with the fill and that fix.
+  clear them. The ECO now puts a large-input buffer beside such a gate in a third round; on
+  R1's route that cleared both nets (trial ant2), and the buffers' legalisation added after
+  it passed a harness, but the ECO has not run end to end with it. The next release run is
+  to be made from a clean checkout at a commit with the fill, the tree stage's fix and this.
 - Density: the fill stage is built but no `make signoff` has run with it. Its trial on run I's
   layout (run record *Density fill*): the kit's density deck gives no marker (Activ 35.45%
   against 35%, the closest; Metal1 to Metal5 41.1% to 46.3%; TopMetal1 and TopMetal2 47.2%
