@@ -80,7 +80,9 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
   and 47.8% against 25%), sign-off's DRC with the extra and the density rules passes (4,697
   s), and sign-off's LVS passes on the trial before the last (fill2).
   The fill is not in the database, so the extraction that timing reads has no fill
-  capacitance; its effect on slack was not measured.
+  capacitance; its effect on slack was not measured. Activ passes its minimum by 0.45 points
+  only, since Activ fill can go only where no cell stands. The LEF abstract now obstructs
+  every routing layer over the whole die, so the chip cannot route over the block.
 - Repeatability: R1 and run I, from the same sources, give identical files through the
   trunk, but their tree stages differ and every figure after moves a little (setup +0.284 ns
   in run I, +0.331 ns in R1). The tree stage sorted clock nets by their database handles,
