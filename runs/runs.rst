@@ -286,3 +286,21 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - see record
      - 
      - density_fill.rst
+   * - release run R2, make signoff --release at 7910264 (release 1.0)
+     - sign-off of the ECO database with density fill: SIGNOFF PASS, 30 checks, every own check passing
+     - +0.126
+     - 0.000
+     - +0.039
+     - 0
+     - clean, density rules included (no extra rules at a release)
+     - 1,052,700 (70,240 cells)
+     - release_1_0.rst
+   * - trial rep, a second clean build of 7910264 to 7_final.gds
+     - every database byte for byte equal to R2's; the filled GDS equal by strmcmp
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_0.rst

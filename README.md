@@ -10,84 +10,75 @@ level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MA
 
 ![Routed design](runs/7_final.png)
 
-Final database of the closing run (run I, ECO database `7_final`, drawn by `make picture`):
-the macro field in the west with channels A and B, bank 12 and the state RAM in row 5, lanes
-(blue), tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
+Final database of release run R2 (ECO database `7_final`, drawn by `make picture`): the macro
+field in the west with channels A and B, bank 12 and the state RAM in row 5, lanes (blue),
+tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
 
-The design is **signed off** at commit `26ccd72`: the closing run, run I (`make signoff` at
-`26ccd72` from a clean checkout into an empty build folder), ends in **SIGNOFF PASS** with 28
-checks passing and none failing, and every own check passes (insertion 2.790 ns, skew 0.405 ns,
-worst clock slew 0.141 ns at slow; scan shift and the full MBIST on the routed netlist).
-**Release 1.0 is not made.** The first release run, R1 (`make signoff SIGNOFF_ARGS=--release`
-at `824f7f1`, run record `runs/release_run_r1.rst`), ends in SIGNOFF FAIL on one check:
-two antenna nets on Metal2 (ratios 358.69 and 366.83 against 200) that the ECO's antenna rounds
-did not clear; its other 29 checks pass, the lock among them. Run I's GDS and R1's have no
-density fill. The fill stage (`flow/fill.py`, run record `runs/density_fill.rst`) landed after
-R1, at `dc59a81`; on run I's layout the kit's density deck finds no marker and sign-off's LVS
-passes with the fill, and sign-off's DRC with the extra and the density rules passes on the
-final fill. Neither run I nor R1 includes it.
+**Release 1.0 is signed off** at commit `7910264`: release run R2 (`make signoff
+SIGNOFF_ARGS=--release` at `7910264`, from a clean clone beside the locked copy into an empty
+build folder; run record `runs/release_1_0.rst`) ends in **SIGNOFF PASS** with 30 checks
+passing and none failing, the lock and the density rules on the filled GDS among them, and every
+own check passes. The figures below are R2's unless a row names another run.
 
-## Closing run
+## Release run
 
-Run I is `make signoff SIGNOFF_ARGS=--record` at commit `26ccd72`, from a clean clone into an
-empty build folder with eight threads: synthesis, floorplan, placement, scan, tree, global and
-detailed route, final stage, the ECO (`7_final`, the database that sign-off reads), sign-off
-and the own checks side by side (`scripts/signoff_all.sh`), then `make views`. No stage was run
-by hand. The run record is `runs/closing_run_i.rst` (runs G and H in `runs/closing_run_g.rst`
-and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
+R2 ran every stage from the sources in one make call with eight threads: synthesis, floorplan,
+placement, scan, tree, global and detailed route, final stage, the ECO (`7_final`, the database
+that sign-off reads), the GDS with density fill, sign-off and the own checks side by side
+(`scripts/signoff_all.sh`), then `make views`, in 2 h 18 min. No stage was run by hand. A second
+clean build of the same commit gave byte-identical databases from placement to `7_final`
+(record, Repeatability). `runs/signoff.csv` is still run I's (`make signoff
+SIGNOFF_ARGS=--record` at `26ccd72`, run record `runs/closing_run_i.rst`): `--release` does not
+renew it, and sign-off's record check held R2's figures to it and passed. The right-hand column
+gives run I's figures for comparison.
 
-| check or target | limit | run I (`7_final`) |
-|---|---|---|
-| lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, clocks, lvs | | pass (lock N/A in the clone, which has no locked copy beside it; `make ci` runs it) |
-| bench | all runs pass | 17 of 17 pass |
-| coverage, mutants, gatesim | | pass |
-| crossings | every crossing qualified | pass |
-| routing, antenna | no marker, open or short; ratio 200 | pass |
-| drc | the kit's deck, no waiver | pass (87 minutes); density not checked (sign-off's note): run I's GDS has no density fill |
-| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.284 ns, hold +0.024 ns |
-| electrical | Liberty and SDC limits | pass, 46 of 46 (worst slew 0.480 ns at bank 10's `A_DIN[27]` against 0.595) |
-| power | workload at 120 MHz | 60.94 mW |
-| ir | 2% at 1.25 times the highest mode power | 0.423% (5.07 mV, VSS) at sign-off's 60.94 mW; scaled to 1.25 times tracking's 70.07 mW, 0.61% |
-| goals | symbol cycles, macro area, die area and aspect | pass: die 2,291.52 x 1,538.46 um, 3,525,412 um2 (3,490,000 to 3,526,000), aspect 1.4895, 93,077 cycles a symbol |
-| record | | the run wrote its 15 figures to `runs/signoff.csv` |
-| core_clk insertion delay | 3.0 ns | 2.790 ns at the slow corner, pass |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.405 ns at slow, pass |
-| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.063 to +0.083 ns at slow, pass |
-| clock-tree slew, every tree pin | 150 ps | 0.141 ns at slow, 0.094 ns at typical, 0.066 ns at fast, pass |
-| hold buffers | under 10% of cell area | 2.16% |
-| utilization, outline | the specification's outline | pass: core 2,271.36 x 1,515.78 um; 62.16% placed |
-| TopMetal2 spacing | 2 um, 5 um beside wide lines | pass |
-| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 0 mismatches at zero delay, and with the SDF at slow and fast |
-| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf`; with bank 9 faulty the SVF compare fails and bank 9 is read back, at zero delay and with the SDF at slow and fast |
-| power by mode | | tracking 70.07 mW (the highest), MBIST 64.08 mW, shift 31.59 mW at the typical corner |
-| four-state reset | no unknown control output | pass |
-| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS, two netlists, LEF abstract, SPEF at three corners, five stand-alone SDCs read back by OpenSTA, Liberty models one corner a session |
+| check or target | limit | release run R2 at `7910264` | run I at `26ccd72` |
+|---|---|---|---|
+| lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, clocks, lvs | | pass (lock compared with the locked copy) | pass (lock N/A in that clone) |
+| bench | all runs pass | 17 of 17 pass | 17 of 17 |
+| coverage, mutants, gatesim | | pass | pass |
+| crossings | every crossing qualified | pass | pass |
+| routing, antenna | no marker, open or short; ratio 200 | pass | pass |
+| drc | the kit's deck, no waiver | pass (1,069 s), density rules included: no marker, Activ 35.44% (the closest, minimum 35%); the kit's extra rules are not run at a release (sign-off's note) | pass with the extra rules; no fill, density not checked |
+| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.126 ns, hold +0.039 ns | +0.284 / +0.024 ns |
+| electrical | Liberty and SDC limits | pass, 46 of 46 | pass, 46 of 46 |
+| power | workload at 120 MHz | 60.93 mW | 60.94 mW |
+| ir | 2% at 1.25 times the highest mode power | 0.42% (5.07 mV, VSS) at sign-off's 60.93 mW; scaled to 1.25 times tracking's 70.06 mW, 0.61% | 0.423%; 0.61% scaled |
+| goals | symbol cycles, macro area, die area and aspect | pass: die 2,291.52 x 1,538.46 um, 3,525,400 um2 (3,490,000 to 3,526,000), aspect 1.4895, 93,077 cycles a symbol | pass, same outline |
+| record | | 17 of 17 items held to run I's `runs/signoff.csv` | wrote `runs/signoff.csv` |
+| core_clk insertion delay | 3.0 ns | 2.792 ns at the slow corner | 2.790 ns |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.395 ns at slow | 0.405 ns |
+| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.063 to +0.084 ns at slow | -0.063 to +0.083 ns |
+| clock-tree slew, every tree pin | 150 ps | 0.141 ns at slow, 0.094 ns at typical, 0.072 ns at fast | 0.141 / 0.094 / 0.066 ns |
+| hold buffers | under 10% of cell area | 2.15% | 2.16% |
+| utilization, outline | the specification's outline | pass: core 2,271.36 x 1,515.78 um; 62.14% placed | 62.16% |
+| TopMetal2 spacing | 2 um, 5 um beside wide lines | pass | pass |
+| scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 0 mismatches at zero delay and with the SDF at slow and fast | pass, zero delay and SDF at slow and fast |
+| full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, played from `handoff/tap/mbist.svf`; with bank 9 faulty the SVF compare fails and bank 9 is read back, at zero delay and with the SDF at slow and fast | pass, zero delay and SDF at slow and fast |
+| power by mode | | tracking 70.06 mW (the highest), MBIST 64.01 mW, shift 31.56 mW at the typical corner | 70.07 / 64.08 / 31.59 mW |
+| four-state reset | no unknown control output | pass | pass |
+| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS with fill (the file DRC and LVS read), two netlists, LEF abstract, SPEF at three corners, five stand-alone SDCs read back by OpenSTA, Liberty models one corner a session | built |
 
 `signoff/pending` is empty.
 
 ## What is open
 
-- Release 1.0: R1 failed on two antenna nets (run record *Release run R1*). Both are long
-  Metal2 wires up the 20 um channel between the first two macro columns, landing on a gate;
-  the ECO's diodes stand beside the gate but join the net on Metal3, so three rounds did not
-  clear them. The ECO now puts a large-input buffer beside such a gate in a third round; on
-  R1's route that cleared both nets (trial ant2), and the buffers' legalisation added after
-  it passed a harness, but the ECO has not run end to end with it. The next release run is
-  to be made from a clean checkout at a commit with the fill, the tree stage's fix and this.
-- Density: the fill stage is built but no `make signoff` has run with it. Its trial on run I's
-  layout (run record *Density fill*): the kit's density deck gives no marker (Activ 35.45%
-  against 35%, the closest; Metal1 to Metal5 41.1% to 46.3%; TopMetal1 and TopMetal2 47.2%
-  and 47.8% against 25%), sign-off's DRC with the extra and the density rules passes (4,697
-  s), and sign-off's LVS passes on the trial before the last (fill2).
-  The fill is not in the database, so the extraction that timing reads has no fill
-  capacitance; its effect on slack was not measured. Activ passes its minimum by 0.45 points
-  only, since Activ fill can go only where no cell stands. The LEF abstract now obstructs
-  every routing layer over the whole die, so the chip cannot route over the block.
-- Repeatability: R1 and run I, from the same sources, give identical files through the
-  trunk, but their tree stages differ and every figure after moves a little (setup +0.284 ns
-  in run I, +0.331 ns in R1). The tree stage sorted clock nets by their database handles,
-  whose order follows memory addresses; since `da41734` it sorts them by name, and two runs of
-  the tree stage give identical databases. Whether a whole run now repeats is not shown.
+Nothing that sign-off or an own check measures is open. What these checks do not cover:
+
+- The extraction behind the slack and the Liberty models has no fill capacitance, since the
+  fill is in the GDS only (run record *Density fill*); its effect on slack was not measured.
+  R2's setup margin is +0.126 ns. Activ passes its minimum density by 0.44 points only, since
+  Activ fill can go only where no cell stands. The LEF abstract obstructs every routing layer
+  over the whole die, so the chip cannot route over the block.
+- Setup margin: R2's +0.126 ns (run I's +0.284 ns) is set by a lane MAC path whose launch
+  flop, an `sg13g2_sdfrbpq_1`, drives 159 fF at a 1.00 ns slew and is clocked 0.23 ns after
+  its capture flop through another of the lane's clock gates (*Release 1.0*). The flop was not
+  resized.
+- A release leaves the kit's extra DRC rules out (sign-off's note); they passed on the fill of
+  run I's layout (*Density fill*, fill5) and were not run on R2's GDS.
+- The ECO's antenna buffer (a third antenna round) did not run in R2, whose second round left
+  no violation; it ran only in trial ant2 on R1's route (*Release run R1*), and its
+  legalisation only in a harness.
 - The lanes and the tracker are placed as the placer leaves them, spread over the east half.
   On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
   trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
@@ -97,17 +88,19 @@ and `runs/closing_run_h.rst`); sign-off wrote `runs/signoff.csv`.
   tried.
 - Gates that hang on trunk buffers across the macro field still make the longest branches;
   feeding them along the path round the macros was probed and still left such branches, since
-  feeds are capped at six loads. Run I meets insertion with 0.21 ns to spare.
+  feeds are capped at six loads. R2 meets insertion with 0.21 ns to spare.
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
   walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
 - Icarus checks no setup or hold in the SDF runs of the scan flush and of the full MBIST; they
   show function with the SDF's delays, not timing.
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
-Earlier runs (run A at `4c84385` with the old tree, run B and trial B+ with the rebuilt tree, run
-C at `fec0414`, run D at `5ca7d90`, run E at `1695884`, run F at `8e1fffd`, run G at `1de34e5`,
-run H at `3e5bf8c`) are recorded in `runs/clock_tree_closure.rst`, `runs/closing_run_d.rst` to
-`runs/closing_run_h.rst` and the run table `runs/runs.rst`. Run H ended in SIGNOFF FAIL on the
+Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release run R1 at
+`824f7f1` (`runs/release_run_r1.rst`), which failed on two antenna nets; run I, the closing run,
+at `26ccd72` (`runs/closing_run_i.rst`); run A at `4c84385` with the old tree, run B and trial
+B+ with the rebuilt tree, run C at `fec0414` (`runs/clock_tree_closure.rst`); runs D to H at
+`5ca7d90`, `1695884`, `8e1fffd`, `1de34e5` and `3e5bf8c` (`runs/closing_run_d.rst` to
+`runs/closing_run_h.rst`). Run H ended in SIGNOFF FAIL on the
 die area goal alone (its floorplan still sized the outline from the synthesized area), run G on
 electrical alone (one net's slew), run E on two capacitance misses with the own clock check
 failing on insertion (3.031 ns).
