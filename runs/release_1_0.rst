@@ -135,10 +135,12 @@ Repeatability
 -------------
 
 A second build (trial rep) from another clean clone of ``7910264``, with eight threads and at
-the lowest priority beside R2, ran the chain to ``7_final.gds``. Every database is byte for byte
-the same as R2's, from ``3_place.odb`` through ``4_2_tree.odb``, ``5_2_route.odb``,
-``6_final.odb`` and ``7_final.odb``; the two filled GDS files differ only in their time stamps,
-and KLayout's ``strmcmp`` finds no difference between them. Since the tree stage sorts by name
+the lowest priority beside R2, ran the chain to ``7_final.gds``. All 16 databases, from
+``2_1_floorplan.odb`` through ``4_2_tree.odb``, ``5_2_route.odb``, ``6_final.odb`` and
+``7_final.odb``, and the netlists ``1_synth.v``, ``6_final.v`` and ``7_final.v`` are byte for
+byte the same as R2's; the six SPEF files differ only in their ``*DATE`` line, the two filled
+GDS files only in their time stamps, and KLayout's ``strmcmp`` finds no difference between
+them. Since the tree stage sorts by name
 (``da41734``), a run repeats in full.
 
 SDF simulations

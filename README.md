@@ -26,7 +26,7 @@ R2 ran every stage from the sources in one make call with eight threads: synthes
 placement, scan, tree, global and detailed route, final stage, the ECO (`7_final`, the database
 that sign-off reads), the GDS with density fill, sign-off and the own checks side by side
 (`scripts/signoff_all.sh`), then `make views`, in 2 h 18 min. No stage was run by hand. A second
-clean build of the same commit gave byte-identical databases from placement to `7_final`
+clean build of the same commit gave byte-identical databases from the floorplan to `7_final`
 (record, Repeatability). `runs/signoff.csv` is still run I's (`make signoff
 SIGNOFF_ARGS=--record` at `26ccd72`, run record `runs/closing_run_i.rst`): `--release` does not
 renew it, and sign-off's record check held R2's figures to it and passed. The right-hand column
