@@ -63,5 +63,7 @@ signoff: $(FLOW_BUILD)/$(FINAL).gds
 # stands and rebuilds no stage: a missing database is an error.
 picture:
 	@test -f $(FLOW_BUILD)/$(FINAL).odb || { echo "no $(FLOW_BUILD)/$(FINAL).odb: run make signoff first"; exit 1; }
-	openroad -python -exit scripts/layout_boxes.py $(FLOW_BUILD)/$(FINAL).odb $(FLOW_BUILD)/$(FINAL).boxes
+	openroad -python -exit flow/unit_members.py $(FLOW_BUILD)/$(FINAL).odb $(FLOW_BUILD)/$(FINAL).members
+	openroad -python -exit scripts/layout_boxes.py $(FLOW_BUILD)/$(FINAL).odb $(FLOW_BUILD)/$(FINAL).boxes \
+		$(FLOW_BUILD)/$(FINAL).members
 	klayout -zz -rd boxes=$(FLOW_BUILD)/$(FINAL).boxes -rd png=runs/$(FINAL).png -r scripts/layout_png.py

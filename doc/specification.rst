@@ -951,7 +951,10 @@ the east logic in two halves. Further segments end at the lanes' clock gates, th
 MBIST controller. A trunk segment gets a buffer every 450 um and no more, because each stage adds
 about 0.11 ns (extracted) to 0.18 ns (placement estimate) to every sink behind it. The large clock
 gates (the lanes, the tracker and MBIST) get a copy in each tap region that holds their
-registers, and every gate hangs on the nearest trunk buffer that is not a tap, at most six
+registers, and a further copy for each cluster of eight registers or more that lies over 200 um
+from the rest of its gate's registers in that region (two clusters 400 um apart below MBIST's
+south-west copy came 0.355 ns apart at the tree stage and set its latest register; run record
+*Tree stage budget*), and every gate hangs on the nearest trunk buffer that is not a tap, at most six
 loads to a buffer, so that some gates sit 500 to 800 um from their trunk buffer. Such a branch
 gets a repeater one step of 250 um towards its gate wherever its estimated slew exceeds 120 ps,
 as any long clock wire does; the trunk's own stages are left as they are. Unrepeated, the four

@@ -1124,7 +1124,12 @@ proc place_tree_part {net sinks levels {top 0} {whole 0}} {
   set output [add_clock_buffer $name $master $net $location]
 
   # Long branches: every branch of the part gets the same number of repeaters, evenly spaced
-  # along its own length, so that the far part is not later by a chain of its own
+  # along its own length, so that the far part is not later by a chain of its own. The division
+  # is in integers, so a part's branches get their first repeater at twice the reach (700 um),
+  # and shorter long branches get theirs from the slew repair below, on that branch alone. In
+  # real division (a repeater each reach) the tree stage on R2's placement took 43 more
+  # repeaters' worth of depth on the large gated trees: latest mean 2.567 against 2.483 ns and
+  # the latest register 2.775 against 2.774 ns (run record *Tree stage budget*), so it stays.
   set far 0
   set centres {}
   foreach half $halves {

@@ -49,8 +49,15 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(call stamp,$(FLOW_SDC_F
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD_PY) flow/pin_place.py,$(FLOW_LOGS)/2_3_pin_place.log)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl,$(FLOW_LOGS)/2_4_pdn.log)
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,flow/place.tcl flow/report_timing.tcl)
-	$(call flow_run,$(FLOW_ENV) FLOW_STAGE=3_place $(OPENROAD) flow/place.tcl,$(FLOW_LOGS)/3_place.log)
+# PLACE_REGION_GUIDES=1 starts the lanes and the tracker from the regions of
+# flow/unit_regions.tcl, a trial that the flow does not use: give it a FLOW_BUILD of its own,
+# since the switch is no stamped input.
+PLACE_REGION_GUIDES ?= 0
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,flow/place.tcl flow/report_timing.tcl \
+		$(if $(filter 1,$(PLACE_REGION_GUIDES)),flow/unit_members.py flow/unit_regions.tcl))
+	$(if $(filter 1,$(PLACE_REGION_GUIDES)),$(call flow_run,$(OPENROAD_PY) flow/unit_members.py \
+		$(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/unit_members.txt,$(FLOW_LOGS)/3_0_unit_members.log))
+	$(call flow_run,$(FLOW_ENV) PLACE_REGION_GUIDES=$(PLACE_REGION_GUIDES) FLOW_STAGE=3_place $(OPENROAD) flow/place.tcl,$(FLOW_LOGS)/3_place.log)
 	grep -A1 -E '^(worst slack|tns)' $(FLOW_LOGS)/3_place.log || true
 
 # The floorplan and scan targets on the placed design, and once on a broken copy that must fail

@@ -17,7 +17,15 @@ set placement_args [list -density $place_density -pad_left $place_padding -pad_r
 if {$place_timing_driven} {
   lappend placement_args -timing_driven
 }
-global_placement {*}$placement_args
+if {[setting PLACE_REGION_GUIDES 0]} {
+  # Trial only (run record *Region guide trial*): the units start from their regions
+  source flow/unit_regions.tcl
+  global_placement -skip_nesterov_place {*}$placement_args
+  seed_unit_regions $build/unit_members.txt
+  global_placement -skip_initial_place {*}$placement_args
+} else {
+  global_placement {*}$placement_args
+}
 estimate_parasitics -placement
 write_db $build/3_1_global_place.odb
 

@@ -1,4 +1,7 @@
-# Writes the outline, instances by unit, pins and top supply straps of a database as boxes
+# Writes the outline, instances by unit, pins and top supply straps of a database as boxes.
+# Usage: layout_boxes.py DB BOXES [MEMBERS]. Registers are drawn by their unit's name; with
+# MEMBERS (the unit_members.txt of the placement stage) a combinational cell is drawn by the
+# unit that flow/unit_members.py gives it.
 import sys
 
 from openroad import Design, Tech
@@ -16,12 +19,21 @@ design.readDb(sys.argv[1])
 block = design.getBlock()
 
 
+members = {}
+if len(sys.argv) > 3:
+    for line in open(sys.argv[3]):
+        unit, name = line.split()
+        members[name] = unit
+
+
 def unit_of(inst):
     master = inst.getMaster()
     if master.isBlock():
         return "macro"
     if inst.getPlacementStatus() == "FIRM":
         return "fixed"
+    if inst.getName() in members:
+        return members[inst.getName()]
     name = inst.getName().replace("\\", "")
     for prefix, unit in UNITS:
         if name.startswith(prefix):
