@@ -313,20 +313,22 @@ proc repeat_long_clock_wires {limit reach} {
       puts "Clock net $name: no row on its path for a repeater"
       continue
     }
-    while {[$block findInst clock_repeater_[incr repeaters]] ne "NULL"} {}
-    set output [add_clock_buffer clock_repeater_$repeaters sg13g2_buf_16 $net $spot]
-    set moved 0
+    set loads {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_repeater_$repeaters"} {
+      if {![$iterm isInputSignal]} {
         continue
       }
       lassign [location_of $iterm] x y
       if {abs($x - $seed_x) + abs($y - $seed_y) <= 250 * $dbu} {
-        $iterm disconnect
-        $iterm connect $output
-        incr moved
+        lappend loads [pin_of $iterm]
       }
     }
+    set moved [llength $loads]
+    # insert_buffer, as for the delay buffers, so that the session's parasitics take the new nets
+    while {[$block findInst clock_repeater_[incr repeaters]] ne "NULL"} {}
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [lmap value $spot {expr {double($value) / $dbu}}] \
+      -buffer_name clock_repeater_$repeaters -net_name clock_repeater_$repeaters
     incr count
     puts [format "Clock net %s: %.0f um on the path round the macros to %s, repeater clock_repeater_%d for %d loads" \
       $name [expr {$length / double($dbu)}] [[$seed getInst] getName] $repeaters $moved]

@@ -3,7 +3,8 @@ Region guide trial
 
 Trial G1: ``make place cts PLACE_REGION_GUIDES=1`` into a build folder of its own, from the
 synthesis and floorplan of release run R2 (commit ``7910264``, the same netlist and outline),
-with eight threads. It asks whether the lanes and the tracker should be kept where the
+with eight threads and the tree stage's scripts of ``7910264``, so that it compares with R2
+stage for stage. It asks whether the lanes and the tracker should be kept where the
 architecture's floorplan plan puts them, each lane at its channel's mouth and the tracker beside
 the state RAM, instead of where the timing-driven placer leaves them. It is judged at placement
 and at the tree stage against R2's own stages, by wire length, timing and the gated trees. A
@@ -105,5 +106,6 @@ The guides stay in the flow as a trial switch (``PLACE_REGION_GUIDES=1``, off by
 What the free placement costs: the lanes and the tracker get gate copies in four to five tap
 regions each, and their main gated trees run 1.09 to 1.15 ns below the gate at the tree stage
 against the specification's 0.80 ns, over spans of 800 to 885 um. These trees do not set the
-insertion delay at the tree stage or on the final extraction (the latest registers sit below
-MBIST's south-west gate, see *Release run R3*), and the skew stays within its 0.45 ns share.
+insertion delay at the tree stage or on R2's final extraction: the latest registers sat below
+MBIST's south-west gate copy, whose two clusters now get a gate copy each (run record *Tree
+stage budget*), and the skew stays within its 0.45 ns share.
