@@ -1127,9 +1127,9 @@ proc place_tree_part {net sinks levels {top 0} {whole 0}} {
   # along its own length, so that the far part is not later by a chain of its own. The division
   # is in integers, so a part's branches get their first repeater at twice the reach (700 um),
   # and shorter long branches get theirs from the slew repair below, on that branch alone. In
-  # real division (a repeater each reach) the tree stage on R2's placement took 43 more
-  # repeaters' worth of depth on the large gated trees: latest mean 2.567 against 2.483 ns and
-  # the latest register 2.775 against 2.774 ns (run record *Tree stage budget*), so it stays.
+  # real division (a repeater each reach) the large gated trees grew deeper on release run R2's
+  # placement: the balancing's target rose from 2.484 to 2.559 ns and the latest register from
+  # 2.774 to 2.795 ns at the tree stage (run record *Tree stage budget*), so it stays.
   set far 0
   set centres {}
   foreach half $halves {

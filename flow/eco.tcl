@@ -267,78 +267,6 @@ puts [format "Fabric clock: %.3f ns ahead of core_clk, %d delay buffers, now %.3
   $fabric_gap $fabric_delays [expr {[register_mean core_clk] - [register_mean fabric_clk]}]]
 puts "ECO step fabric clock: [elapsed $start]"
 
-# Long clock wires on the extraction: a tree or repeater buffer whose load reads over 0.140 ns of
-# slew at the slow corner, or stands over 600 um away on the path round the macros, gets an
-# sg13g2_buf_16 halfway along that path for its far loads, ahead of the balancing below, which
-# then takes delay out where the repeater made a group late. The global route's one repeater on a
-# detoured wire left release run R3 with clock_repeater_5/A 657 um from its driver on that path,
-# at 0.152 ns on the final extraction against the 0.150 ns limit.
-proc repeat_long_clock_wires {limit reach} {
-  global block dbu repeaters
-  set nets {}
-  foreach pin [clock_tree_inputs] {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set driver [$net getFirstOutput]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$driver eq "NULL" || $iterm eq "NULL" || [string match clock_trunk_* [$net getName]]
-        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [location_of $driver] driver_x driver_y
-    lassign [location_of $iterm] x y
-    lassign [macro_path $driver_x $driver_y $x $y] length points
-    if {[get_property $pin slew_max] > $limit || $length > $reach * $dbu} {
-      dict lappend nets [$net getName] [list $iterm $length $points]
-    }
-  }
-  set count 0
-  foreach name [lsort [dict keys $nets]] {
-    set net [$block findNet $name]
-    set far [lindex [lsort -real -decreasing -index 1 [dict get $nets $name]] 0]
-    lassign $far seed length points
-    lassign [location_of [$net getFirstOutput]] driver_x driver_y
-    lassign [location_of $seed] seed_x seed_y
-    # With no macro in the way the path is either corner of the two points' box
-    set paths [expr {[llength $points] ? [list $points] : [list \
-      [list [list $driver_x $driver_y] [list $driver_x $seed_y] [list $seed_x $seed_y]] \
-      [list [list $driver_x $driver_y] [list $seed_x $driver_y] [list $seed_x $seed_y]]]}]
-    set spot {}
-    foreach points $paths {
-      set spot [placeable_along $points [expr {$length / 2}] [expr {$length / 5}] [expr {$length * 4 / 5}]]
-      if {[llength $spot]} {
-        break
-      }
-    }
-    if {![llength $spot]} {
-      puts "Clock net $name: no row on its path for a repeater"
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [location_of $iterm] x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= 250 * $dbu} {
-        lappend loads [pin_of $iterm]
-      }
-    }
-    set moved [llength $loads]
-    # insert_buffer, as for the delay buffers, so that the session's parasitics take the new nets
-    while {[$block findInst clock_repeater_[incr repeaters]] ne "NULL"} {}
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-      -location [lmap value $spot {expr {double($value) / $dbu}}] \
-      -buffer_name clock_repeater_$repeaters -net_name clock_repeater_$repeaters
-    incr count
-    puts [format "Clock net %s: %.0f um on the path round the macros to %s, repeater clock_repeater_%d for %d loads" \
-      $name [expr {$length / double($dbu)}] [[$seed getInst] getName] $repeaters $moved]
-  }
-  return $count
-}
-set start [clock seconds]
-puts "Clock repeaters on the extraction: [repeat_long_clock_wires 0.140 600]"
-puts "ECO step clock wires: [elapsed $start]"
-
 # Clock groups and SRAM clocks balanced once more on the extracted wires, since the detailed
 # route moves them apart again
 set start [clock seconds]
@@ -370,12 +298,8 @@ puts "Long nets split: $splits"
 report_violation_counts $build/7_eco_drv_split.rpt
 puts "ECO step long nets: [elapsed $start]"
 
-# Setup is repaired to a margin: the extraction after the ECO read the path from the tracker's
-# state to the sequencer's 0.146 ns worse than the ECO's own view in release run R3 (-0.076
-# against +0.070 ns), where clock nets and touched nets are routed again after the repair
-set eco_setup_margin 0.15
 set start [clock seconds]
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -setup -verbose
 puts "ECO step setup repair: [elapsed $start]"
 
 set start [clock seconds]
@@ -390,7 +314,7 @@ puts "Long nets split after timing repair: $late_splits"
 report_violation_counts $build/7_eco_drv_late_split.rpt
 # Those buffers lengthen a few paths (setup -0.045 ns at the slow corner on closing run D's
 # database): timing is repaired once more
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -setup -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 report_corner_slack
 puts "ECO step late long nets: [elapsed $start]"
