@@ -951,10 +951,7 @@ the east logic in two halves. Further segments end at the lanes' clock gates, th
 MBIST controller. A trunk segment gets a buffer every 450 um and no more, because each stage adds
 about 0.11 ns (extracted) to 0.18 ns (placement estimate) to every sink behind it. The large clock
 gates (the lanes, the tracker and MBIST) get a copy in each tap region that holds their
-registers, and a further copy for each cluster of eight registers or more that lies over 200 um
-from the rest of its gate's registers in that region (two clusters 400 um apart below MBIST's
-south-west copy came 0.355 ns apart at the tree stage and set its latest register; run record
-*Tree stage budget*), and every gate hangs on the nearest trunk buffer that is not a tap, at most six
+registers, and every gate hangs on the nearest trunk buffer that is not a tap, at most six
 loads to a buffer, so that some gates sit 500 to 800 um from their trunk buffer. Such a branch
 gets a repeater one step of 250 um towards its gate wherever its estimated slew exceeds 120 ps,
 as any long clock wire does; the trunk's own stages are left as they are. Unrepeated, the four
@@ -1026,7 +1023,10 @@ estimated slew exceeds 120 ps and wherever a clock wire runs over 450 um, and it
 measured at every clock pin of the tree
 (buffers, gates, muxes and register clock pins) at every corner and in every mode on the final
 layout (``make layout-checks``). A pin over the limit fails sign-off. The run record *Clock tree
-closure* gives the figures of each stage against this budget.
+closure* gives the figures of each stage against this budget, and the run record *Tree stage
+budget* those of release run R2: the latest branch above landed within its 2.55 ns (2.521 ns),
+while the tree stage as a whole read 2.774 ns, over the tree stage's 2.7 ns share, since
+MBIST's south-west registers, in two clusters 400 um apart below one gate copy, came last.
 
 Both estimates read long clock wires low. On the final extraction of closing run D, pins on
 wires of 470 um read about 1.5 times their placement estimate (0.155 ns against 0.102), while

@@ -304,3 +304,39 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - 
      - 
      - release_1_0.rst
+   * - trial G1, region guides for the lanes and the tracker, on R2's floorplan
+     - tree stage (tree scripts of 7910264): wire length +6.5%, insertion 3.64 ns
+     - +0.100
+     - 0.000
+     - +0.007
+     -
+     -
+     -
+     - region_guide_trial.rst
+   * - tree stage trials on R2's placement (cluster cut, real division, cluster copies)
+     - tree stage; cluster copies: registers 2.390 to 2.663 ns; global route no overflow
+     - +0.131
+     - 0.000
+     - +0.037
+     - 0
+     -
+     -
+     - tree_stage_budget.rst
+   * - release run R3, make signoff --release at b7b2537 (cluster copies)
+     - sign-off of the ECO database: SIGNOFF FAIL, slack and record; clock slew 0.152 ns
+     - -0.075
+     - -0.202
+     - +0.001
+     - 0
+     - clean (no extra rules at a release)
+     - 1,052,352
+     - release_run_r3.rst
+   * - run R3e, the ECO again at ce93771 in a copy of R3's build folder
+     - ECO database; slew 0.141 ns, insertion 2.693 ns, skew 0.334 ns; sign-off slack failing
+     - -0.113
+     - -0.309
+     - +0.003
+     - 0
+     - not run
+     - 1,052,238
+     - release_run_r3.rst

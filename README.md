@@ -10,15 +10,40 @@ level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MA
 
 ![Routed design](runs/7_final.png)
 
-Final database of release run R2 (ECO database `7_final`, drawn by `make picture`): the macro
-field in the west with channels A and B, bank 12 and the state RAM in row 5, lanes (blue),
-tracker (orange), bank logic (green), read-data registers (red) at the SRAM pins.
+Final database of release run R2 (ECO database `7_final`, drawn by `make picture` of the current
+commit, which colours each combinational cell by the unit whose registers it feeds): the macro
+field in the west with channels A and B, bank 12 and the state RAM in row 5, lane 0 (dark blue,
+in the south strip), lane 1 (light blue, north-east), tracker (orange), bank registers (green),
+read-data registers (red) at the SRAM pins.
 
 **Release 1.0 is signed off** at commit `7910264`: release run R2 (`make signoff
 SIGNOFF_ARGS=--release` at `7910264`, from a clean clone beside the locked copy into an empty
 build folder; run record `runs/release_1_0.rst`) ends in **SIGNOFF PASS** with 30 checks
 passing and none failing, the lock and the density rules on the filled GDS among them, and every
 own check passes. The figures below are R2's unless a row names another run.
+
+## Since release 1.0
+
+The flow at the current commit builds release 1.0's databases: the only changes to stage inputs
+since `7910264` are a placement trial switch that is off by default (`PLACE_REGION_GUIDES`) and
+a comment in the tree stage. With them, R3's synthesis to scan databases and a tree stage run of
+its own came out byte for byte equal to R2's; the later stages' inputs are unchanged. The trials
+since then, each with its run record:
+
+- Region guides for the lanes and the tracker (trial G1, `runs/region_guide_trial.rst`): each
+  lane at its channel's mouth and the tracker under the state RAM cost 6.5% of wire length and
+  0.19 ns of setup at placement, and 3.64 ns of insertion at the tree stage with the present
+  trunk plan. The free placement stays.
+- The tree stage budget (`runs/tree_stage_budget.rst`): R2's tree stage read 2.774 ns against
+  the 2.7 ns share; its latest registers sat below MBIST's south-west gate copy, in two clusters
+  400 um apart. A gate copy for each such cluster took the tree stage to 2.663 ns over the
+  registers (2.722 ns over every sink).
+- Release run R3 (`runs/release_run_r3.rst`, `make signoff --release` at `b7b2537`, with those
+  cluster copies): SIGNOFF FAIL on setup (-0.075 ns, tracker to sequencer) and on the record
+  check, and one clock pin at 0.152 ns; its insertion delay and skew came out at 2.712 and 0.344
+  ns. Run R3e (the ECO again, with a clock wire repair and a setup margin, at `ce93771`) cleared
+  the slew (0.141 ns; insertion 2.693, skew 0.334 ns) and missed setup by 0.113 ns, since the
+  ECO's rerouting slowed that path by 0.36 ns after its repair. Both changes were taken out.
 
 ## Release run
 
@@ -79,13 +104,21 @@ Nothing that sign-off or an own check measures is open. What these checks do not
 - The ECO's antenna buffer (a third antenna round) did not run in R2, whose second round left
   no violation; it ran only in trial ant2 on R1's route (*Release run R1*), and its
   legalisation only in a harness.
-- The lanes and the tracker are placed as the placer leaves them, spread over the east half.
-  On run E's final extraction (`scripts/clock_group_report.tcl`, slow corner) their main gated
-  trees take 1.02 to 1.15 ns below the gate against 0.53 to 0.71 ns for a bank, and their gates
-  are tapped 0.35 to 0.7 ns earlier, so their latest registers (2.71 to 2.82 ns) stay under the
-  banks' (up to 2.95 ns): the spread costs clock power and tree depth but sets neither the
-  insertion delay nor the skew. Region guides by the channel mouths and the state RAM were not
-  tried.
+- The tree stage misses its 2.7 ns share of the insertion delay: R2's tree stage read 2.774 ns
+  (skew 0.384 ns, within its 0.45 ns share), set by MBIST's south-west registers, while the
+  budget's own latest branch, lane 1's gate, landed at 2.521 ns against 2.55
+  (`runs/tree_stage_budget.rst`). Routing and the ECO added 0.018 ns, so the final figures
+  (2.792 and 0.395 ns) stay inside the limits. The fix that met the share over the registers
+  (cluster copies, 2.663 ns) still read 2.722 ns over every sink and failed setup downstream in
+  R3 and R3e; keeping it needs an ECO round on the ECO's own extraction, a run with `--record`
+  and a clean release run.
+- The lanes and the tracker are placed as the placer leaves them: lane 1 in the north-east by
+  channel A's mouth, lane 0 in the south strip under the field, the tracker in two blocks east
+  of the field (`runs/7_final.png`). Their main gated trees run 1.09 to 1.15 ns below the gate
+  at the tree stage against the budget's 0.80 ns, over spans of 800 to 885 um, and sit in four
+  to five tap regions each; they set neither the insertion delay nor the skew. Region guides by
+  the channel mouths and the state RAM (trial G1) were worse on wire length, setup and the tree
+  stage; a trunk plan for the guided placement was not built.
 - Gates that hang on trunk buffers across the macro field still make the longest branches;
   feeding them along the path round the macros was probed and still left such branches, since
   feeds are capped at six loads. R2 meets insertion with 0.21 ns to spare.
@@ -95,7 +128,10 @@ Nothing that sign-off or an own check measures is open. What these checks do not
   show function with the SDF's delays, not timing.
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
 
-Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release run R1 at
+Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release run R3 at
+`b7b2537` and run R3e at `ce93771` (`runs/release_run_r3.rst`), trial G1
+(`runs/region_guide_trial.rst`) and the tree stage trials (`runs/tree_stage_budget.rst`) after
+the release; release run R1 at
 `824f7f1` (`runs/release_run_r1.rst`), which failed on two antenna nets; run I, the closing run,
 at `26ccd72` (`runs/closing_run_i.rst`); run A at `4c84385` with the old tree, run B and trial
 B+ with the rebuilt tree, run C at `fec0414` (`runs/clock_tree_closure.rst`); runs D to H at
@@ -128,7 +164,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 | `make ci` | the test command: model tests, lock, TAP sequence check, design, bench, coverage and mutants through signoff, four-state reset check, flow through placement with its checks, `signoff run --early`, floorplan check |
 | `make bench` | all bench runs in Verilator, four at a time |
 | `make lanes` | the case runs at LANES = 2, 3 and 4 |
-| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `droute`, `final`, `gds` | the flow stages, each saving its database under `build/flow/` (or `FLOW_BUILD`), all against `constraints/flow.sdc` |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `droute`, `final`, `gds` | the flow stages, each saving its database under `build/flow/` (or `FLOW_BUILD`), all against `constraints/flow.sdc`; `PLACE_REGION_GUIDES=1` starts the lanes and the tracker from the regions of trial G1 (a trial, off by default: give it a `FLOW_BUILD` of its own) |
 | `make eco` | the ECO on the routed database: `fabric_clk` and the clock groups balanced again on the extraction, repair on the extracted wires, a buffer on each long net near its capacitance or slew limit, clock nets and touched nets rerouted, antenna rounds; written as `7_final` |
 | `make signoff` | rebuilds every stage to the ECO's GDS, then runs `signoff run` on `7_final` and the own checks side by side (`scripts/signoff_all.sh`), then `make views` |
 | `make views` | the hand-off views of the final database in `build/flow/views/` (GDS, netlists, LEF abstract, Liberty models by mode and corner, SPEF by corner, stand-alone SDC by mode, read back by OpenSTA); it rebuilds no stage |
@@ -139,7 +175,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the platform data fro
 | `make scan-shift-sdf` | the scan flush in Icarus with the SDF of the final extraction at the slow and fast corners, with the kit's cell models (about 30 minutes a corner) |
 | `make mbist-sdf` | the full MBIST through the TAP in Icarus with the SDF of the final extraction at the slow and fast corners, and a slow-corner run with a stuck bit in bank 9 that must fail on bank 9 (about 30 minutes, side by side) |
 | `make check-floorplan`, `make scan-shift` | floorplan and scan rules on the placed design, and the chain flush on the stitched one |
-| `make picture` | the layout picture of the final database in `runs/`; it rebuilds no stage |
+| `make picture` | the layout picture of the final database in `runs/`, each combinational cell in the colour of the unit whose registers it feeds (`flow/unit_members.py`); it rebuilds no stage |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 Stage inputs count by content (sha256 stamps under `build/flow/stamps`), so a fresh checkout
