@@ -165,7 +165,8 @@ far as R3e's reroute (run record *Release run R3*). The record check also held R
 the recorded ones. The cluster copies were
 taken out of ``flow/clock_trunk.py`` again, so the flow at the current commit builds release
 1.0's tree, with R2's tree stage figures above: 2.774 ns over every sink, 0.074 ns over the
-2.7 ns share, which stays open. The comment-only change of ``flow/cts.tcl`` gave a tree stage
+2.7 ns share, which stays open, with a row in ``signoff/pending`` under the own clock check's
+name. The comment-only change of ``flow/cts.tcl`` gave a tree stage
 database equal to R2's, byte for byte, in a run of its own. What remains to keep the cluster
 copies: an ECO round on the ECO's own extraction (or sizing of the tracker-to-sequencer path's
 overloaded gates before routing), then a run with ``--record`` and a clean release run.

@@ -84,7 +84,9 @@ gives run I's figures for comparison.
 | four-state reset | no unknown control output | pass | pass |
 | hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS with fill (the file DRC and LVS read), two netlists, LEF abstract, SPEF at three corners, five stand-alone SDCs read back by OpenSTA, Liberty models one corner a session | built |
 
-`signoff/pending` is empty.
+`signoff/pending` was empty at `7910264`. It now holds one row of the project's own, under the
+own clock check's name: the tree stage's 2.7 ns share of the insertion delay, missed by R2's
+tree stage (2.774 ns) and by four attempts since (run record *Tree stage budget*).
 
 ## What is open
 
