@@ -3,7 +3,7 @@ Release run R3
 
 Run: ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=8`` (eight threads, the flow's
 default) at commit ``b7b2537``, from a clean clone beside the locked copy into an empty build
-folder, started at 13:22 and through the ECO's GDS at 14:33. It is the first full run of the
+folder, started at 12:58, through the ECO's GDS at 14:33 and sign-off at 15:02. It is the first full run of the
 tree stage's cluster copies (run record *Tree stage budget*). Its synthesis, floorplan,
 placement and scan databases are byte for byte equal to release run R2's, as the placement
 stage's trial switch is off.
@@ -94,9 +94,9 @@ R3e
 ---
 
 Run R3e: ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=8`` at commit ``ce93771`` in a copy of
-R3's build folder, started at 14:58. Only ``flow/eco.tcl`` differed from ``b7b2537`` among the
+R3's build folder, started at 14:54. Only ``flow/eco.tcl`` differed from ``b7b2537`` among the
 stages' inputs, so make rebuilt from the ECO on; the run was stopped by hand once the ECO's GDS
-was written (15:34), when its final stage's report read setup -0.113 ns, and sign-off's slack
+was written (15:33), when its final stage's report read setup -0.113 ns, and sign-off's slack
 group and the own layout checks were then run on its ``7_final`` (``signoff run --only slack``
 with an output folder of its own, and ``make layout-checks``). A first start at ``8462574``
 stopped in the ECO on ``EST-0104`` (inconsistent parasitics state): its repeater was made in odb,

@@ -63,7 +63,7 @@ register (a spread of 0.355 ns in one group).
 Attempts
 --------
 
-All on R2's placement (its ``3_scan`` database), one change each against R2's tree stage:
+All on R2's placement (its ``3_scan`` database), against R2's tree stage:
 
 .. list-table::
    :header-rows: 1
@@ -89,17 +89,17 @@ All on R2's placement (its ``3_scan`` database), one change each against R2's tr
        from the rest of its region's registers a gate copy of its own (``flow/clock_trunk.py``)
      - 2.390 to 2.663 (0.273); MBIST's south-west registers at 2.535 to 2.547 and their new
        copy's at 2.592 to 2.595 ns; one more copy for 31 registers of lane 0
-     - built at commit ``b7b2537`` (release run R3), taken out again after R3 and R3e``
+     - built at commit ``b7b2537`` (release run R3), taken out again after R3 and R3e
 
 The comment-only change of ``flow/cts.tcl`` left the tree stage's database byte for byte equal
-to R2's. With the kept change the global route (after its rebalancing) read 2.351 to 2.646 ns
+to R2's. With the cluster copies the global route (after its rebalancing) read 2.351 to 2.646 ns
 (0.295 ns) against R2's 2.360 to 2.755 ns, with no overflow, setup -0.012 ns on one endpoint
 (R2 +0.002 ns) and hold +0.025 ns at fast.
 
 R3: the segments against the budget
 -----------------------------------
 
-Release run R3 (commit ``b7b2537``, run record *Release run R3*) built the kept change from a
+Release run R3 (commit ``b7b2537``, run record *Release run R3*) built the cluster copies from a
 clean clone. Its tree stage database is byte for byte equal to the trial's above.
 
 .. list-table::
@@ -152,11 +152,11 @@ clean clone. Its tree stage database is byte for byte equal to the trial's above
      - 2.712 ns, 0.344 ns
 
 On R3's final extraction the latest registers are bank 6's read-data registers (2.712 ns), and
-MBIST's south-west registers end at 2.505 and 2.580 ns in their two groups. Over the registers
-the tree stage now meets its 2.7 ns share; over every sink it misses it by 0.022 ns on bank 6's
+MBIST's south-west registers end at 2.505 and 2.580 ns in their two groups. In R3 the tree stage met
+its 2.7 ns share over the registers; over every sink it missed it by 0.022 ns on bank 6's
 SRAM clock pin, which the SRAM clock trim (section Read path budget of the specification) holds
-within 0.15 ns of its registers but not below the registers' latest. That miss stays open; the
-route and the ECO took the final figures well inside both limits.
+within 0.15 ns of its registers but not below the registers' latest. The route and the ECO
+took R3's final figures well inside both limits.
 
 R3 and the ECO run R3e that followed it failed sign-off on setup, on a path from the tracker's
 state register to the sequencer's, outside the groups that the cluster copies changed; R2's
