@@ -20,7 +20,10 @@ read-data registers (red) at the SRAM pins.
 SIGNOFF_ARGS=--release` at `7910264`, from a clean clone beside the locked copy into an empty
 build folder; run record `runs/release_1_0.rst`) ends in **SIGNOFF PASS** with 30 checks
 passing and none failing, the lock and the density rules on the filled GDS among them, and every
-own check passes. The figures below are R2's unless a row names another run.
+own check passes. The figures below are R2's unless a row names another run. The current
+commit is no release: it holds one open item, the tree stage's share of the insertion delay
+(What is open), and its flow has not been run end to end since R2 but builds R2's databases
+(Since release 1.0).
 
 ## Since release 1.0
 
