@@ -166,8 +166,17 @@ the SDF, not timing.
 What this run did not cover
 ---------------------------
 
-* The kit's extra DRC rules are left out at a release (sign-off's note); on this run's GDS they
-  were not run.
+* The kit's extra DRC rules are left out at a release (sign-off's note). They were run after
+  the release on this run's filled GDS: ``signoff run signoff/notchback_ddt.toml -D
+  flow=build/flow -D final=7_final --only drc`` in the release clone at ``7910264``, with an
+  output folder of its own::
+
+      PASS  drc          3 of 3 items passed, 2194 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist,
+              RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+
+  Its deck item reads "ran 862 KLayout rules, density" with no marker: the main and extra rules
+  and the density rules, as on fill5 (*Density fill*).
 * The extraction behind the slack and the views has no fill capacitance, since the fill is in
   the GDS only; its effect on slack was not measured.
 * The worst setup slack fell from +0.284 ns (run I) to +0.126 ns. R2's worst path (sign-off's

@@ -340,3 +340,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      - 1,052,238
      - release_run_r3.rst
+   * - sign-off's DRC with the kit's extra rules on R2's filled GDS, at 7910264
+     - DRC only (signoff run --only drc): 862 rules with density, no marker
+     -
+     -
+     -
+     -
+     - clean, extra and density rules included
+     -
+     - release_1_0.rst

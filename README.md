@@ -67,7 +67,7 @@ gives run I's figures for comparison.
 | coverage, mutants, gatesim | | pass | pass |
 | crossings | every crossing qualified | pass | pass |
 | routing, antenna | no marker, open or short; ratio 200 | pass | pass |
-| drc | the kit's deck, no waiver | pass (1,069 s), density rules included: no marker, Activ 35.44% (the closest, minimum 35%); the kit's extra rules are not run at a release (sign-off's note) | pass with the extra rules; no fill, density not checked |
+| drc | the kit's deck, no waiver | pass (1,069 s), density rules included: no marker, Activ 35.44% (the closest, minimum 35%); the kit's extra rules are not run at a release (sign-off's note); run after the release on R2's GDS (`signoff run --only drc` at `7910264`): 862 rules with density, no marker, 2,194 s | pass with the extra rules; no fill, density not checked |
 | slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.126 ns, hold +0.039 ns | +0.284 / +0.024 ns |
 | electrical | Liberty and SDC limits | pass, 46 of 46 | pass, 46 of 46 |
 | power | workload at 120 MHz | 60.93 mW | 60.94 mW |
@@ -104,8 +104,6 @@ Nothing that sign-off or an own check measures is open. What these checks do not
   flop, an `sg13g2_sdfrbpq_1`, drives 159 fF at a 1.00 ns slew and is clocked 0.23 ns after
   its capture flop through another of the lane's clock gates (*Release 1.0*). The flop was not
   resized.
-- A release leaves the kit's extra DRC rules out (sign-off's note); they passed on the fill of
-  run I's layout (*Density fill*, fill5) and were not run on R2's GDS.
 - The ECO's antenna buffer (a third antenna round) did not run in R2, whose second round left
   no violation; it ran only in trial ant2 on R1's route (*Release run R1*), and its
   legalisation only in a harness.
