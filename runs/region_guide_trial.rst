@@ -104,8 +104,9 @@ figures alone (wire length and setup) already favour the free placement, so the 
 The guides stay in the flow as a trial switch (``PLACE_REGION_GUIDES=1``, off by default).
 
 What the free placement costs: the lanes and the tracker get gate copies in four to five tap
-regions each, and their main gated trees run 1.09 to 1.15 ns below the gate at the tree stage
-against the specification's 0.80 ns, over spans of 800 to 885 um. These trees do not set the
+regions each, and their main gated trees take 1.09 to 1.15 ns from the gate's clock pin to the latest
+register at the tree stage, over spans of 800 to 885 um: 0.43 to 0.44 ns for the gate and its
+buffer and 0.65 to 0.71 ns for the tree below, within the specification's 0.45 and 0.80 ns. These trees do not set the
 insertion delay at the tree stage or on R2's final extraction: the latest registers sat below
-MBIST's south-west gate copy, whose two clusters now get a gate copy each (run record *Tree
-stage budget*), and the skew stays within its 0.45 ns share.
+MBIST's south-west gate copy, whose two clusters got a gate copy each in release run R3 and
+lost them again (run record *Tree stage budget*), and the skew stays within its 0.45 ns share.

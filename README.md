@@ -93,8 +93,18 @@ tree stage (2.774 ns) and by four attempts since (run record *Tree stage budget*
 
 ## What is open
 
-Nothing that sign-off or an own check measures is open. What these checks do not cover:
+On the final layout nothing that sign-off or an own check measures is open. The tree stage's
+share of the insertion delay, an intermediate target, is open (first item). What these checks
+do not cover follows.
 
+- The tree stage misses its 2.7 ns share of the insertion delay: R2's tree stage read 2.774 ns
+  (skew 0.384 ns, within its 0.45 ns share), set by MBIST's south-west registers, while the
+  budget's own latest branch, lane 1's gate, landed at 2.521 ns against 2.55
+  (`runs/tree_stage_budget.rst`). Routing and the ECO added 0.018 ns, so the final figures
+  (2.792 and 0.395 ns) stay inside the limits. The fix that met the share over the registers
+  (cluster copies, 2.663 ns) still read 2.722 ns over every sink and failed setup downstream in
+  R3 and R3e; keeping it needs an ECO round on the ECO's own extraction, a run with `--record`
+  and a clean release run.
 - The extraction behind the slack and the Liberty models has no fill capacitance, since the
   fill is in the GDS only (run record *Density fill*); its effect on slack was not measured.
   R2's setup margin is +0.126 ns. Activ passes its minimum density by 0.44 points only, since
@@ -107,19 +117,12 @@ Nothing that sign-off or an own check measures is open. What these checks do not
 - The ECO's antenna buffer (a third antenna round) did not run in R2, whose second round left
   no violation; it ran only in trial ant2 on R1's route (*Release run R1*), and its
   legalisation only in a harness.
-- The tree stage misses its 2.7 ns share of the insertion delay: R2's tree stage read 2.774 ns
-  (skew 0.384 ns, within its 0.45 ns share), set by MBIST's south-west registers, while the
-  budget's own latest branch, lane 1's gate, landed at 2.521 ns against 2.55
-  (`runs/tree_stage_budget.rst`). Routing and the ECO added 0.018 ns, so the final figures
-  (2.792 and 0.395 ns) stay inside the limits. The fix that met the share over the registers
-  (cluster copies, 2.663 ns) still read 2.722 ns over every sink and failed setup downstream in
-  R3 and R3e; keeping it needs an ECO round on the ECO's own extraction, a run with `--record`
-  and a clean release run.
 - The lanes and the tracker are placed as the placer leaves them: lane 1 in the north-east by
   channel A's mouth, lane 0 in the south strip under the field, the tracker in two blocks east
-  of the field (`runs/7_final.png`). Their main gated trees run 1.09 to 1.15 ns below the gate
-  at the tree stage against the budget's 0.80 ns, over spans of 800 to 885 um, and sit in four
-  to five tap regions each; they set neither the insertion delay nor the skew. Region guides by
+  of the field (`runs/7_final.png`). Their main gated trees take 1.09 to 1.15 ns from the gate's
+  clock pin to the latest register at the tree stage (the gate and its buffer 0.43 to 0.44 ns,
+  the tree below 0.65 to 0.71 ns against the budget's 0.80 ns), over spans of 800 to 885 um,
+  and sit in four to five tap regions each; they set neither the insertion delay nor the skew. Region guides by
   the channel mouths and the state RAM (trial G1) were worse on wire length, setup and the tree
   stage; a trunk plan for the guided placement was not built.
 - Gates that hang on trunk buffers across the macro field still make the longest branches;
