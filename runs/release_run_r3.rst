@@ -95,7 +95,7 @@ R3e
 
 Run R3e: ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=8`` at commit ``ce93771`` in a copy of
 R3's build folder, started at 14:54. Only ``flow/eco.tcl`` differed from ``b7b2537`` among the
-stages' inputs, so make rebuilt from the ECO on; the run was stopped by hand once the ECO's GDS
+stages' inputs, so make rebuilt from the ECO on; the run was stopped once the ECO's GDS
 was written (15:33), when its final stage's report read setup -0.113 ns, and sign-off's slack
 group and the own layout checks were then run on its ``7_final`` (``signoff run --only slack``
 with an output folder of its own, and ``make layout-checks``). A first start at ``8462574``
@@ -121,7 +121,8 @@ which the session's parasitics did not take, so ``ce93771`` places it by ``inser
      - 18.5 min; 40 nets, then clean
      - 14.0 min; 45, 1, then clean
    * - insertion delay, skew over every sink (``make layout-checks``)
-     - 2.693 ns, 0.334 ns
+     - 2.693 ns, 0.334 ns; every layout check passes in every corner and mode (hold buffers
+       2.15%, utilization 0.6212, TopMetal2 spacing)
      - 2.712 ns, 0.344 ns
    * - clock-tree slew
      - 0.141 ns at ``clock_tree_1071/A``: pass

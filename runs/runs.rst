@@ -329,7 +329,7 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - +0.001
      - 0
      - clean (no extra rules at a release)
-     - 1,052,352
+     - 1,052,238 (70,246 cells)
      - release_run_r3.rst
    * - run R3e, the ECO again at ce93771 in a copy of R3's build folder
      - ECO database; slew 0.141 ns, insertion 2.693 ns, skew 0.334 ns; sign-off slack failing
@@ -338,7 +338,7 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - +0.003
      - 0
      - not run
-     - 1,052,238
+     - 1,052,009 (70,211 cells)
      - release_run_r3.rst
    * - sign-off's DRC with the kit's extra rules on R2's filled GDS, at 7910264
      - DRC only (signoff run --only drc): 862 rules with density, no marker
