@@ -145,3 +145,9 @@ own first.
 
 The cluster copies (``flow/clock_trunk.py``) and the ECO's two steps were therefore taken out
 again, and the flow is back at release 1.0's in every stage input (see *Tree stage budget*).
+
+A clean build of commit ``5509ac4``, with both taken out (trial rep2, ``make eco`` from a clean
+clone into an empty folder, eight threads, 15:47 to 17:27), gave every database from synthesis
+to ``7_final`` (netlist, floorplan, placement, scan, trunk, tree, global and detailed route,
+final stage, ECO) byte for byte equal to release run R2's. Its GDS was not compared and
+sign-off was not run on it.

@@ -349,3 +349,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean, extra and density rules included
      -
      - release_1_0.rst
+   * - trial rep2, a clean build of 5509ac4 to 7_final
+     - every database from synthesis to 7_final byte for byte equal to R2's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_run_r3.rst

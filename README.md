@@ -22,15 +22,16 @@ build folder; run record `runs/release_1_0.rst`) ends in **SIGNOFF PASS** with 3
 passing and none failing, the lock and the density rules on the filled GDS among them, and every
 own check passes. The figures below are R2's unless a row names another run. The current
 commit is no release: it holds one open item, the tree stage's share of the insertion delay
-(What is open), and its flow has not been run end to end since R2 but builds R2's databases
-(Since release 1.0).
+(What is open), and its flow, built again from an empty folder through the ECO, gives R2's databases byte
+for byte (Since release 1.0); sign-off was not run on that build.
 
 ## Since release 1.0
 
 The flow at the current commit builds release 1.0's databases: the only changes to stage inputs
 since `7910264` are a placement trial switch that is off by default (`PLACE_REGION_GUIDES`) and
-a comment in the tree stage. With them, R3's synthesis to scan databases and a tree stage run of
-its own came out byte for byte equal to R2's; the later stages' inputs are unchanged. The trials
+a comment in the tree stage. A clean build of commit `5509ac4` (`make eco` from a clean clone into
+an empty folder, eight threads, 15:47 to 17:27) gave every database from synthesis to `7_final`
+byte for byte equal to R2's (its GDS was not compared). The trials
 since then, each with its run record:
 
 - Region guides for the lanes and the tracker (trial G1, `runs/region_guide_trial.rst`): each
