@@ -951,7 +951,9 @@ the east logic in two halves. Further segments end at the lanes' clock gates, th
 MBIST controller. A trunk segment gets a buffer every 450 um and no more, because each stage adds
 about 0.11 ns (extracted) to 0.18 ns (placement estimate) to every sink behind it. The large clock
 gates (the lanes, the tracker and MBIST) get a copy in each tap region that holds their
-registers, and every gate hangs on the nearest trunk buffer that is not a tap, at most six
+registers, and a further copy for each cluster of eight registers or more that lies over 200 um
+from the rest of its region's registers, so that no gated tree branches across such a gap; every
+gate hangs on the nearest trunk buffer that is not a tap, at most six
 loads to a buffer, so that some gates sit 500 to 800 um from their trunk buffer. Such a branch
 gets a repeater one step of 250 um towards its gate wherever its estimated slew exceeds 120 ps,
 as any long clock wire does; the trunk's own stages are left as they are. Unrepeated, the four
@@ -966,7 +968,8 @@ Below each tap and gate the tree is our own. Its sinks are split by count, level
 until no part holds more than eight, the Liberty fanout limit, so every sink sits behind the
 same number of buffers, and long branches get repeaters on every sibling alike. The groups
 below taps and gates are then delayed to the latest one, and each SRAM's clock pin is tapped
-level with its read-data registers (section Read path budget). The groups are balanced again on
+level with its read-data registers (section Read path budget) and trimmed once more after the
+tree stage's repairs, which move the SRAM clocks against their registers. The groups are balanced again on
 the global route's parasitics and once more in the ECO on the extracted layout, since the
 placement estimate takes every clock wire at single width while the trunk is routed at double
 width. A gate's group that routing has made the latest, more than 0.08 ns after the next, first
@@ -1024,9 +1027,12 @@ measured at every clock pin of the tree
 (buffers, gates, muxes and register clock pins) at every corner and in every mode on the final
 layout (``make layout-checks``). A pin over the limit fails sign-off. The run record *Clock tree
 closure* gives the figures of each stage against this budget, and the run record *Tree stage
-budget* those of release run R2: the latest branch above landed within its 2.55 ns (2.521 ns),
-while the tree stage as a whole read 2.774 ns, over the tree stage's 2.7 ns share, since
-MBIST's south-west registers, in two clusters 400 um apart below one gate copy, came last.
+budget* those of release runs R2 and R3 and of trial T1: the latest branch above landed within
+its 2.55 ns (2.521 ns in R2, 2.520 ns in T1). In R2 the tree stage as a whole read 2.774 ns, over
+the tree stage's 2.7 ns share, since MBIST's south-west registers, in two clusters 400 um apart
+below one gate copy, came last; with a gate copy for each such cluster and the SRAM clocks
+trimmed once more after the stage's repairs, trial T1's tree stage read 2.390 to 2.667 ns over
+every sink (0.277 ns of skew), within both shares.
 
 Both estimates read long clock wires low. On the final extraction of closing run D, pins on
 wires of 470 um read about 1.5 times their placement estimate (0.155 ns against 0.102), while

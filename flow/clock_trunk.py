@@ -222,6 +222,62 @@ for inst in list(block.getInsts()):
         regional_copies.append(copy)
         print(f'gate {inst.getName()} copied for {len(members)} registers in {name} at {microns(x):.2f} {microns(y):.2f}')
 
+# A gate whose registers in one region form clusters far apart (no register of one within 200 um
+# of the other's) gets a copy for each cluster of eight or more but the largest, at its middle.
+# Its tree would otherwise branch across the gap, and the far cluster's branch alone would take
+# a repeater: below MBIST's south-west copy (release run R2) two clusters 400 um apart came 0.355
+# ns apart at the tree stage, and its latest register set the insertion delay (2.774 ns).
+cluster_link = to_dbu(200.0)
+
+
+def clusters_of(sinks):
+    points = [iterm.getAvgXY()[1:] for iterm in sinks]
+    label = list(range(len(sinks)))
+
+    def root(index):
+        while label[index] != index:
+            label[index] = label[label[index]]
+            index = label[index]
+        return index
+
+    order = sorted(range(len(sinks)), key=lambda index: points[index])
+    for position, index in enumerate(order):
+        for other in order[position + 1:]:
+            if points[other][0] - points[index][0] > cluster_link:
+                break
+            if distance(points[index], points[other]) <= cluster_link:
+                label[root(index)] = root(other)
+    groups = {}
+    for index, iterm in enumerate(sinks):
+        groups.setdefault(root(index), []).append(iterm)
+    return sorted(groups.values(), key=lambda members: (-len(members), centre(members)))
+
+
+for inst in [inst for inst in block.getInsts() if is_clock_gate(inst)]:
+    net = inst.findITerm('GCLK').getNet()
+    sinks = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+    if len(sinks) < 2 * region_least:
+        continue
+    far = [members for members in clusters_of(sinks)[1:] if len(members) >= region_least]
+    for index, members in enumerate(far, start=1):
+        x, y = centre(members)
+        if inside_macro(x, y):
+            x, y = nearest((x, y), [iterm.getAvgXY()[1:] for iterm in members])
+        copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_cluster_{index}')
+        copy.setLocation(*snap(x, y))
+        copy.setPlacementStatus('PLACED')
+        for pin in ('GATE', 'SCE'):
+            copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
+        cluster_net = odb.dbNet_create(block, f'{net.getName()}_cluster_{index}')
+        cluster_net.setSigType('CLOCK')
+        copy.findITerm('GCLK').connect(cluster_net)
+        for iterm in members:
+            iterm.disconnect()
+            iterm.connect(cluster_net)
+        regional_copies.append(copy)
+        print(f'gate {inst.getName()} copied for a cluster of {len(members)} registers at '
+              f'{microns(x):.2f} {microns(y):.2f}')
+
 # Registers of a large gate that lie apart from the rest of its registers (no two others within
 # 100 um) get copies of their own, one for each group that lies together, since the tree would
 # reach them through a chain of repeaters

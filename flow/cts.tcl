@@ -1275,6 +1275,36 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
+estimate_parasitics -placement
+
+# The SRAM clocks trimmed once more after the repairs, which move them against their registers:
+# in release run R3 bank 6's clock pin came from 0.024 ns to 0.092 ns after its read-data
+# registers between the tree and the end of this stage, and at 2.722 ns set the stage's insertion
+# delay over every sink, above its 2.7 ns share (run record Tree stage budget). Hold is repaired
+# again where a trim makes an SRAM's outputs earlier.
+set late_trims 0
+foreach round {1 2 3} {
+  set added [trim_sram_clocks $sram_lead]
+  puts "SRAM clock delay buffers after the repairs, round $round: $added"
+  if {$added == 0} {
+    break
+  }
+  incr late_trims
+  estimate_parasitics -placement
+}
+if {$late_trims > 0} {
+  set before_late_hold {}
+  foreach inst [$block getInsts] {
+    dict set before_late_hold [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_late_hold [$inst getName]] && ![string match clock_delay_* [$inst getName]]} {
+      lappend hold_buffers $inst
+    }
+  }
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

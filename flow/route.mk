@@ -36,12 +36,24 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/gds.sh)
 # Timing ECO on the routed database, finished and streamed as 7_final
 eco: $(FLOW_BUILD)/7_final.gds
 
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/eco.tcl flow/clock_rebalance.tcl flow/cts.tcl flow/settings.tcl)
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/clock_rebalance.tcl flow/cts.tcl flow/settings.tcl)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl,$(FLOW_LOGS)/7_eco.log)
 	grep -E '^(Setup|Hold|ECO)' $(FLOW_LOGS)/7_eco.log
 
-$(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_eco.odb $(call stamp,flow/finish.tcl flow/cts.tcl flow/settings.tcl)
-	$(call flow_run,$(FLOW_ENV) FINISH_INPUT=7_eco FINISH_OUTPUT=7_final $(OPENROAD) flow/finish.tcl,$(FLOW_LOGS)/7_final.log)
+# The first round's result is extracted, and a second round resizes cells on the paths that
+# that extraction shows within 0.1 ns of missing setup (flow/eco_sizing.tcl); with setup and hold
+# met by that margin it changes nothing
+$(FLOW_BUILD)/7_eco_final.odb: $(FLOW_BUILD)/7_eco.odb $(call stamp,flow/finish.tcl flow/cts.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) FINISH_INPUT=7_eco FINISH_OUTPUT=7_eco_final $(OPENROAD) flow/finish.tcl,$(FLOW_LOGS)/7_eco_final.log)
+	grep -E '^(Setup|Hold)' $(FLOW_LOGS)/7_eco_final.log
+
+$(FLOW_BUILD)/7_eco2.odb: $(FLOW_BUILD)/7_eco_final.odb $(call stamp,flow/eco_sizing.tcl flow/eco_procs.tcl flow/cts.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) ECO_INPUT=7_eco_final ECO_OUTPUT=7_eco2 ECO_SETUP_MARGIN=0.1 \
+		$(OPENROAD) flow/eco_sizing.tcl,$(FLOW_LOGS)/7_eco2.log)
+	grep -E '^(Setup|Hold|ECO|Resized)' $(FLOW_LOGS)/7_eco2.log
+
+$(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_eco2.odb $(call stamp,flow/finish.tcl flow/cts.tcl flow/settings.tcl)
+	$(call flow_run,$(FLOW_ENV) FINISH_INPUT=7_eco2 FINISH_OUTPUT=7_final $(OPENROAD) flow/finish.tcl,$(FLOW_LOGS)/7_final.log)
 	grep -E '^(Setup|Hold)' $(FLOW_LOGS)/7_final.log
 
 $(FLOW_BUILD)/7_final.gds: $(FLOW_BUILD)/7_final.odb $(call stamp,flow/gds.sh flow/fill.py)

@@ -162,11 +162,53 @@ R3 and the ECO run R3e that followed it failed sign-off on setup, on a path from
 state register to the sequencer's, outside the groups that the cluster copies changed; R2's
 reports do not list that path, and why it lost its margin between R2 and R3 was read only as
 far as R3e's reroute (run record *Release run R3*). The record check also held R3's figures to
-the recorded ones. The cluster copies were
-taken out of ``flow/clock_trunk.py`` again, so the flow at the current commit builds release
-1.0's tree, with R2's tree stage figures above: 2.774 ns over every sink, 0.074 ns over the
-2.7 ns share, which stays open, with a row in ``signoff/pending`` under the own clock check's
-name. The comment-only change of ``flow/cts.tcl`` gave a tree stage
-database equal to R2's, byte for byte, in a run of its own. What remains to keep the cluster
-copies: an ECO round on the ECO's own extraction (or sizing of the tracker-to-sequencer path's
-overloaded gates before routing), then a run with ``--record`` and a clean release run.
+the recorded ones. The cluster copies were then taken out of ``flow/clock_trunk.py`` again for
+a time (commits ``f97902d`` to ``12a79d4``), which built release 1.0's tree, and the share
+stood open in ``signoff/pending``.
+
+Trial T1: cluster copies, and the SRAM clocks trimmed after the repairs
+-----------------------------------------------------------------------
+
+Trial T1 builds the cluster copies again, and trims the SRAM clocks once more at the end of the
+tree stage (``flow/cts.tcl``): an SRAM clock pin that lags its read-data registers by more than
+0.08 ns after the stage's repairs sheds the delay buffers that the stage gave it, and hold is
+repaired again behind it. In R3 bank 6's clock pin had moved from 0.024 ns to 0.092 ns after its
+registers between the tree and the end of the stage, and bank 1's from 0.019 to 0.096 ns. T1 ran
+``make eco`` with eight threads in a clone of the flow's state at the commit that records it,
+in a build folder seeded with release run R2's databases; make rebuilt every stage from
+placement on (its placement and scan databases came out as before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, slow corner
+     - share
+     - R3
+     - T1
+   * - registers
+     - 2.7 ns, 0.45 ns
+     - 2.390 to 2.663 ns (0.273 ns)
+     - 2.390 to 2.663 ns (0.273 ns)
+   * - SRAM clock pins
+     - within 0.15 ns of their registers
+     - 2.452 to 2.722 ns; bank 6 0.092 ns and bank 1 0.096 ns after their registers
+     - 2.452 to 2.667 ns; bank 6 0.007 ns and bank 1 0.033 ns ahead of their registers, the
+       latest, bank 12, 0.025 ns after its registers
+   * - every sink
+     - 2.7 ns, 0.45 ns
+     - 2.390 to 2.722 ns (0.332 ns): missed
+     - **2.390 to 2.667 ns (0.277 ns): met**
+   * - setup, hold (fast), hold buffers after the stage
+     -
+     - +0.131 ns, +0.037 ns, 2.05%
+     - +0.131 ns, +0.050 ns, 2.07% (the late trim shed two delay buffers and took 14 more hold
+       buffers)
+
+Lane 1's main gate in T1's tree stage (``scripts/clock_group_report.tcl`` with
+``LAYOUT_PARASITICS=placement`` on ``4_cts``): trunk 1.375 ns, gate and its buffer 0.436 ns,
+tree below the gate 0.709 ns, latest register 2.520 ns, against the budget's 1.30, 0.45, 0.80
+and 2.55 ns. The latest register of the stage sits below the tracker's state channel copy
+(2.663 ns). The tree stage's estimate still reads one tree pin over 150 ps
+(``clock_tree_2210/A``, 0.154 ns, as in R2 and R3); the limit is judged on the final extraction.
+
+T1's later stages and its sign-off run are recorded in the run record *Trial T1*.
