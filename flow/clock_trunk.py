@@ -180,6 +180,24 @@ def nearest(point, points):
     return min(points, key=lambda other: abs(other[0] - point[0]) + abs(other[1] - point[1]))
 
 
+def copy_gate(inst, net, suffix, members, x, y):
+    """A copy of clock gate inst at (x, y), on the gate's enable and test enable, driving its
+    own clock net (the gate's net name with the suffix) to the members, which leave net"""
+    copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_{suffix}')
+    copy.setLocation(*snap(x, y))
+    copy.setPlacementStatus('PLACED')
+    for pin in ('GATE', 'SCE'):
+        copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
+    copy_net = odb.dbNet_create(block, f'{net.getName()}_{suffix}')
+    copy_net.setSigType('CLOCK')
+    copy.findITerm('GCLK').connect(copy_net)
+    for iterm in members:
+        iterm.disconnect()
+        iterm.connect(copy_net)
+    regional_copies.append(copy)
+    return copy
+
+
 for inst in list(block.getInsts()):
     if not is_clock_gate(inst):
         continue
@@ -208,18 +226,7 @@ for inst in list(block.getInsts()):
             print(f'gate {inst.getName()} ({len(members)} of {len(sinks)} registers, {name}) moved to '
                   f'{microns(x):.2f} {microns(y):.2f}')
             continue
-        copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_{name}')
-        copy.setLocation(*snap(x, y))
-        copy.setPlacementStatus('PLACED')
-        for pin in ('GATE', 'SCE'):
-            copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
-        region_net = odb.dbNet_create(block, f'{net.getName()}_{name}')
-        region_net.setSigType('CLOCK')
-        copy.findITerm('GCLK').connect(region_net)
-        for iterm in members:
-            iterm.disconnect()
-            iterm.connect(region_net)
-        regional_copies.append(copy)
+        copy_gate(inst, net, name, members, x, y)
         print(f'gate {inst.getName()} copied for {len(members)} registers in {name} at {microns(x):.2f} {microns(y):.2f}')
 
 # A gate whose registers in one region form clusters far apart (no register of one within 200 um
@@ -263,18 +270,7 @@ for inst in [inst for inst in block.getInsts() if is_clock_gate(inst)]:
         x, y = centre(members)
         if inside_macro(x, y):
             x, y = nearest((x, y), [iterm.getAvgXY()[1:] for iterm in members])
-        copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_cluster_{index}')
-        copy.setLocation(*snap(x, y))
-        copy.setPlacementStatus('PLACED')
-        for pin in ('GATE', 'SCE'):
-            copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
-        cluster_net = odb.dbNet_create(block, f'{net.getName()}_cluster_{index}')
-        cluster_net.setSigType('CLOCK')
-        copy.findITerm('GCLK').connect(cluster_net)
-        for iterm in members:
-            iterm.disconnect()
-            iterm.connect(cluster_net)
-        regional_copies.append(copy)
+        copy_gate(inst, net, f'cluster_{index}', members, x, y)
         print(f'gate {inst.getName()} copied for a cluster of {len(members)} registers at '
               f'{microns(x):.2f} {microns(y):.2f}')
 
@@ -297,18 +293,7 @@ for inst in [inst for inst in block.getInsts() if is_clock_gate(inst)
         group = [iterm for iterm in alone if distance(iterm.getAvgXY()[1:], seed) <= 1.5 * isolation]
         alone = [iterm for iterm in alone if iterm not in group]
         index += 1
-        copy = odb.dbInst_create(block, inst.getMaster(), f'{inst.getName()}_apart_{index}')
-        copy.setLocation(*snap(*centre(group)))
-        copy.setPlacementStatus('PLACED')
-        for pin in ('GATE', 'SCE'):
-            copy.findITerm(pin).connect(inst.findITerm(pin).getNet())
-        apart_net = odb.dbNet_create(block, f'{net.getName()}_apart_{index}')
-        apart_net.setSigType('CLOCK')
-        copy.findITerm('GCLK').connect(apart_net)
-        for iterm in group:
-            iterm.disconnect()
-            iterm.connect(apart_net)
-        regional_copies.append(copy)
+        copy_gate(inst, net, f'apart_{index}', group, *centre(group))
     if index:
         print(f'gate {inst.getName()}: {index} copies for registers apart')
 
