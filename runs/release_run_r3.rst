@@ -151,3 +151,6 @@ clone into an empty folder, eight threads, 15:47 to 17:27), gave every database 
 to ``7_final`` (netlist, floorplan, placement, scan, trunk, tree, global and detailed route,
 final stage, ECO) byte for byte equal to release run R2's. Its GDS was not compared and
 sign-off was not run on it.
+
+Both came back at commit ``b5740be``, together with a second ECO round that resizes cells on the
+first round's own extraction (run records *ECO sizing round* and *Trial T1*).

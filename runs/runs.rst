@@ -358,3 +358,24 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      -
      -
      - release_run_r3.rst
+   * - ECO sizing probes on R3's 7_final (second round like the first; sizing only)
+     - ECO database: the first two stopped (RSZ-0074, GRT-0183); sizing: one cell resized,
+       sign-off slack only
+     - +0.296
+     - 0.000
+     - +0.022
+     - 0
+     - not run
+     -
+     - eco_sizing_round.rst
+   * - trial T1, the flow of b5740be, make eco and make signoff --record, build folder seeded
+       with R2's
+     - sign-off of the ECO database: SIGNOFF PASS, 29 checks; tree stage 2.667 ns over every
+       sink; insertion 2.736 ns, skew 0.366 ns
+     - +0.194
+     - 0.000
+     - +0.014
+     - 0
+     - clean, extra and density rules included
+     - 1,052,468 (70,258 cells)
+     - trial_t1.rst
