@@ -198,5 +198,9 @@ Repeat build
 ------------
 
 A clean clone of ``b5740be`` (``make eco``, eight threads, into an empty build folder, started
-at 20:56 while T1's sign-off ran) gave synthesis, floorplan, placement, scan, trunk, tree and
-global route databases byte for byte equal to T1's (compared at 21:36).
+at 20:56 while T1's sign-off ran) gave every database from synthesis to ``6_final`` byte for
+byte equal to T1's: the netlist, floorplan, placement, scan, trunk, tree, global route,
+detailed route and final stage databases, and ``6_final``'s DEF and netlist; its SPEF differs
+only in its date line (compared at 22:20). Its ECO was still running when this record was
+written, and was stopped with the session, so the ECO's databases, ``7_final`` and the GDS were
+not compared.

@@ -124,7 +124,9 @@ What is open:
 
 - No release run of the current flow: T1 signed it off in a build folder seeded with R2's
   databases, with its first ECO round started twice, and a clean `make signoff
-  SIGNOFF_ARGS=--release` at the current commit (release 1.1) is still to be run. Release 1.0
+  SIGNOFF_ARGS=--release` at the current commit (release 1.1) is still to be run. A clean build
+  of `b5740be` gave T1's databases byte for byte from synthesis to `6_final`; its ECO was
+  stopped before the end (*Trial T1*, Repeat build). Release 1.0
   (R2) is the signed-off release, and its hand-off figures (*Notchback-DDT integration notes*)
   are R2's.
 - T1's hold margin is +0.0135 ns at the fast corner in shift (a path from lane 1's Doppler
