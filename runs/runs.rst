@@ -379,3 +379,12 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean, extra and density rules included
      - 1,052,468 (70,258 cells)
      - trial_t1.rst
+   * - trial rep3, a clean build of b5740be (make eco), stopped in the ECO's first round
+     - every database from synthesis to 6_final byte for byte equal to T1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial_t1.rst
