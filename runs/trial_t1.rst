@@ -202,5 +202,5 @@ at 20:56 while T1's sign-off ran) gave every database from synthesis to ``6_fina
 byte equal to T1's: the netlist, floorplan, placement, scan, trunk, tree, global route,
 detailed route and final stage databases, and ``6_final``'s DEF and netlist; its SPEF differs
 only in its date line (compared at 22:20). Its ECO was still running when this record was
-written, and was stopped at 22:24 in its first round, so the ECO's databases, ``7_final`` and the GDS were
+written, and was stopped at 22:21 in its first round, so the ECO's databases, ``7_final`` and the GDS were
 not compared.
