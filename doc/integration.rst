@@ -64,9 +64,9 @@ built to the mean insertion delay of ``core_clk``, so the two stay level in shif
 The figures are measured on the extracted layout at every clock sink, register and macro clock
 pins alike (``make layout-checks``). The limits of *Notchback-DDT specification*, section Clock
 tree, are 3.0 ns for the latest ``core_clk`` sink and 0.6 ns of skew at the slow corner. The
-figures are those of the release run of 1.0 (release run R2 of the run record *Release 1.0*,
-ECO database), where insertion (2.792 ns, at a register of the MBIST controller) and skew
-(0.395 ns) meet their limits.
+figures are those of the release run of 1.1 (release run R4 of the run record *Release 1.1*,
+ECO database), where insertion (2.736 ns, at bank 6's read-data registers) and skew (0.366 ns)
+meet their limits.
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +81,21 @@ ECO database), where insertion (2.792 ns, at a register of the MBIST controller)
    * - ``core_clk``
      - west edge, at the south end
      - 8.333 ns, 40 ns in shift and capture
-     - 2.523 ns
-     - 1.106 ns
-     - 2.792 ns
+     - 2.501 ns
+     - 1.099 ns
+     - 2.736 ns
    * - ``fabric_clk``
      - east edge
      - 20 ns, 40 ns in shift and capture
-     - 2.523 ns
-     - 1.088 ns
-     - 2.550 ns
+     - 2.520 ns
+     - 1.087 ns
+     - 2.546 ns
    * - ``tck``
      - south edge
      - 50 ns
      - 0.899 ns
      - 0.391 ns
-     - 0.977 ns
+     - 0.978 ns
 
 Resets
 ------
@@ -139,8 +139,8 @@ chip must budget its own share separately.
 The figures below are the power of each mode on the routed netlist at the typical corner, with
 the activity of a gate-level simulation and the SRAMs' access energy from Liberty (``make
 sim-checks``, mode power). The current per rail is the power over 1.2 V. On average each feed
-point carries a sixth of it. The figures are those of the release run of 1.0 (release run R2 of
-the run record *Release 1.0*).
+point carries a sixth of it. The figures are those of the release run of 1.1 (release run R4 of
+the run record *Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +152,15 @@ the run record *Release 1.0*).
      - Current per rail, mA
    * - tracking
      - the workload at 120 MHz
-     - 70.06
-     - 58.4
+     - 69.67
+     - 58.1
    * - MBIST
      - a round of four macros at 120 MHz, datapath held
-     - 64.01
-     - 53.3
+     - 64.31
+     - 53.6
    * - scan shift
      - every chain shifting at 25 MHz
-     - 31.56
+     - 31.52
      - 26.3
 
 Test
@@ -340,4 +340,4 @@ The following questions are open for integration.
   from drawn metal on Metal1 to Metal5 (0.45 um on Metal3) and 3.05 um on the top metals. Its
   effect on the block's slack was not measured. The block covers every routing layer with fill,
   so the abstract obstructs each of them over the whole die and the chip cannot route over the
-  block. Activ's global density stands 0.44 points over its 35% minimum on R2's layout (35.44%).
+  block. Activ's global density stands 0.45 points over its 35% minimum on R4's layout (35.45%).

@@ -388,3 +388,22 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      -
      -
      - trial_t1.rst
+   * - release run R4, make signoff --release at 3215caa (release 1.1)
+     - sign-off of the ECO database with density fill: SIGNOFF PASS, 30 checks, every own check
+       passing; every database from the floorplan to 7_final byte for byte equal to T1's
+     - +0.194
+     - 0.000
+     - +0.0135
+     - 0
+     - clean, density rules included (no extra rules at a release)
+     - 1,052,468 (70,258 cells)
+     - release_1_1.rst
+   * - sign-off's DRC with the kit's extra rules on R4's filled GDS, at 3215caa
+     - DRC only (signoff run --only drc): 862 rules with density, no marker, 2,401 s
+     -
+     -
+     -
+     -
+     - clean, extra and density rules included
+     -
+     - release_1_1.rst

@@ -56,9 +56,10 @@ Stages
        668 um round the macros); 8 groups delayed by one buffer each, latest register 2.712 ns
        in its view; 276 and 145 long nets split; 555 cells added, 17 resized, 3 removed, 6,658
        nets rerouted (3,402 clock nets); setup +0.205 ns in its view; detailed route 17.3 min;
-       antennas 82, 3 and 1 violated pins in rounds one to three, the third round's antenna
-       buffer on ``g_bank[5].read_sampled`` (beside bank 5's far gate copy), none in round four
-       (45.5 min, the first antenna route 31 min, with 39 violations for five iterations)
+       antennas 61, 2 and 1 violated pins (50, 2 and 1 nets) in rounds one to three, the
+       third round's antenna buffer on ``g_bank[5].read_sampled`` (beside bank 5's far gate
+       copy), none in round four (45.5 min; the first antenna route 31 min, two of its passes
+       on one thread for about 9 min each at 39 violations)
      - 8 groups; setup +0.152 ns in its view; antennas clean after round two
    * - ``7_eco_final``, the first round's extraction
      - setup +0.194 ns, hold +0.014 ns (fast)
@@ -168,7 +169,7 @@ reset check), and each failed as it must on its bad input:
      - pass
    * - power by mode, typical corner
      -
-     - tracking 70.06 mW (the highest), MBIST 64.01 mW, shift 31.56 mW
+     - tracking 69.665 mW (the highest), MBIST 64.312 mW, shift 31.519 mW
      - 70.06, 64.01, 31.56 mW
 
 With the SDF
@@ -204,3 +205,15 @@ detailed route and final stage databases, and ``6_final``'s DEF and netlist; its
 only in its date line (compared at 22:20). Its ECO was still running when this record was
 written, and was stopped at 22:21 in its first round, so the ECO's databases, ``7_final`` and the GDS were
 not compared.
+
+Corrections
+-----------
+
+This record first gave R2's power by mode as T1's, and 82, 3 and 1 antenna pins and five
+passes at 39 violations for the first ECO round. T1's own files
+(``build/flow/sim_checks/mode-power.summary`` and ``build/flow/logs/7_eco.log``) give the
+figures above: tracking 69.665 mW, MBIST 64.312 mW, shift 31.519 mW; 61, 2 and 1 pins; two
+passes at 39 violations. The SDF runs had written their summary over T1's
+``build/flow/sim_checks.txt``, since they ran with the default summary file; release run R4
+gave its SDF runs a summary of their own. Scaled to 1.25 times tracking's 69.665 mW, the IR
+drop is still 0.61%. R4's figures equal these (run record *Release 1.1*).
