@@ -2664,6 +2664,230 @@ module notchback_ddt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core resets against MBIST
+
+  // Memory enables and A_BIST_EN at the pins of the 14 macros, bank 0 to 12 and the state RAM
+  wire [13:0] macro_enables;
+  wire [13:0] macro_bist_en;
+
+  for (genvar bank = 0; bank < 13; bank++) begin : g_macro_pins
+    assign macro_enables[bank] = dut.u_history_banks.g_bank[bank].u_sram.u_macro.A_MEN
+                               | dut.u_history_banks.g_bank[bank].u_sram.u_macro.A_BIST_MEN;
+    assign macro_bist_en[bank] = dut.u_history_banks.g_bank[bank].u_sram.u_macro.A_BIST_EN;
+  end
+
+  assign macro_enables[13] = dut.u_tracker.u_state_ram.u_macro.A_MEN | dut.u_tracker.u_state_ram.u_macro.A_BIST_MEN;
+  assign macro_bist_en[13] = dut.u_tracker.u_state_ram.u_macro.A_BIST_EN;
+
+  // Rising edges of core_clk as simulated, with the period rounded to the time precision
+  realtime core_edge_last = 0.0;
+  realtime core_edge_period = 0.0;
+
+  always @(posedge core_clk) begin : core_edge_times
+    core_edge_period = $realtime - core_edge_last;
+    core_edge_last = $realtime;
+  end
+
+  // A reset that changes on the same picosecond as a core_clk edge races the DUT and the reset
+  // monitors in the simulator, so the wait is stretched by 10 ps whenever it would end there.
+  task automatic wait_off_core_edge(real delay);
+    #(delay);
+    if ($realtime - core_edge_last < 0.002 || core_edge_last + core_edge_period - $realtime < 0.002) #0.01;
+  endtask
+
+  // Core reset from now for a length in core periods, at whatever phase of core_clk it starts.
+  // An MBIST run that the reset cuts never restarts the datapath, so the bench stops waiting for it.
+  task automatic core_reset_hold(real cycles);
+    core_rst_n = 1'b0;
+    pilot_flush = 1'b1;
+    ingest_clear(1'b1);
+    mbist_pending = 1'b0;
+    wait_off_core_edge(cycles * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  // MBIST_STATUS scan with core_rst_n falling lead ns before the capturing edge, the rising
+  // edge that leaves Capture-DR. TMS goes high at the falling edge half a period before
+  // Select-DR is entered, so that edge lies 2.5 periods ahead of the capture.
+  task automatic status_across_reset(real lead, output logic [31:0] status);
+    realtime fall_time;
+    realtime capture_time;
+    logic tdo;
+
+    if (tap_ir != IR_MBIST_STATUS) tap_instruction(IR_MBIST_STATUS);
+    status = '0;
+    fork
+      begin
+        @(negedge tck);
+        wait_off_core_edge(2.5 * tck_period - lead);
+        fall_time = $realtime;
+        core_reset_hold(4.0);
+      end
+      begin
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        capture_time = $realtime;
+        for (int position = 0; position < 32; position++) begin
+          tap_step(position == 31, 1'b0, tdo);
+          status[position] = tdo;
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    join
+
+    if (capture_time - fall_time < lead - 0.015 || capture_time - fall_time > lead + 0.005) begin
+      fail($sformatf("core reset fell %.3f ns before the capture, meant %.3f ns", capture_time - fall_time, lead));
+    end
+  endtask
+
+  // MBIST_STATUS read while a core reset clears the status
+  task automatic test_status_reset();
+    real leads [$];
+    logic [31:0] result;
+    logic [31:0] status;
+    logic [3:0] clean_round;
+    logic [3:0] mask;
+    logic [13:0] fails;
+    bit faulty;
+    bit reported;
+    int with_done;
+    int without_done;
+    string what;
+
+    faulty = fault_macro >= 0;
+    clean_round = faulty && round_of(fault_macro) == 4'h1 ? 4'h2 : 4'h1;
+    with_done = 0;
+    without_done = 0;
+    power_on_reset();
+
+    // Fall times before the capture: every 3 ns over two TCK periods, the fall 17 ns before
+    // Capture-DR is entered, one just short of the first edge and two outside the window
+    reported = 1'b0;
+    for (int step = 0; 1.0 + 3.0 * step < 2.0 * tck_period; step++) begin
+      leads.push_back(1.0 + 3.0 * step);
+      if (1.0 + 3.0 * step == tck_period + 17.0) reported = 1'b1;
+    end
+    if (!reported) leads.push_back(tck_period + 17.0);
+    leads.push_back(2.0 * tck_period - 0.5);
+    leads.push_back(2.0 * tck_period + 4.0);
+    leads.push_back(2.0 * tck_period + 20.0);
+
+    foreach (leads[index]) begin
+      for (int run = 0; run <= int'(faulty); run++) begin
+        mask = run == 1 ? round_of(fault_macro) : clean_round;
+        fails = run == 1 ? 14'(1 << fault_macro) : 14'h0;
+        what = $sformatf("round mask %h, core reset %.1f ns before the capture", mask, leads[index]);
+
+        // One round, then its status as the result of the run
+        mbist_start(mask);
+        mbist_wait(result);
+        check_mbist_done(result, fails, MARCH_CYCLES + MBIST_OVERHEAD, MARCH_CYCLES + MBIST_OVERHEAD, what);
+        if (run == 0 && result !== 32'h140F_0001) fail($sformatf("%s: MBIST_STATUS %08h, expected 140f0001", what, result));
+        mbist_restart_model();
+
+        // Either no result at all or exactly the result of the run
+        status_across_reset(leads[index], status);
+        if (status[0] === 1'b0) begin
+          without_done++;
+          if (status !== 32'h0) begin
+            fail($sformatf("%s: MBIST_STATUS %08h, done 0 with fail %04h, cycles %0d", what, status, status[15:2], status[31:16]));
+          end
+        end else begin
+          with_done++;
+          if (status !== result) begin
+            fail($sformatf("%s: MBIST_STATUS %08h, fail %04h, cycles %0d, expected %08h or 0",
+                           what, status, status[15:2], status[31:16], result));
+          end
+        end
+      end
+    end
+    $display("MBIST_STATUS across a core reset: %0d reads with done, %0d without", with_done, without_done);
+  endtask
+
+  // Core resets in the middle of a full MBIST run with traffic around it
+  task automatic test_bist_reset();
+    int live;
+    int count;
+    int trials;
+    logic [31:0] status;
+
+    power_on_reset();
+    check_mode = MODE_SELF;
+    live = 0;
+    while ($countones(live) < 4) live |= 1 << $urandom_range(7);
+    cfg_kc = 16'($urandom_range(65535, 1));
+    cfg_thr = 8'd8;
+    cfg_kc_alt = 16'h0;
+    restore(live, 1'b1);
+    coast_once(live, count);
+    trials = 8;
+    void'($value$plusargs("trials=%d", trials));
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int round;
+      int point;
+      int length;
+      real phase;
+      logic [13:0] enables;
+      logic [13:0] round_macros;
+
+      // Every round in turn, 2,000 to 17,000 cycles into the run
+      round = trial % 4;
+      case (round)
+        0: point = $urandom_range(5000, 2000);
+        1: point = $urandom_range(10100, 5300);
+        2: point = $urandom_range(15200, 10400);
+        default: point = $urandom_range(17000, 15500);
+      endcase
+      length = $urandom_range(14, 4);
+      phase = real'($urandom_range(999, 1)) / 1000.0;
+      round_macros = round == 3 ? 14'h3000 : 14'(4'hF << (4 * round));
+
+      traffic_start();
+      wait_core($urandom_range(3000, 200));
+      mbist_start(4'hF);
+      wait_core(point);
+
+      // Every second pass through the last round waits for the state RAM's own window
+      @(posedge core_clk);
+      if (round == 3 && trial % 8 == 7) begin
+        while (macro_enables[13] !== 1'b1) @(posedge core_clk);
+      end
+      enables = macro_enables;
+      $display("core reset %0d cycles after the start, phase %.3f, %0d cycles long, enables %04h, A_BIST_EN %04h",
+               core_cycle - mbist_start_cycle, phase, length, enables, macro_bist_en);
+      if ((enables & round_macros) == 14'h0 || macro_bist_en !== 14'h3FFF) begin
+        fail($sformatf("core reset in trial %0d misses the March run of round %0d", trial, round));
+      end
+      wait_off_core_edge(phase * core_period);
+      core_reset_hold(real'(length));
+
+      // Back to traffic as after any core reset
+      traffic_stop();
+      pilot_wait_done();
+      ready_mode = 0;
+      wait_core(800);
+      mbist_status(status);
+      if (status !== 32'h0) fail($sformatf("MBIST_STATUS %08h after a core reset cut the run", status));
+      settle_seed_after_core_reset();
+      restore(live, 1'b1);
+      coast_once(live, count);
+      pilot_rule_on = 1'b1;
+    end
+
+    // A full run and tracking afterwards
+    mbist_start(4'hF);
+    mbist_wait(status);
+    check_mbist_done(status, 14'h0, 4 * MARCH_CYCLES + MBIST_OVERHEAD, 4 * MARCH_CYCLES + MBIST_OVERHEAD, "full MBIST after the core resets");
+    mbist_restart_model();
+    wait_core(200);
+    restore(live, 1'b1);
+    coast_once(live, count);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2698,6 +2922,8 @@ module notchback_ddt_tb;
         "ahb": watchdog_cycles = 1500000;
         "resets": watchdog_cycles = 3000000;
         "tap": watchdog_cycles = 400000;
+        "status_reset": watchdog_cycles = 1500000;
+        "bist_reset": watchdog_cycles = 1500000;
         default: watchdog_cycles = 8000000;
       endcase
     end
@@ -2718,6 +2944,8 @@ module notchback_ddt_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "tap": test_tap();
+      "status_reset": test_status_reset();
+      "bist_reset": test_bist_reset();
       default: fail({"unknown test ", test_name});
     endcase
     wait_core(100);
