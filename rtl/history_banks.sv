@@ -65,20 +65,21 @@ module history_banks (
         men_q <= 1'b0;
         wen_q <= 1'b0;
         ren_q <= 1'b0;
-        bist_en_q <= 1'b0;
         compare_q <= 1'b0;
         expect_q <= 1'b0;
       end else begin
         men_q <= bist_en ? bist_men[b] : (write_hit | read_hit);
         wen_q <= bist_en ? bist_wen : write_hit;
         ren_q <= bist_en ? bist_ren : read_hit;
-        bist_en_q <= bist_en;
         compare_q <= bist_compare[b];
         expect_q <= bist_expect;
       end
     end
 
+    // A_BIST_EN takes no reset, so that a core reset changes it only after the enables
+    // have been low for a cycle
     always_ff @(posedge clk) begin
+      bist_en_q <= bist_en;
       addr_q <= bist_en ? bist_addr : (write_hit ? wr_addr : rd_addr);
       din_q <= bist_en ? bist_din : wr_data;
     end

@@ -169,8 +169,6 @@ module mbist #(
       hold <= 1'b0;
       restart <= 1'b0;
       bist_clear <= 1'b0;
-      fail <= '0;
-      cycles <= '0;
     end else begin
       if (!ready) begin
         warmup <= warmup + 2'd1;
@@ -236,12 +234,19 @@ module mbist #(
             hold <= 1'b0;
             busy <= 1'b0;
             done <= 1'b1;
-            fail <= {state_fail, bist_fail};
-            cycles <= (count == 16'hFFFF) ? count : count + 16'd1;
             phase <= PHASE_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Result of the last run. No reset: the TAP reads these while its synchronized done
+  // still shows the run that a core reset has just ended.
+  always_ff @(posedge gclk) begin
+    if (phase == PHASE_DRAIN && step == 4'd4) begin
+      fail <= {state_fail, bist_fail};
+      cycles <= (count == 16'hFFFF) ? count : count + 16'd1;
     end
   end
 
@@ -255,23 +260,17 @@ module mbist #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en <= 1'b0;
       bist_men <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= '0;
       bist_din <= '0;
-      state_bist_en <= 1'b0;
       state_bist_men <= 1'b0;
       state_bist_wen <= 1'b0;
       state_bist_ren <= 1'b0;
       state_bist_addr <= '0;
       state_bist_din <= '0;
     end else begin
-      if (!test_mode) begin
-        bist_en <= bist_en_next;
-        state_bist_en <= bist_en_next;
-      end
       for (int bank = 0; bank < 13; bank++) begin
         bist_men[bank] <= issue & (round == 2'(bank / 4));
       end
@@ -286,6 +285,17 @@ module mbist #(
         state_bist_addr <= op_addr[5:0];
         state_bist_din <= {64{op_value}};
       end
+    end
+  end
+
+  // The A_BIST_EN registers have no reset. A core reset drops every enable at once and
+  // sends the controller to idle, which clears bist_en at the next edge. The pin registers
+  // follow one edge later, so every macro sees A_BIST_EN change two edges after the reset,
+  // with both enables low in the cycle before, of and after the change.
+  always_ff @(posedge gclk) begin
+    if (!test_mode) begin
+      bist_en <= bist_en_next;
+      state_bist_en <= bist_en_next;
     end
   end
 

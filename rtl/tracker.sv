@@ -540,7 +540,6 @@ module tracker #(
       ram_men <= 1'b0;
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
-      ram_bist_en <= 1'b0;
       ram_bist_men <= 1'b0;
       ram_bist_wen <= 1'b0;
       ram_bist_ren <= 1'b0;
@@ -551,9 +550,6 @@ module tracker #(
       ram_men <= request | mailbox_grant;
       ram_wen <= request & request_write;
       ram_ren <= (request & ~request_write) | mailbox_grant;
-      if (!test_mode) begin
-        ram_bist_en <= bist_en;
-      end
       ram_bist_men <= bist_men;
       ram_bist_wen <= bist_wen;
       ram_bist_ren <= bist_ren;
@@ -563,7 +559,11 @@ module tracker #(
     end
   end
 
+  // A_BIST_EN takes no reset, as at the history banks
   always_ff @(posedge clk) begin
+    if (!test_mode) begin
+      ram_bist_en <= bist_en;
+    end
     if (request || mailbox_grant) begin
       ram_addr <= request ? request_address : mailbox_address;
       ram_din <= request_data;
