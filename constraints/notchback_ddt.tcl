@@ -59,11 +59,6 @@ if {!$scan_mode} {
     # hold has no meaning across unrelated clocks; the synchronizers absorb it
     set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 }
-if {!$scan_mode} {
-    # The core sees the fabric reset through its own two-flop synchronizer, to end a copy that the
-    # fabric can no longer answer; it only has to arrive within one fabric period
-    set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
-}
 # TCK is unrelated to both in every mode; bounded by the core clock's period
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks {core_clk fabric_clk}]
 # TCK is unrelated to both in every mode; bounded by the core clock's period
@@ -114,6 +109,16 @@ set_output_delay {*}$core_outside -min 0.0 $report_outputs
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready fabric_rst_n}]
 set_input_delay {*}$bus_outside -max $bus_budget $bus_inputs
 set_input_delay {*}$bus_outside -min 0.0 $bus_inputs
+if {!$scan_mode} {
+    # A fabric reset sets the copy acknowledge at once, and the core takes a copy after two cycles
+    # of acknowledge unless its own fabric reset synchronizer has caught the reset by then. The
+    # reset therefore has to reach that synchronizer within 2 ns of the port, which the
+    # acknowledge's path through the slave's reset tree can never beat by a core cycle. The
+    # bound counts from the port's input delay.
+    set fabric_reset_lead 2.0
+    set_max_delay -ignore_clock_latency [expr {$bus_budget + $fabric_reset_lead}] -from [get_ports fabric_rst_n] \
+        -to [get_pins u_config_core.u_fabric_reset_sync.stage1*/D]
+}
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$bus_outside -max $bus_budget $bus_outputs
 set_output_delay {*}$bus_outside -min 0.0 $bus_outputs

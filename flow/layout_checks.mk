@@ -37,6 +37,20 @@ $(LAYOUT_LOGS)/clock_$(1)_$(2).log: $(LAYOUT_DB) $(call layout_spef,$(1)) script
 endef
 $(foreach corner,$(LAYOUT_CORNERS),$(foreach mode,$(LAYOUT_MODES),$(eval $(call layout_clock_run,$(corner),$(mode)))))
 
+# Fabric reset against the copy acknowledge: one session for each corner
+
+LAYOUT_FABRIC_RESET_RUNS := $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_LOGS)/fabric_reset_$(corner).log)
+layout_fabric_reset = FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CORNER=$(1) \
+	LAYOUT_PARASITICS=$(call layout_parasitics,$(1))
+
+define layout_fabric_reset_run
+$(LAYOUT_LOGS)/fabric_reset_$(1).log: $(LAYOUT_DB) $(call layout_spef,$(1)) scripts/fabric_reset_check.tcl flow/settings.tcl \
+		constraints/func.sdc $(wildcard constraints/*.tcl)
+	@mkdir -p $(LAYOUT_LOGS)
+	$$(call layout_record,$(call layout_fabric_reset,$(1)) $(OPENROAD) scripts/fabric_reset_check.tcl,$$@)
+endef
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call layout_fabric_reset_run,$(corner))))
+
 $(LAYOUT_LOGS)/hold.log: $(LAYOUT_DB) scripts/hold_buffer_check.py
 	@mkdir -p $(LAYOUT_LOGS)
 	$(call layout_record,$(OPENROAD_PY) scripts/hold_buffer_check.py $(LAYOUT_DB),$@)
@@ -52,14 +66,15 @@ $(LAYOUT_LOGS)/tm2.log: $(LAYOUT_GDS) scripts/tm2_spacing_check.py
 # Each check once more on a bad input or under a tightened limit, where it must fail. The clock
 # limits of 1.0 ns insertion, 0.1 ns skew and 50 ps slew are far below any built tree, a 1.0 ns
 # SRAM clock lead is far from the level taps, and no
-# layout reaches the 53% starting utilization with 50%.
+# layout reaches the 53% starting utilization with 50%. A fabric reset that leads the acknowledge
+# by at most -5 ns would have to be 5 ns behind it.
 # $(1) the command, $(2) its log, $(3) what is wrong with the input
-layout_verdict = grep -hE '^(clock_tree_check|hold_buffer_check|utilization_check|tm2_spacing_check)\b.*: (PASS|FAIL)$$' $(1) | tail -n 1
+layout_verdict = grep -hE '^(clock_tree_check|fabric_reset_check|hold_buffer_check|utilization_check|tm2_spacing_check)\b.*: (PASS|FAIL)$$' $(1) | tail -n 1
 layout_must_fail = if $(1) > $(2) 2>&1; then echo "passed $(3)"; exit 1; fi; \
 	echo "$(3): $$($(call layout_verdict,$(2)))" >> $@.run
 
 $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slow) scripts/clock_tree_check.tcl \
-		scripts/hold_buffer_check.py scripts/utilization_check.py scripts/tm2_spacing_check.py
+		scripts/fabric_reset_check.tcl scripts/hold_buffer_check.py scripts/utilization_check.py scripts/tm2_spacing_check.py
 	@mkdir -p $(LAYOUT_LOGS)
 	rm -f $@.run
 	$(call layout_must_fail,$(call layout_clock,slow,func) CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.1 \
@@ -68,6 +83,9 @@ $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slo
 	test $$(grep -cE '^SRAM clock .*: FAIL$$' $(LAYOUT_LOGS)/bad_clock_limits.log) -eq 14
 	$(call layout_must_fail,$(call layout_clock,slow,func) LAYOUT_PARASITICS=$(LAYOUT_LOGS)/missing.spef \
 		$(OPENROAD) scripts/clock_tree_check.tcl,$(LAYOUT_LOGS)/bad_clock_spef.log,no SPEF)
+	$(call layout_must_fail,$(call layout_fabric_reset,slow) FABRIC_RESET_LEAD=-5.0 $(OPENROAD) scripts/fabric_reset_check.tcl,$(LAYOUT_LOGS)/bad_fabric_reset_lead.log,fabric reset lead limit -5 ns)
+	$(call layout_must_fail,$(call layout_fabric_reset,slow) LAYOUT_PARASITICS=$(LAYOUT_LOGS)/missing.spef \
+		$(OPENROAD) scripts/fabric_reset_check.tcl,$(LAYOUT_LOGS)/bad_fabric_reset_spef.log,fabric reset check without SPEF)
 	$(call layout_must_fail,$(OPENROAD_PY) scripts/hold_buffer_check.py $(LAYOUT_DB) --limit 0,$(LAYOUT_LOGS)/bad_hold.log,hold limit 0%)
 	$(call layout_must_fail,$(OPENROAD_PY) scripts/utilization_check.py $(LAYOUT_DB) --limit 0.50,$(LAYOUT_LOGS)/bad_utilization.log,utilization limit 0.50)
 	$(PYTHON_EXE) scripts/tm2_spacing_check.py $(LAYOUT_GDS) --break $(LAYOUT_LOGS)/broken_tm2.gds
@@ -75,7 +93,7 @@ $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slo
 	mv $@.run $@
 
 # Summary: a run passes with its PASS line, exit code 0 and no tool error
-LAYOUT_RUNS := $(LAYOUT_CLOCK_RUNS) $(LAYOUT_LOGS)/hold.log $(LAYOUT_LOGS)/utilization.log $(LAYOUT_LOGS)/tm2.log
+LAYOUT_RUNS := $(LAYOUT_CLOCK_RUNS) $(LAYOUT_FABRIC_RESET_RUNS) $(LAYOUT_LOGS)/hold.log $(LAYOUT_LOGS)/utilization.log $(LAYOUT_LOGS)/tm2.log
 
 layout-checks: $(LAYOUT_RUNS) $(LAYOUT_LOGS)/bad_inputs.log
 	@{ echo "Layout checks on $(LAYOUT_DB) (parasitics: $(LAYOUT_PARASITICS)) and $(LAYOUT_GDS)"; \
@@ -86,6 +104,7 @@ layout-checks: $(LAYOUT_RUNS) $(LAYOUT_LOGS)/bad_inputs.log
 			*/hold.log) grep -E '^Hold-repair area' $$run;; \
 			*/utilization.log) grep -E '^(Die|Standard cells)' $$run;; \
 			*/tm2.log) grep -E '^TM2' $$run;; \
+			*/fabric_reset_*.log) grep -E '^(Fabric reset|Acknowledge)' $$run;; \
 		esac; \
 		if [ -z "$$result" ]; then result="$$(basename $$run .log): no result: FAIL"; fi; \
 		if ! grep -qx 'exit 0' $$run || grep -qE '^\[ERROR|^Error' $$run; then \

@@ -1,13 +1,28 @@
 # Clock-domain crossings and asynchronous inputs of notchback_ddt
 
 # Scan modes: the tester drives core_clk and fabric_clk from one source, in phase, and the
-# shift and capture constraints time every path between them as synchronous
+# shift and capture constraints time every path between them as one clock. TCK stays
+# unrelated, and test mode bypasses the reset synchronizers, so the TAP's reset hold and the
+# two reset pins reach every core and fabric flop directly.
 
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
-from = ["*"]
-reason = "in shift and capture both clocks come from the tester's one 25 MHz source in phase, and the scan-mode constraints time every path between them as one clock"
+from = ["u_tap.reset_hold"]
+reason = "in shift and capture the SCAN_CFG reset hold drives the asynchronous reset of every core and fabric flop past the bypassed synchronizers. SCAN_CFG changes only while both clocks are stopped or both domains are held in reset, so no core or fabric edge meets its change"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "in shift and capture the reset pins are tester pins that reach every core and fabric flop past the bypassed synchronizers. The tester drives them from the clocks' one source, and the scan-mode constraints time them against core_clk with the 16 ns budget of every tester pin, which holds for fabric_clk too because both clocks are in phase"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["u_config_ahb.*", "u_config_core.*", "ahb_h*"]
+to = ["u_config_ahb.*", "u_config_core.*", "ahb_h*"]
+reason = "in shift and capture core_clk and fabric_clk come from the tester's one 25 MHz source in phase, and the scan-mode constraints time every path between the two domains, and between the bus pins and the slave, as one clock"
 
 # Resets
 
@@ -62,4 +77,4 @@ reason = "the round mask is written before the start toggle flips and is read by
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.cycles", "u_mbist.fail"]
-reason = "the cycle count and fail bits are held once the run is done, and the TAP captures them for MBIST_STATUS only after done has passed its synchronizer"
+reason = "the cycle count and fail bits are loaded at the end of a run, before done rises, and have no reset, so they hold still for as long as the TAP can see done through its synchronizer, which gates their capture for MBIST_STATUS"
