@@ -4,9 +4,10 @@ Notchback-DDT design review
 The plan was reviewed before design work by working concrete cases through it, and each case
 below failed on the plan as it then stood. DR-1 to DR-8 come from the review of the first plan
 and DR-9 to DR-13 from the review of the plan with those fixes folded in.
-*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-20
-are weaknesses of the design as built, found by reasoning and with the reference model. They
-are open, and their fix column gives the reason why no fix has been made yet. DR-21 to DR-27
+*Notchback-DDT specification* and *Notchback-DDT interface* carry every fix. DR-14 to DR-16
+and DR-18 to DR-20 are weaknesses of the design as built, found by reasoning and with the
+reference model. They are open, and their fix column gives the reason why no fix has been made
+yet. DR-17 has been mended in the design and has no row. DR-21 to DR-27
 come from a review of the changed clock plan (the specification's sections Read path budget and
 Clock tree, as of the level SRAM taps) against the requirements alone.
 
@@ -165,14 +166,6 @@ not built yet say so.
        so a wider range changes the interface.
      - The workload case already seeds the largest SF (65,535). No run measures the
        discriminator's gain yet.
-   * - DR-17
-     - A core reset during an MBIST run clears ``A_BIST_EN`` and the memory enables at the same
-       moment, so the enables are not low in the cycle before the change as the macro
-       datasheet requires.
-     - medium
-     - Open. An asynchronous reset cannot keep the rule's cycle order, and a fix needs a reset
-       sequence for the macro pins, which is not designed yet.
-     - None yet. No bench run resets the core during an MBIST run.
    * - DR-18
      - The testbench runs took about 107 s in sign-off, against a limit of 40 s, which makes
        gate simulation and mutants slow.

@@ -497,7 +497,10 @@ The acknowledge comes out of a fabric reset high and falls once the fabric side 
 request low, and the fabric's view of the request also comes out of reset high. A request that
 the core raised before or during a fabric reset is therefore never answered. The core waits for
 two cycles of acknowledge because the acknowledge also rises when the fabric enters reset, and
-the core may see that one cycle before it sees the reset itself.
+the core may see that one cycle before it sees the reset itself. The constraints hold the
+reset's path to the core's synchronizer within 2 ns of the port, which the acknowledge's path
+through the slave's reset tree never undercuts by more than that, so the core never sees the
+acknowledge two cycles ahead of the reset.
 
 If the fabric domain is in reset when the core reaches a boundary, or enters reset during the
 handshake, the core sees it through its own synchronizer, skips the copy and keeps its previous
@@ -631,9 +634,10 @@ the first edge at which a master can start a transfer, so that transfer is taken
        bank is invalid, every path unseeded, the symbol count and the error and drop counters
        are 0, the report buffer is empty and an unfinished packet ends without ``rpt_tlast``.
        A running MBIST run is abandoned and the macros' contents are undefined, which is
-       harmless because no bank or path is in use after the reset. The reset clears
-       ``A_BIST_EN`` and the memory enables at the same moment, so the macros' enable rule
-       around an ``A_BIST_EN`` change is not kept.
+       harmless because no bank or path is in use after the reset. The memory enables drop at
+       once, and ``A_BIST_EN`` falls two ``core_clk`` edges later, so both enables are low in
+       the cycle before, of and after its change. The fail bits and cycle count of the last
+       finished run are kept.
      - The fabric side gets no copies while the core is in reset, and the status registers keep
        the last copy. A copy that the reset cut short completes on the fabric side and is
        counted. A seed stays busy until the first copy after the core has closed a symbol. A
@@ -662,14 +666,14 @@ the first edge at which a master can start a transfer, so that transfer is taken
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
      - Every pipeline and handshake flop of the core is reset asynchronously as soon as the
-       reset is asserted. The length only has to carry the release through the two-flop
-       synchronizer, with two cycles of margin.
+       reset is asserted, and ``A_BIST_EN`` falls at the second edge after that. The length
+       covers those two edges and carries the release through the two-flop synchronizer.
    * - ``fabric_rst_n``
      - 2 ``fabric_clk`` cycles, released synchronously to ``fabric_clk``
      - The slave and register file reset asynchronously at once. Two fabric cycles (40 ns)
-       exceed the three core cycles (25 ns) that the core's synchronizer needs to see the
-       reset, so the core always abandons a copy or mailbox read in flight. The release is
-       timed as recovery and removal at the port.
+       exceed the 2 ns path to the core's synchronizer and the three core cycles (25 ns) that
+       it needs to see the reset, so the core always abandons a copy or mailbox read in flight.
+       The release is timed as recovery and removal at the port.
    * - ``tap_trst_n``
      - 1 ``tck`` cycle, released with TMS high
      - The TAP flops reset asynchronously. With TMS high the controller stays in
@@ -751,6 +755,9 @@ cycles is lost, and a toggle left flipped by an earlier start never starts a run
 
 ``done`` and ``busy`` are levels, which reach the TAP through its own synchronizers. ``busy`` is
 1 during a run. ``done`` rises at the end of a run and stays until the next start or core reset.
+The fail bits and ``cycles`` are loaded at the end of a run and change at no other time, so a
+capture that still sees ``done`` of a run that a core reset has just ended reads that run's
+result.
 Fail bit b (MBIST_STATUS bit 2 + b) is bank b for b = 0 to 12, and fail bit 13 is the state RAM.
 ``cycles`` counts core cycles from the start to done and saturates at 65,535. ``busy`` is
 captured at every Capture-DR, while fail and cycles are captured only when done is 1 and are

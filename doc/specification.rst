@@ -681,7 +681,9 @@ The three clocks are asynchronous to each other in function. Level signals cross
 ``sync_2ff`` and data crosses in four-phase handshakes whose data is held stable while the
 request is seen.
 
-Every control flop has an active-low asynchronous reset. ``core_rst_n`` is released into the
+Every control flop has an active-low asynchronous reset, except the ``A_BIST_EN`` registers,
+which a core reset clears two ``core_clk`` edges after the memory enables (section MBIST), and
+the MBIST result, which only the end of a run loads. ``core_rst_n`` is released into the
 core domain through ``reset_sync``, a two-flop synchronizer. ``fabric_rst_n`` resets the AHB
 slave and register file directly, without a synchronizer, so the slave is ready at the first
 fabric clock edge after release. Its release must be synchronous to ``fabric_clk`` and is timed
@@ -777,7 +779,9 @@ through the TAP (see *Notchback-DDT interface*, section TAP). A start first hold
 ``pil_ready`` drops, the sequencer and tracker stop at once, and the report unit is left alone so
 that it completes its packet. After 8 cycles with every memory enable low, ``A_BIST_EN`` is
 raised. Both memory enables are low in the cycle before, the cycle of and the cycle after every
-change of ``A_BIST_EN``, as the macro datasheet requires.
+change of ``A_BIST_EN``, as the macro datasheet requires. That holds when a core reset ends a
+run too, because the reset drops the enables at once while the ``A_BIST_EN`` registers have no
+reset and take the idle controller's 0 at the next two edges.
 
 The macros are tested in four rounds, each of which the round mask can skip. Round 0 takes
 banks 0 to 3, round 1 banks 4 to 7, round 2 banks 8 to 11 and round 3 bank 12 and the state
@@ -933,10 +937,12 @@ is reported at the slow corner with 5% derate.
      - +1.5 ns
      -
 
-The path from the ``fabric_rst_n`` port into the core's own synchronizer first failed by
-1.799 ns against the 8.333 ns bound for paths between the core and fabric clocks. That
-synchronizer only has to see the reset within one fabric period, so the path now has a bound of
-its own of 20 ns. Hold at the fast corner is -0.76 ns at worst, which is expected before the
+The path from the ``fabric_rst_n`` port into the core's own synchronizer has a bound of its
+own, 2 ns after the port's input delay. The reset also sets the copy acknowledge at once, and
+the core must see the reset no later than one cycle after the acknowledge (*Notchback-DDT
+interface*, section Register copy). The acknowledge's path runs through the slave's reset tree,
+so a reset that arrives within 2 ns of the port leaves most of a core cycle for the synchronizer
+to resolve. Hold at the fast corner is -0.76 ns at worst, which is expected before the
 clock tree is built. The repair leaves 17 max-slew violations on ``scan_en`` at clock-gate
 test-enable pins, for the repair after the clock tree. Routed timing is not built yet.
 
