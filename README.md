@@ -21,10 +21,54 @@ SIGNOFF_ARGS=--release FLOW_THREADS=8` at `3215caa`, from a clean clone beside t
 into an empty build folder, every stage from the sources in that one make call, 2 h 53 min; run
 record `runs/release_1_1.rst`) ends in **SIGNOFF PASS** with 30 checks passing and none
 failing, the lock, the record check and the density rules on the filled GDS among them, and
-every own check passes. The figures below come from R4 at `3215caa`. Later commits change
-records and documents only.
+every own check passes. The figures below come from R4 at `3215caa`.
+
+**The present RTL, constraints and crossing list are not laid out.** Commits `10508e9` and
+`dda8f7f` change the MBIST controller and the `A_BIST_EN` pin registers, the fabric reset's
+bound into the core and the scan-mode crossing entries (section *Since release 1.1*). No layout
+and no `make signoff` of them has been run, so nothing after `3215caa` is signed off; release
+1.1's layout, views and figures stay those of R4 at `3215caa`.
 
 Release 1.0 (release run R2 at `7910264`, `runs/release_1_0.rst`) was signed off before it.
+
+## Since release 1.1
+
+Changes at `10508e9` and `dda8f7f`, each found by a case that release 1.1 fails:
+
+- MBIST result across a core reset: the fail bits and the cycle count have no reset and load
+  only at the end of a run, so an MBIST_STATUS capture that still sees `done` of a run that a
+  core reset has just ended reads that run's result. On the RTL of `3215caa` the bench run
+  `+test=status_reset` read `00000001` (done with no fail bit and 0 cycles) at 68 of 72 reset
+  offsets; at `10508e9` it passes.
+- `A_BIST_EN` across a core reset: its registers (the MBIST controller's two and the pin
+  registers at the 13 banks and the state RAM) have no reset, so the pins change two `core_clk`
+  edges after the reset has dropped the memory enables. On the RTL of `3215caa` the bench run
+  `+test=bist_reset` broke the macros' enable rule at all 14 macros; at `10508e9` it passes.
+  DR-17 is closed with it.
+- Fabric reset into the core: the path from `fabric_rst_n` into the core's fabric reset
+  synchronizer is bounded to 2 ns after the port's input delay (it was one fabric period), so
+  that the core never sees the copy acknowledge, which the reset also sets, two cycles ahead of
+  the reset. The own check `scripts/fabric_reset_check.tcl` (in `make layout-checks`) measures
+  the reset's latest and the acknowledge's earliest arrival at each corner. On the placement
+  of `dda8f7f` (estimated parasitics, `make place` in a working build) the reset leads by
+  -2.687 ns at slow and -1.084 ns at fast, against its 2 ns limit; the bound had 0.50 ns of
+  slack there. Neither has been measured on a routed layout.
+- Crossings in shift and capture: the entry that took every crossing on the two functional
+  clocks' common source is split into the TAP's reset hold, the two reset pins, and the bus
+  slave with the core's handshake registers, each with a reason that holds for it. `signoff run
+  --only crossings` passes on the netlist of that placement.
+
+Limits of the two new bench runs: `+test=status_reset` steps the reset's fall by 3 ns at one
+TCK phase, with a 4-cycle reset and Capture-DR reached through Select-DR only;
+`+test=bist_reset` resets the core only while March C- issues operations, never in the 8-cycle
+hold, at the `A_BIST_EN` rise or in the drain, and never through the reset hold. A macro
+model's enable-rule error fails a run only because Verilator stops at the first `$error`
+(its log then has no verdict line); the bench does not count such errors, so a run given a
+higher `+verilator+error+limit` would print BENCH PASS despite them.
+
+Open for these changes: a new layout from `dda8f7f` or later and one `make signoff` of it
+(about three hours), with the SDF runs and the run record; until then the README's figures,
+the hand-off views and `runs/signoff.csv` are R4's.
 
 ## Since release 1.0
 
@@ -95,7 +139,8 @@ Trials and runs since 1.0, each with its run record:
 
 ## What is open
 
-On the final layout of R4 nothing that sign-off or an own check measures is open. What is open:
+The layout of the present commit is open as a whole (section *Since release 1.1*). On the
+final layout of R4 nothing that sign-off or an own check measures is open. What is open:
 
 - Hold at the fast corner has 0.0135 ns to spare in R4 (shift; a path from lane 1's Doppler
   accumulator to bank 5's write-data register through its scan input), against R2's
@@ -127,7 +172,8 @@ On the final layout of R4 nothing that sign-off or an own check measures is open
   show function with the SDF's delays, not timing.
 - `make scan-shift-sdf` and `make mbist-sdf` write their summary to the same file as `make
   sim-checks` unless `SIM_SUMMARY` is given; R4's SDF runs were given their own.
-- Known design weaknesses stay listed in the design review table (DR-14 to DR-27).
+- Known design weaknesses stay listed in the design review table (DR-14 to DR-16 and DR-18 to
+  DR-27).
 
 Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release run R4 at
 `3215caa` (`runs/release_1_1.rst`); trial T1 (`runs/trial_t1.rst`) and the ECO sizing round's
@@ -145,9 +191,9 @@ net's slew), run E on two capacitance misses with the own clock check failing on
 
 ## RTL freeze
 
-The RTL is frozen at commit `0dcad12`, the last commit that changed `rtl/`; neither full pass
-called for an RTL change. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The die of the outline is 2,291.52 x 1,538.46 um (core 2,271.36 x
+The RTL was frozen at commit `0dcad12`. It changed since only at `10508e9`, for the failing
+bench runs `+test=status_reset` and `+test=bist_reset` named in that commit. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit. The die of the outline is 2,291.52 x 1,538.46 um (core 2,271.36 x
 1,515.78 um, 3:2 at 52.9% starting utilization), as the specification's Floorplan section
 records it, so that it can become a goal. It grew from 2,271.84 x 1,523.34 um when synthesis
 began to keep every RTL register (commit `c37d399`).
