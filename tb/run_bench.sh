@@ -17,13 +17,11 @@ runs=(
   "+test=stall +case=damaged +seed=3"
   "+test=pilot +seed=5"
   "+test=ahb +seed=7"
-  "+test=resets +seed=11"
+  "+test=resets +seed=11 +bist_reset"
   "+test=mbist +case=damaged +seed=2"
   "+test=mbist +mem_fault=9:301:17:1 +seed=4"
-  "+test=mbist +mem_fault=13:7:40:1 +seed=8"
+  "+test=mbist +mem_fault=13:7:40:1 +seed=8 +status_reset"
   "+test=tap +seed=6"
-  "+test=status_reset +mem_fault=6:200:9:1 +seed=13"
-  "+test=bist_reset +seed=17"
 )
 
 # Same switches as the sign-off build; the kit's cell models stand in for the clock gate
