@@ -58,13 +58,17 @@ Changes at `10508e9` and `dda8f7f`, each found by a case that release 1.1 fails:
   slave with the core's handshake registers, each with a reason that holds for it. `signoff run
   --only crossings` passes on the netlist of that placement.
 
-Limits of the two new bench runs: `+test=status_reset` steps the reset's fall by 3 ns at one
-TCK phase, with a 4-cycle reset and Capture-DR reached through Select-DR only;
-`+test=bist_reset` resets the core only while March C- issues operations, never in the 8-cycle
-hold, at the `A_BIST_EN` rise or in the drain, and never through the reset hold. A macro
-model's enable-rule error fails a run only because Verilator stops at the first `$error`
-(its log then has no verdict line); the bench does not count such errors, so a run given a
-higher `+verilator+error+limit` would print BENCH PASS despite them.
+The two new tests run inside existing bench runs, since the design check allows at most 12:
+`+test=mbist +mem_fault=13:7:40:1 +seed=8 +status_reset` ends with the status sweep and
+`+test=resets +seed=11 +bist_reset` with the resets inside MBIST runs. Their limits: the sweep
+steps the reset's fall by 3 ns at one TCK phase, with a 4-cycle reset and Capture-DR reached
+through Select-DR only. The resets inside MBIST come only while March C- issues operations,
+never in the 8-cycle hold, at the `A_BIST_EN` rise or in the drain, and never through the reset
+hold; the bench may not reach inside the design, so it cannot see whether a macro was enabled
+at the reset and aims at the state RAM's window by cycle count alone. A macro model's
+enable-rule error fails a run only because Verilator stops at the first `$error` (its log then
+has no verdict line); the bench does not count such errors, so a run given a higher
+`+verilator+error+limit` would print BENCH PASS despite them.
 
 Open for these changes: a new layout from `dda8f7f` or later and one `make signoff` of it
 (about three hours), with the SDF runs and the run record; until then the README's figures,
