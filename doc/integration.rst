@@ -49,7 +49,8 @@ Clocks
 Each clock has one root pin, and the three are asynchronous to each other in function. In
 shift and capture the tester drives ``core_clk`` and ``fabric_clk`` from one 25 MHz source, so
 the chip must bring that source to both pins with the same delay. ``tck`` keeps its 50 ns
-period in every mode.
+period in every mode. Every symbol boundary waits for the register copy, which only a fabric
+reset skips, so ``fabric_clk`` must run while the pilot stream runs.
 
 The port budgets count from the clock's arrival at the block's registers, not from the clock
 pin. Each stand-alone SDC names the register it counts from, the one nearest the mean arrival.

@@ -310,7 +310,8 @@ are ignored. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Only 32-bit transfers (``ahb_hsize`` = 2) at word addresses are supported. Any other size, and
 any address with ``ahb_haddr[1:0]`` not 0, gets a two-cycle ERROR response. In the first cycle
-``ahb_hresp`` = 1 and ``ahb_hreadyout`` = 0, in the second both are 1. A write that gets ERROR
+``ahb_hresp`` = 1 and ``ahb_hreadyout`` = 0, in the second both are 1. In every other cycle
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, whether or not the slave is addressed. A write that gets ERROR
 is ignored, and a read that gets ERROR returns 0. Word addresses outside the map read 0 and
 ignore writes, with OKAY. Writes to read-only registers and to read-only bits are ignored.
 Unused bits read 0. A read directly after a write to the same register returns the written
@@ -504,7 +505,7 @@ acknowledge two cycles ahead of the reset.
 
 If the fabric domain is in reset when the core reaches a boundary, or enters reset during the
 handshake, the core sees it through its own synchronizer, skips the copy and keeps its previous
-one. Such a boundary drops the seed of the previous copy, so a seed is never applied twice.
+one. The acknowledge that a fabric reset leaves high falls without a count. Such a boundary drops the seed of the previous copy, so a seed is never applied twice.
 
 The registers that carry data across (the snapshot, the posted status, the mailbox address and
 the mailbox word) have no reset, so that a reset on one side never changes them while the other
@@ -679,9 +680,10 @@ the first edge at which a master can start a transfer, so that transfer is taken
      - The TAP flops reset asynchronously. With TMS high the controller stays in
        Test-Logic-Reset whichever edge comes first after the release.
 
-The system must meet two requirements that the block cannot check. The release of
+The system must meet three requirements that the block cannot check. The release of
 ``fabric_rst_n`` must be synchronous to ``fabric_clk``, and ``tap_trst_n`` must be released
-while TMS is high.
+while TMS is high. ``fabric_clk`` must run while the pilot stream runs, because every symbol
+boundary waits for the register copy, which only a fabric reset skips.
 
 ``SCAN_CFG`` must change only while ``core_clk`` and ``fabric_clk`` are stopped or both domains
 are held in reset at their ports. Its reset hold reaches the fabric flops without a
@@ -691,7 +693,9 @@ runs, the slave answers every transfer with OKAY, ignores writes and returns 0.
 TAP
 ---
 
-The TAP follows IEEE 1149.1. It is reset by ``tap_trst_n`` and by five TCK cycles with TMS high.
+The TAP controller, instruction register, BYPASS and IDCODE follow IEEE 1149.1. The block has
+no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided and every code but 0x1
+to 0x4 selects BYPASS. The TAP is reset by ``tap_trst_n`` and by five TCK cycles with TMS high.
 Test-Logic-Reset, however it is reached, selects IDCODE and clears ``SCAN_CFG``. The MBIST round
 mask and start toggle are cleared only by ``tap_trst_n``. TMS and TDI are sampled on the rising
 edge of TCK, and ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge. ``tap_tdo_en`` is 1

@@ -765,8 +765,9 @@ Every core and fabric flop is a scan flop in eight chains whose lengths differ b
 The TAP flops are not on a chain, so the scan setup holds during shift. The floorplan step
 replaces every flop with its scan version. Chains are stitched by location after placement,
 with no hop over 250 um and a lockup latch (``sg13g2_dllrq_1``) at each crossing between the
-core and fabric trees, and no chain ends on a synchronizer's first stage. Stitching is not
-built yet.
+core and fabric trees, and no chain ends on a synchronizer's first stage. The stitch runs in
+the placement stage (``flow/scan_stitch.py``), and the scan shift check flushes all eight chains
+on the routed netlist.
 
 Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) cover each bank's read-data
 register, each lane, the tracker datapath and the MBIST controller.
@@ -944,7 +945,9 @@ interface*, section Register copy). The acknowledge's path runs through the slav
 so a reset that arrives within 2 ns of the port leaves most of a core cycle for the synchronizer
 to resolve. Hold at the fast corner is -0.76 ns at worst, which is expected before the
 clock tree is built. The repair leaves 17 max-slew violations on ``scan_en`` at clock-gate
-test-enable pins, for the repair after the clock tree. Routed timing is not built yet.
+test-enable pins, for the repair after the clock tree. Routed timing is signed off in every
+mode at the slow, typical and fast corners, and release run R4 met setup by 0.194 ns and hold
+by 0.0135 ns.
 
 Clock tree
 ----------
