@@ -37,13 +37,15 @@ Changes at `10508e9` and `dda8f7f`, each found by a case that release 1.1 fails:
 
 - MBIST result across a core reset: the fail bits and the cycle count have no reset and load
   only at the end of a run, so an MBIST_STATUS capture that still sees `done` of a run that a
-  core reset has just ended reads that run's result. On the RTL of `3215caa` the bench run
-  `+test=status_reset` read `00000001` (done with no fail bit and 0 cycles) at 68 of 72 reset
-  offsets; at `10508e9` it passes.
+  core reset has just ended reads that run's result. On the RTL of `3215caa` the status sweep
+  (`+test=status_reset`, run inside `+test=mbist +mem_fault=13:7:40:1 +seed=8 +status_reset`)
+  reads `00000001` (done with no fail bit and 0 cycles) wherever the reset falls within the two
+  TCK periods before the capture; on the present RTL it passes.
 - `A_BIST_EN` across a core reset: its registers (the MBIST controller's two and the pin
   registers at the 13 banks and the state RAM) have no reset, so the pins change two `core_clk`
-  edges after the reset has dropped the memory enables. On the RTL of `3215caa` the bench run
-  `+test=bist_reset` broke the macros' enable rule at all 14 macros; at `10508e9` it passes.
+  edges after the reset has dropped the memory enables. On the RTL of `3215caa` the resets
+  inside MBIST runs (`+test=bist_reset`, run inside `+test=resets +seed=11 +bist_reset`) break
+  the macros' enable rule, and the macro model stops the run; on the present RTL it passes.
   DR-17 is closed with it.
 - Fabric reset into the core: the path from `fabric_rst_n` into the core's fabric reset
   synchronizer is bounded to 2 ns after the port's input delay (it was one fabric period), so
