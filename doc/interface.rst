@@ -217,9 +217,10 @@ How short, long and out-of-order symbols are closed, counted and discarded is sp
 * while the core domain is in reset,
 * while MBIST holds the datapath, from one cycle after the hold starts to one cycle after it
   ends,
-* for at least one cycle after every accepted beat with ``pil_first`` = 1,
-* while that first beat waits until the symbol closed before it has been taken at its symbol
-  boundary.
+* for one cycle after every accepted beat with ``pil_first`` = 1, and further while that first
+  beat waits until the symbol closed before it has been taken at its symbol boundary.
+
+It is high otherwise.
 
 The last rule keeps one closed symbol pending at most. It also means that the first beat of
 every symbol waits for the previous symbol's boundary and register copy, so the demodulator
@@ -409,7 +410,8 @@ Register map
      - RO
      - [15:0], [23:16], [31:24]
      - 0, 0, 0
-     - symbol count, seeded, locked, as of the last copy
+     - symbol count, seeded, locked, as of the last copy. Locked: each path's locked flag as
+       its last update or coast wrote it, 0 after a seed
    * - 0x044
      - ``ERR_SHORT``
      - RO
@@ -600,7 +602,8 @@ Requests that meet
    * - MBIST start while the datapath runs
      - the datapath is held first (``pil_ready`` low, sequencer and tracker stopped, the report
        unit finishes its packets). After the run it restarts as after a core reset, with every
-       bank invalid and every path unseeded.
+       bank invalid and every path unseeded. The MBIST hold and restart leave the report
+       buffer alone, so every packet handed over before the hold is sent.
    * - seed and MBIST start
      - a seed that a copy took before the restart is lost with the path records, even if the
        tracker had not yet applied it and busy already reads 0. A seed still busy at the restart
@@ -753,9 +756,10 @@ running run keeps the mask it started with. The core ignores a start
 * when the round mask is 0.
 
 The last rule also covers ``tap_trst_n``, which may flip the toggle back but clears the mask
-with it. For three core cycles after a core reset the MBIST controller only learns the level of
-the toggle, so a start made during a core reset, while reset hold is set or in those three
-cycles is lost, and a toggle left flipped by an earlier start never starts a run.
+with it. A start whose toggle flips during a core reset, while reset hold is set, or before the
+third ``core_clk`` edge after ``core_rst_n`` (or reset hold) is released is lost, since the
+MBIST controller only learns the toggle's level until then, and a later start starts a run. A
+toggle left flipped by an earlier start therefore never starts a run.
 
 ``done`` and ``busy`` are levels, which reach the TAP through its own synchronizers. ``busy`` is
 1 during a run. ``done`` rises at the end of a run and stays until the next start or core reset.

@@ -293,11 +293,12 @@ Cycle budget
 
 A pass reads 512 slots of 15 cycles, 7,680 cycles, and a symbol takes ceil(24 / ``LANES``)
 passes. On top of that each pass has its tail slot (15 cycles), 16 cycles of drain and the
-tracker's reduction and setup of the next pass, which take 33 cycles with two lanes, 54 with
-three and 69 with four. Once per symbol there is the symbol boundary with its register copy
-and the last path update after the last pass. The figure runs from the cycle bin 511 of a good
-symbol is accepted to the cycle the first word of that symbol's last report packet is offered,
-and must stay below the 108,000 cycles of the shortest symbol.
+tracker's reduction and the setup of the next pass, 5 + 15 x ``LANES`` cycles plus 6 for each
+prompt item of the pass, since a prompt item needs a second envelope (35 or 41 with two lanes,
+56 with three, 71 or 77 with four). Once per symbol there is the symbol boundary with its
+register copy and the last path update after the last pass. The figure runs from the cycle bin
+511 of a good symbol is accepted to the cycle the first word of that symbol's last report
+packet is offered, and must stay below the 108,000 cycles of the shortest symbol.
 
 The totals below are measured. The testbench's ``+test=workload`` run reports them as
 ``FIGURE symbol_cycles`` at the default ``LANES`` = 2, and ``make lanes`` runs the same test at
@@ -385,8 +386,10 @@ symbol closed before it has been taken at its symbol boundary. At most one close
 therefore pending, and the bank that the new symbol opens, (newest + 1) mod 13, is the one bank
 outside the twelve that the passes read. As a result an ingest write and a pass read never meet
 on the same bank. A ``pil_first`` beat that ends a short symbol takes two steps. It closes the
-short symbol at once and opens its own symbol once the closed one has been taken. The complete
-``pil_ready`` rules are given in *Notchback-DDT interface*, section Pilot stream.
+short symbol at once and opens its own symbol once the closed one has been taken. A waiting
+first beat opens its symbol, and counts its order error, after that boundary's copy, so the copy
+does not show it. The complete ``pil_ready`` rules are given in *Notchback-DDT interface*,
+section Pilot stream.
 
 Symbol boundary and sequencing
 ------------------------------
@@ -579,6 +582,21 @@ are -D, so a positive Doppler goes with a shrinking delay, while the term grows 
 loop absorbs the error as lag. The arithmetic is kept as specified, and the generated cases use
 Kc = 1 (*Notchback-DDT design review*, DR-14).
 
+The loops pull a path in for these gains: Kp from ``0x0400`` to ``0x8000``, Kfi from ``0x0100``
+to ``0x0CCC``, Kd from ``0x0400`` to ``0x4000``, Kc from 0 to 8, and any Kfd. That is what the
+reference model gives on the workload channel of the generated cases (eight paths with noise,
+seeded up to 0.25 samples, 0.004 cycles a symbol and 0.15 cycles off), run for 60 good symbols
+by the test case generator's ``converge`` function. The gains were run on a grid of 720
+combinations, Kp ``0x0400``, ``0x1000``, ``0x2000``, ``0x4000``, ``0x8000``; Kfi ``0x0100``,
+``0x0333``, ``0x0666``, ``0x0CCC``; Kd ``0x0400``, ``0x1000``, ``0x2000``, ``0x4000``; Kc 0, 1, 8;
+Kfd 0, ``0x4000``, ``0xFFFF``. Pulled in means that in every combination each path had
+abs(e_phi) < 2^20 for its last 20 updates at least, so that its lock count was 20 or more, and
+its delay was within 0.25 samples. Values between the grid points were not run. Outside the
+range paths are lost. With Kfd = ``0x0400``, Kd = ``0x2000`` and Kc = 1, Kfi = ``0x1999`` lost
+lock at Kp = ``0x0800`` and at every Kp from ``0x2000`` to ``0xC000`` (at Kp = ``0x4000`` from
+the second good symbol), Kfi = ``0x3333`` at every Kp tried, and Kd = ``0x8000`` at Kp =
+``0x1000``, ``0x2000`` and ``0x4000``. Kc = 64 with Kd = ``0x0100`` lost lock too.
+
 The path is locked when LOCK' is at least the lock threshold. The flags are
 {5'b0, seeded now, coast = 0, locked}, where seeded now means that this symbol's boundary
 applied the path's seed.
@@ -620,8 +638,11 @@ Tracker timing
 One sequencer steps through all tracker work. Whenever it is free it takes a symbol boundary
 first, then the queued path updates in path order, then the reduction of a finished pass, which
 it follows at once with the setup of the next pass. From ``pass_done`` to ``trk_setup_ready``
-takes 33 cycles with two lanes, 54 with three and 69 with four. A path that a pass completes is
-therefore updated while the next pass reads.
+takes 3 + 15 x ``LANES`` cycles plus 6 for each prompt item of the pass (33 or 39 with two
+lanes, 54 with three, 69 or 75 with four), and the next pass starts two cycles later. These
+counts, and those of section Cycle budget, were read in the workload run of ``make lanes`` at
+each ``LANES`` from a print of the two signals added to a copy of the tracker, which the tree
+does not keep. A path that a pass completes is therefore updated while the next pass reads.
 
 .. list-table::
    :header-rows: 1
