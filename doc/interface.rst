@@ -312,9 +312,9 @@ are ignored. IDLE and BUSY transfers get a zero-wait OKAY.
 Only 32-bit transfers (``ahb_hsize`` = 2) at word addresses are supported. Any other size, and
 any address with ``ahb_haddr[1:0]`` not 0, gets a two-cycle ERROR response. In the first cycle
 ``ahb_hresp`` = 1 and ``ahb_hreadyout`` = 0, in the second both are 1. In every other cycle
-``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, whether or not the slave is addressed. A write that gets ERROR
-is ignored, and a read that gets ERROR returns 0. Word addresses outside the map read 0 and
-ignore writes, with OKAY. Writes to read-only registers and to read-only bits are ignored.
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, whether or not the slave is addressed. A write
+that gets ERROR is ignored, and a read that gets ERROR returns 0. Word addresses outside the map
+read 0 and ignore writes, with OKAY. Writes to read-only registers and to read-only bits are ignored.
 Unused bits read 0. A read directly after a write to the same register returns the written
 value. Read data comes from the registers as they stand in the data phase, so a read whose
 data phase is the fabric cycle in which a copy or the mailbox loads a register returns the
@@ -507,7 +507,8 @@ acknowledge two cycles ahead of the reset.
 
 If the fabric domain is in reset when the core reaches a boundary, or enters reset during the
 handshake, the core sees it through its own synchronizer, skips the copy and keeps its previous
-one. The acknowledge that a fabric reset leaves high falls without a count. Such a boundary drops the seed of the previous copy, so a seed is never applied twice.
+one. The acknowledge that a fabric reset leaves high falls without a count. Such a boundary
+drops the seed of the previous copy, so a seed is never applied twice.
 
 The registers that carry data across (the snapshot, the posted status, the mailbox address and
 the mailbox word) have no reset, so that a reset on one side never changes them while the other
