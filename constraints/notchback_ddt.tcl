@@ -114,10 +114,18 @@ if {!$scan_mode} {
     # of acknowledge unless its own fabric reset synchronizer has caught the reset by then. The
     # reset therefore has to reach that synchronizer within 2 ns of the port, which the
     # acknowledge's path through the slave's reset tree can never beat by a core cycle. The
-    # bound counts from the port's input delay.
+    # bound counts from the port's input delay, which counts from the mean arrival of the
+    # fabric_clk tree (its reference pin), so that arrival is added: the one corner's in a
+    # session with one corner, the latest corner's where the flow loads several, and 0 before
+    # the tree.
     set fabric_reset_lead 2.0
-    set_max_delay -ignore_clock_latency [expr {$bus_budget + $fabric_reset_lead}] -from [get_ports fabric_rst_n] \
-        -to [get_pins u_config_core.u_fabric_reset_sync.stage1*/D]
+    lassign [::clock_arrival::measure $bus_clock] - - fabric_tree_means
+    set fabric_tree 0.0
+    dict for {corner seconds} $fabric_tree_means {
+        set fabric_tree [expr {max($fabric_tree, [sta::time_sta_ui $seconds])}]
+    }
+    set_max_delay -ignore_clock_latency [expr {$bus_budget + $fabric_tree + $fabric_reset_lead}] \
+        -from [get_ports fabric_rst_n] -to [get_pins u_config_core.u_fabric_reset_sync.stage1*/D]
 }
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$bus_outside -max $bus_budget $bus_outputs

@@ -960,7 +960,8 @@ is reported at the slow corner with 5% derate.
      -
 
 The path from the ``fabric_rst_n`` port into the core's own synchronizer has a bound of its
-own, 2 ns after the port's input delay. The reset also sets the copy acknowledge at once, and
+own, 2 ns after the port's input delay, which counts from the mean arrival of the ``fabric_clk``
+tree, so the bound adds that arrival once the tree is built. The reset also sets the copy acknowledge at once, and
 the core must see the reset no later than one cycle after the acknowledge (*Notchback-DDT
 interface*, section Register copy). The acknowledge's path runs through the slave's reset tree,
 so a reset that arrives within 2 ns of the port leaves most of a core cycle for the synchronizer
