@@ -21,7 +21,11 @@ proc give_up {message} {
   exit 1
 }
 
-# Inputs
+# Inputs; the flow's settings name the slow and fast libraries only
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend typ_libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
+}
 if {$corner ni {slow fast typ}} {
   give_up "unknown corner"
 }
