@@ -289,7 +289,23 @@ puts "ECO step clock wires: [elapsed $start]"
 set start [clock seconds]
 source flow/clock_rebalance.tcl
 rebalance_clock_groups 0.05
-puts "SRAM clock delay buffers: [trim_sram_clocks 0.0]"
+# In rounds, as at the tree stage: one round left banks 2 and 5 of the first routed layout of
+# fd9a88b 0.208 and 0.242 ns ahead of their read-data registers on the ECO's extraction, against
+# the 0.15 ns window of the specification's section Clock tree
+foreach round {1 2 3 4} {
+  set added [trim_sram_clocks 0.0]
+  puts "SRAM clock delay buffers, round $round: $added"
+  if {$added == 0} {
+    break
+  }
+}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set arrival [get_property [pin_of [$macro findITerm A_CLK]] arrival_max_rise]
+    puts [format "SRAM clock %s: %.3f ns ahead of its read-data registers" [$macro getName] \
+      [expr {[mean_arrival [read_registers $macro]] - $arrival}]]
+  }
+}
 puts "ECO step clock groups: [elapsed $start]"
 
 # Repairs, with the trunk held

@@ -142,7 +142,19 @@ foreach net_name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO sizing cells: $resized resized, [dict size $touched] nets rerouted"
+# Every clock net is routed again whole, as in the first round. On the first routed layout of
+# fd9a88b this round rerouted 6 signal nets only, and its detailed route and antenna rounds left
+# 8 untouched clock nets open (5 trunk nets, 3 delay nets), which the router did not report.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr clock_nets
+  }
+}
+puts "ECO sizing cells: $resized resized, [dict size $touched] nets rerouted, and $clock_nets clock nets"
 open_metal5_over_srams
 global_route -end_incremental -allow_congestion
 close_metal5_over_srams
