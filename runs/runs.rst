@@ -407,3 +407,33 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean, extra and density rules included
      -
      - release_1_1.rst
+   * - release run R5, make signoff --release at 8614edb, stopped in its ECO
+     - 6_final: setup -1.309 ns on the fabric reset bound, which left out the fabric_clk tree
+     - -1.309
+     - -2.152
+     - -0.019
+     - 0
+     - not run
+     -
+     - release_run_r6.rst
+   * - release run R6, make signoff --release at fd9a88b
+     - sign-off of the ECO database: SIGNOFF FAIL, routing, lvs, parasitics, drc (8 clock nets
+       open after the sizing round, one short) and record; SRAM clocks of banks 2 and 5 out of
+       their window
+     - +0.214
+     - 0.000
+     - +0.011
+     - 0
+     - 2 markers (M4.b)
+     - 1,058,708 (70,679 cells)
+     - release_run_r6.rst
+   * - run R6e, the ECO again at 1711b61 in R6's build folder
+     - ECO first round and its extraction: SRAM clocks -0.059 to +0.089 ns, 0 clock nets without
+       parasitics; the sizing round stopped on its guide check (no 7_final)
+     - -0.006
+     - -0.006
+     - +0.036
+     - 0
+     - not run
+     -
+     - release_run_r6.rst

@@ -23,17 +23,22 @@ record `runs/release_1_1.rst`) ends in **SIGNOFF PASS** with 30 checks passing a
 failing, the lock, the record check and the density rules on the filled GDS among them, and
 every own check passes. The figures below come from R4 at `3215caa`.
 
-**The present RTL, constraints and crossing list are not laid out.** Commits `10508e9` and
-`dda8f7f` change the MBIST controller and the `A_BIST_EN` pin registers, the fabric reset's
-bound into the core and the scan-mode crossing entries (section *Since release 1.1*). No layout
-and no `make signoff` of them has been run, so nothing after `3215caa` is signed off; release
-1.1's layout, views and figures stay those of R4 at `3215caa`.
+**The present commit is not signed off.** Commits `10508e9`, `dda8f7f` and `fd9a88b` change
+the MBIST controller and the `A_BIST_EN` pin registers, the fabric reset's bound into the core
+and the scan-mode crossing entries (section *Since release 1.1*). Their first layouts failed:
+release run R5 at `8614edb` was stopped in its ECO on the fabric reset bound (mended at
+`fd9a88b`), and release run R6 at `fd9a88b` ends in **SIGNOFF FAIL** on routing, lvs,
+parasitics, drc and the record check (run record `runs/release_run_r6.rst`). The flow is mended
+at `1711b61`, where run R6e (the ECO again in R6's build folder) brought every SRAM clock
+into its window and 0 clock nets without parasitics on the first round's extraction, but its
+sizing round stopped on its own guide check, so there is no routed layout of `1711b61`. Nothing after `3215caa` is signed off; release 1.1's layout,
+views and figures stay those of R4 at `3215caa`.
 
 Release 1.0 (release run R2 at `7910264`, `runs/release_1_0.rst`) was signed off before it.
 
 ## Since release 1.1
 
-Changes at `10508e9` and `dda8f7f`, each found by a case that release 1.1 fails:
+Changes at `10508e9`, `dda8f7f` and `fd9a88b`, each found by a case that release 1.1 fails:
 
 - MBIST result across a core reset: the fail bits and the cycle count have no reset and load
   only at the end of a run, so an MBIST_STATUS capture that still sees `done` of a run that a
@@ -48,13 +53,17 @@ Changes at `10508e9` and `dda8f7f`, each found by a case that release 1.1 fails:
   the macros' enable rule, and the macro model stops the run; on the present RTL it passes.
   DR-17 is closed with it.
 - Fabric reset into the core: the path from `fabric_rst_n` into the core's fabric reset
-  synchronizer is bounded to 2 ns after the port's input delay (it was one fabric period), so
+  synchronizer is bounded to 2 ns after the port's input delay (it was one fabric period), with
+  the `fabric_clk` tree's mean arrival added once the tree is built (`fd9a88b`), since the input
+  delay counts from a register at that arrival, so
   that the core never sees the copy acknowledge, which the reset also sets, two cycles ahead of
   the reset. The own check `scripts/fabric_reset_check.tcl` (in `make layout-checks`) measures
   the reset's latest and the acknowledge's earliest arrival at each corner. On the placement
   of `dda8f7f` (estimated parasitics, `make place` in a working build) the reset leads by
-  -2.687 ns at slow and -1.084 ns at fast, against its 2 ns limit; the bound had 0.50 ns of
-  slack there. Neither has been measured on a routed layout.
+  -2.687 ns at slow and -1.084 ns at fast, against its 2 ns limit. On release run R6's routed
+  `7_final` it leads by -2.821 ns at slow, -1.081 ns at fast and -1.685 ns at typical (the
+  typical run by hand, after the check's mend at `f00116f`), and the bound has 0.495 ns of
+  slack on R6's `6_final`; R6's layout fails sign-off on other checks (below).
 - Crossings in shift and capture: the entry that took every crossing on the two functional
   clocks' common source is split into the TAP's reset hold, the two reset pins, and the bus
   slave with the core's handshake registers, each with a reason that holds for it. `signoff run
@@ -72,7 +81,29 @@ enable-rule error fails a run only because Verilator stops at the first `$error`
 has no verdict line); the bench does not count such errors, so a run given a higher
 `+verilator+error+limit` would print BENCH PASS despite them.
 
-Open for these changes: a new layout from `dda8f7f` or later and one `make signoff` of it
+Flow mends after release run R6 (`runs/release_run_r6.rst`):
+
+- `f00116f`: the fabric reset check's typical corner names its own libraries; in R6 that run
+  stopped on a missing variable.
+- `1711b61`: the ECO's first round trims the SRAM clocks in up to four rounds (R6's one round
+  left banks 2 and 5 0.208 and 0.242 ns ahead of their read-data registers, against the
+  0.15 ns window), and the sizing round routes every clock net again whole (in R6 it left eight
+  clock nets open, with one short of VDD and two Metal4 spacing markers, which failed routing,
+  lvs, parasitics and drc, while the router reported no open).
+
+Run R6e (`runs/release_run_r6.rst`), the ECO again at `1711b61` on R6's `6_final`: the first
+round's SRAM trim took 6, 3 and 2 buffers, and on its extraction every SRAM clock is -0.059 to
++0.089 ns ahead of its registers, 0 clock nets lack parasitics, insertion 2.890 ns, skew
+0.454 ns, setup -0.006 ns and hold +0.036 ns. The sizing round then stopped: with the clock
+nets' wires taken off, its global route's guides of one resized cell's net (`_59973_/B1`, an
+`a21oi_1` made `a21oi_2`) missed the pin, which the round checks. Open: make the sizing round
+route the clock nets whole without losing that net's guide (or find another cure for the
+opens), then a layout that passes.
+
+Open for these changes: the record (`runs/signoff.csv`) has to be renewed by a `--record` run
+of a layout that passes, since the new crossing entries and the fabric reset bound moved the
+excepted endpoints (15,095 against 15,477) and the sum of the `set_max_delay` values (61.705
+against 68.333 ns), and then one `make signoff SIGNOFF_ARGS=--release` from a clean clone
 (about three hours), with the SDF runs and the run record; until then the README's figures,
 the hand-off views and `runs/signoff.csv` are R4's.
 
@@ -150,7 +181,11 @@ final layout of R4 nothing that sign-off or an own check measures is open. What 
 
 - Hold at the fast corner has 0.0135 ns to spare in R4 (shift; a path from lane 1's Doppler
   accumulator to bank 5's write-data register through its scan input), against R2's
-  +0.039 ns; the ECO's sizing round repairs setup only.
+  +0.039 ns, and 0.011 ns in R6 (bank 10's `A_BIST_DIN[1]` from its write-data register); the
+  ECO's sizing round repairs setup only.
+- The detailed router reports no open net, and the flow's own routed test passed R6's eight
+  open clock nets; sign-off and the clock tree check's count of nets without parasitics found
+  them.
 - R4's first ECO round took 42.2 min for its antenna rounds: in its first antenna route two
   passes of the router's guides-tiles kind ran on one thread for about 9 minutes each, at 39
   violations (shorts on Metal3 and Metal5), before a stubborn-tiles pass cleared most of them;
@@ -181,7 +216,8 @@ final layout of R4 nothing that sign-off or an own check measures is open. What 
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-16 and DR-18 to
   DR-27).
 
-Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release run R4 at
+Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release runs R5 at
+`8614edb` and R6 at `fd9a88b` and run R6e at `1711b61` (`runs/release_run_r6.rst`); release run R4 at
 `3215caa` (`runs/release_1_1.rst`); trial T1 (`runs/trial_t1.rst`) and the ECO sizing round's
 probes (`runs/eco_sizing_round.rst`); release run R3 at `b7b2537` and run R3e at `ce93771`
 (`runs/release_run_r3.rst`), trial G1 (`runs/region_guide_trial.rst`) and the tree stage trials
