@@ -142,19 +142,7 @@ foreach net_name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Every clock net is routed again whole, as in the first round. On the first routed layout of
-# fd9a88b this round rerouted 6 signal nets only, and its detailed route and antenna rounds left
-# 8 untouched clock nets open (5 trunk nets, 3 delay nets), which the router did not report.
-set clock_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr clock_nets
-  }
-}
-puts "ECO sizing cells: $resized resized, [dict size $touched] nets rerouted, and $clock_nets clock nets"
+puts "ECO sizing cells: $resized resized, [dict size $touched] nets rerouted"
 open_metal5_over_srams
 global_route -end_incremental -allow_congestion
 close_metal5_over_srams
@@ -169,6 +157,21 @@ foreach net_name [dict keys $touched] {
     }
   }
 }
+# Every clock net is routed again whole, as in the first round, on the guides that the first
+# round's global route gave it. On the first routed layout of fd9a88b this round rerouted 6
+# signal nets only, and its detailed route and antenna rounds left 8 untouched clock nets open
+# (5 trunk nets, 3 delay nets), which the router did not report. With their wires taken off
+# before this round's global route, run R6e's guides of one resized cell's net missed its pin.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr clock_nets
+  }
+}
+puts "ECO sizing: $clock_nets clock nets to be routed again on their guides"
 puts "ECO sizing step placement: [elapsed $start]"
 
 set start [clock seconds]
