@@ -123,7 +123,8 @@ MBIST 64.659 mW, shift 31.786 mW). The layout checks fail:
 
 Mended at ``1711b61``: the ECO trims SRAM clocks in up to four rounds and prints each SRAM's
 lead, and the sizing round routes every clock net again whole (run R6e, below: the first
-mend works, the second stops the sizing round on its guide check).
+mend works; the sizing round then stops on its guide check for another cause, and its clock
+reroute has not run).
 
 SDF simulations and the kit's extra DRC rules
 ---------------------------------------------
@@ -167,12 +168,21 @@ again on R6's ``6_final``.
   ``a21oi_1`` to ``a21oi_2``), setup +0.238 ns on its estimate; with the 3,538 clock nets'
   wires taken off as well, its global route's guides of ``_18815_`` did not cover the resized
   cell's ``B1`` pin, and the round's own guide check stopped it (``ECO sizing: _59973_/B1 lies
-  outside the guides of _18815_``). R6's sizing round had rerouted ``nor2`` nets only and passed
-  that check. Whether the clock nets' reroute or the wider ``a21oi_2`` causes the missing guide
-  was not found.
+  outside the guides of _18815_``). R6's sizing round had resized two ``nor2`` cells only and
+  passed that check.
+* The sizing round again at ``873aa88``, which takes the clock nets' wires off only after the
+  global route and the guide check (``make build/flow/7_final.odb`` in the same folder, 20:30 to
+  20:44; only ``7_eco2`` was remade): the same two cells, the same stop. A copy of the round
+  that prints the net instead of stopping (not kept in the tree) shows why: ``_59973_/B1`` of
+  the ``a21oi_2`` lies at x = 1,246.92 to 1,247.26 um, and the net's guides on Metal1 and Metal2
+  cover the one gcell from 1,238.4 to 1,245.6 um that also holds the driver ``_59972_/Y``. The
+  incremental global route kept the pin where the narrower ``a21oi_1`` had it, one gcell west,
+  so the check stops a route that would have failed; the clock nets' reroute is not the cause.
 
-So R6e has no ``7_final`` and no sign-off. Its first round cured the SRAM clocks; the sizing
-round's clock reroute is not proved, and the sizing round stops on this layout.
+So R6e has no ``7_final`` and no sign-off. Its first round cured the SRAM clocks. The sizing
+round's reroute of the clock nets (on the first round's guides, as at ``873aa88``) has not run
+through a detailed route, and the sizing round stops on this layout until its global route
+takes a resized cell's moved pins.
 
 What these runs did not cover
 -----------------------------

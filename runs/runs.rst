@@ -429,7 +429,8 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - release_run_r6.rst
    * - run R6e, the ECO again at 1711b61 in R6's build folder
      - ECO first round and its extraction: SRAM clocks -0.059 to +0.089 ns, 0 clock nets without
-       parasitics; the sizing round stopped on its guide check (no 7_final)
+       parasitics; the sizing round stopped on its guide check (a resized cell's pin one gcell
+       off its net's guides), also at 873aa88 (no 7_final)
      - -0.006
      - -0.006
      - +0.036

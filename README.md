@@ -29,9 +29,10 @@ and the scan-mode crossing entries (section *Since release 1.1*). Their first la
 release run R5 at `8614edb` was stopped in its ECO on the fabric reset bound (mended at
 `fd9a88b`), and release run R6 at `fd9a88b` ends in **SIGNOFF FAIL** on routing, lvs,
 parasitics, drc and the record check (run record `runs/release_run_r6.rst`). The flow is mended
-at `1711b61`, where run R6e (the ECO again in R6's build folder) brought every SRAM clock
-into its window and 0 clock nets without parasitics on the first round's extraction, but its
-sizing round stopped on its own guide check, so there is no routed layout of `1711b61`. Nothing after `3215caa` is signed off; release 1.1's layout,
+at `1711b61` and `873aa88`, where run R6e (the ECO again in R6's build folder) brought every
+SRAM clock into its window and 0 clock nets without parasitics on the first round's
+extraction, but its sizing round stopped on its own guide check (a resized cell's moved pin),
+so there is no routed layout of the present flow. Nothing after `3215caa` is signed off; release 1.1's layout,
 views and figures stay those of R4 at `3215caa`.
 
 Release 1.0 (release run R2 at `7910264`, `runs/release_1_0.rst`) was signed off before it.
@@ -85,20 +86,22 @@ Flow mends after release run R6 (`runs/release_run_r6.rst`):
 
 - `f00116f`: the fabric reset check's typical corner names its own libraries; in R6 that run
   stopped on a missing variable.
-- `1711b61`: the ECO's first round trims the SRAM clocks in up to four rounds (R6's one round
-  left banks 2 and 5 0.208 and 0.242 ns ahead of their read-data registers, against the
-  0.15 ns window), and the sizing round routes every clock net again whole (in R6 it left eight
+- `1711b61` and `873aa88`: the ECO's first round trims the SRAM clocks in up to four rounds
+  (R6's one round left banks 2 and 5 0.208 and 0.242 ns ahead of their read-data registers,
+  against the 0.15 ns window), and the sizing round routes every clock net again whole (in R6 it left eight
   clock nets open, with one short of VDD and two Metal4 spacing markers, which failed routing,
   lvs, parasitics and drc, while the router reported no open).
 
 Run R6e (`runs/release_run_r6.rst`), the ECO again at `1711b61` on R6's `6_final`: the first
 round's SRAM trim took 6, 3 and 2 buffers, and on its extraction every SRAM clock is -0.059 to
 +0.089 ns ahead of its registers, 0 clock nets lack parasitics, insertion 2.890 ns, skew
-0.454 ns, setup -0.006 ns and hold +0.036 ns. The sizing round then stopped: with the clock
-nets' wires taken off, its global route's guides of one resized cell's net (`_59973_/B1`, an
-`a21oi_1` made `a21oi_2`) missed the pin, which the round checks. Open: make the sizing round
-route the clock nets whole without losing that net's guide (or find another cure for the
-opens), then a layout that passes.
+0.454 ns, setup -0.006 ns and hold +0.036 ns. The sizing round then stopped on its own guide
+check: it resized `_59973_` from `a21oi_1` to `a21oi_2`, whose `B1` pin moved one gcell east,
+and the incremental global route kept the net's guides on the old gcell. At `873aa88` the
+sizing round takes the clock nets' wires off only after that check and routes them on the
+first round's guides; it stopped the same way, so the clock reroute has not run. Open: a
+sizing round whose global route follows a resized cell's moved pins, a detailed route of the
+clock reroute, and then a layout that passes.
 
 Open for these changes: the record (`runs/signoff.csv`) has to be renewed by a `--record` run
 of a layout that passes, since the new crossing entries and the fabric reset bound moved the
