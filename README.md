@@ -28,12 +28,12 @@ the MBIST controller and the `A_BIST_EN` pin registers, the fabric reset's bound
 and the scan-mode crossing entries (section *Since release 1.1*). Their first layouts failed:
 release run R5 at `8614edb` was stopped in its ECO on the fabric reset bound (mended at
 `fd9a88b`), and release run R6 at `fd9a88b` ends in **SIGNOFF FAIL** on routing, lvs,
-parasitics, drc and the record check (run record `runs/release_run_r6.rst`). The flow is mended
-at `1711b61` and `873aa88`, where run R6e (the ECO again in R6's build folder) brought every
-SRAM clock into its window and 0 clock nets without parasitics on the first round's
+parasitics, drc and the record check (run record `runs/release_run_r6.rst`). The ECO was
+changed at `1711b61` and `873aa88`: run R6e (the ECO again in R6's build folder) brought every
+SRAM clock into its window with 0 clock nets without parasitics on the first round's
 extraction, but its sizing round stopped on its own guide check (a resized cell's moved pin),
-so there is no routed layout of the present flow. Nothing after `3215caa` is signed off; release 1.1's layout,
-views and figures stay those of R4 at `3215caa`.
+so there is no routed layout of the present flow. Nothing after `3215caa` is signed off;
+release 1.1's layout, views and figures stay those of R4 at `3215caa`.
 
 Release 1.0 (release run R2 at `7910264`, `runs/release_1_0.rst`) was signed off before it.
 
