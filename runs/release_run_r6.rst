@@ -62,7 +62,7 @@ Release run R6, at ``fd9a88b``
      - 19:02:24
      -
    * - sign-off and the own checks side by side
-     - 19:43 (sign-off's verdict after 1,444 s)
+     - 19:42 (sign-off's verdict after 1,444 s)
      - sim checks 2,019 s; ``make views`` after them
 
 Sign-off's lines (``build/logs/signoff_signoff.log``), the failing checks' items shortened::
