@@ -501,6 +501,7 @@ dict for {name state} $before {
   }
 }
 set touched [touched_nets $before $after]
+puts "ECO: access points cleared on [clear_stale_access_points $before $after] resized or turned cells"
 # Every clock net is routed again whole. On the ECO of build r6 the detailed route tore up parts
 # of untouched trunk nets (double width and spacing) and of delay nets near the changes and left
 # 16 of them open; with no old wire left, the router lays them as the first route did.

@@ -59,6 +59,36 @@ proc touched_nets {before after} {
   return $touched
 }
 
+# A resized or turned cell keeps the access points that the detailed router gave its old master's
+# pins, and the global router takes a pin's gcell from them. In run R6e the sizing round's resized
+# _59973_ (a21oi_1 to a21oi_2) kept B1's old point, one gcell west of the new pin, so the guides
+# of its net missed the pin. Cleared, the pin's gcell comes from its shapes, and the detailed
+# router gives it new points. A resize by repair_timing left the incremental global router with
+# the old guides of the cell's nets even so; a move of one unit and back marks them for rerouting.
+# Returns the number of cells cleared.
+proc clear_stale_access_points {before after} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old 0] eq [lindex $state 0] && [lindex $old 2] eq [lindex $state 2]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+    $inst setLocation $x $y
+    incr count
+  }
+  return $count
+}
+
 proc elapsed {start} {
   return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 }

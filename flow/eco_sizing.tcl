@@ -117,6 +117,7 @@ if {[dict size $after] != [dict size $before]} {
   error "ECO sizing: cells were removed"
 }
 set touched [touched_nets $before $after]
+puts "ECO sizing: access points cleared on [clear_stale_access_points $before $after] resized or turned cells"
 
 # Every pin of a net routed again must lie in a gcell of the net's new guides
 proc guide_covers {net iterm} {
@@ -160,8 +161,7 @@ foreach net_name [dict keys $touched] {
 # Every clock net is routed again whole, as in the first round, on the guides that the first
 # round's global route gave it. On the first routed layout of fd9a88b this round rerouted 6
 # signal nets only, and its detailed route and antenna rounds left 8 untouched clock nets open
-# (5 trunk nets, 3 delay nets), which the router did not report. With their wires taken off
-# before this round's global route, run R6e's guides of one resized cell's net missed its pin.
+# (5 trunk nets, 3 delay nets), which the router did not report.
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
