@@ -29,6 +29,11 @@ step() {
 
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv
 rm -f "$logs"/signoff_*.result
+# The layout is passed to make as old (-o), so make does not rerun a check whose result is
+# older than the layout: in a build folder that held an earlier layout, the typical-corner clock
+# checks of that layout were reported again. Every layout and simulation check starts afresh.
+rm -rf "$flow_build/logs/layout_checks" "$flow_build/sim_checks" "$flow_build/layout_checks.txt" \
+  "$flow_build/sim_checks.txt"
 step signoff signoff run "$config" -D flow="$flow_build" -D final="$final" ${SIGNOFF_ARGS:-} &
 step reset-x make reset-x &
 step layout-checks make -j4 layout-checks FLOW_BUILD="$flow_build" "${layout[@]}" "${built[@]}" &
