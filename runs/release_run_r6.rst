@@ -1,5 +1,5 @@
-Release runs R5 and R6, and run R6e
-===================================
+Release runs R5 and R6, and runs R6e and R6f
+============================================
 
 The first layouts of the changes since release 1.1: the MBIST result and ``A_BIST_EN`` across a
 core reset (``10508e9``), the fabric reset's bound into the core and the scan-mode crossing
@@ -183,6 +183,40 @@ So R6e has no ``7_final`` and no sign-off. Its first round cured the SRAM clocks
 round's reroute of the clock nets (on the first round's guides, as at ``873aa88``) has not run
 through a detailed route, and the sizing round stops on this layout until its global route
 takes a resized cell's moved pins.
+
+Run R6f: the sizing round at ``6b93ea5`` on R6e's first round
+-------------------------------------------------------------
+
+The stale pin position came from the access points: a resized cell keeps the points that the
+detailed router gave its old master's pins (``getPrefAccessPoints`` of ``_59973_/B1`` read
+``{480 2100}`` before and after the resize), and the global router takes a pin's gcell from
+them. A session on R6e's ``7_eco_final`` that resized ``_59973_`` by ``replace_cell`` and
+cleared the cell's access points before the incremental route gave ``_18815_`` a Metal1 guide on
+the new pin's gcell (1,245.6 to 1,252.8 um). In the sizing round itself, after
+``repair_timing``, clearing alone left the net's old guides, since the incremental router did
+not route the net again; a move of the cell by one unit and back marks its nets, and the guides
+then cover the pin. ``6b93ea5`` does both in ``clear_stale_access_points`` (``flow/eco_procs.tcl``),
+called by both rounds on every resized or turned cell.
+
+In R6's folder (21:23 to 21:38, by hand: ``flow/eco_sizing.tcl`` of ``6b93ea5`` on
+``7_eco_final``, then ``flow/finish.tcl`` and ``flow/gds.sh``): the same two cells resized,
+access points cleared on both, 7 nets and every one of the 3,538 clock nets routed again;
+the guide check passed, detailed route 5.2 min with 0 violations, antenna rounds 0.2 min (0
+nets over the ratio). On ``7_final``: setup +0.237 ns, hold +0.032 ns (fast), 4 slew and 7
+fanout items in the flow's electrical report.
+
+``signoff run signoff/notchback_ddt.toml -D flow=build/flow -D final=7_final --only
+routing,lvs,parasitics,antenna,slack,drc --out /var/cache/r6f_sig`` (21:56 to 22:41): SIGNOFF
+PARTIAL with all six passing, routing 6 of 6 items (505 s), lvs 11 of 11 (852 s), parasitics 3
+of 3, slack 105 of 105 (setup +0.237 ns, hold +0.029 ns), antenna, and drc 3 of 3 (2,663 s, the
+kit's main, extra and density rules on the filled GDS, no marker).
+``make layout-checks`` on it passes: insertion 2.886 ns at slow (1.815 typical, 1.244 fast),
+skew 0.449 ns, worst clock slew 0.143 ns, 0 clock nets without parasitics at every corner, every
+SRAM clock in its window, fabric reset lead -2.823 ns at slow, -1.082 ns at fast and -1.686 ns at
+typical, hold buffers 2.29%, utilization 0.6232, TopMetal2 spacing clean. Its first attempt in
+this folder reported R6's typical-corner clock results again (8 clock nets without parasitics,
+bank 5 at 0.158 ns), since the layout is given to make as old and those results stood; the
+sign-off runner removes the check results before each run since ``dc3d145``.
 
 What these runs did not cover
 -----------------------------
