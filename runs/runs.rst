@@ -438,3 +438,22 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - not run
      -
      - release_run_r6.rst
+   * - run R6f, the sizing round of 6b93ea5 on R6e's first round, in R6's build folder
+     - 7_final by hand; signoff run --only routing, lvs, parasitics, antenna, slack, drc: all
+       pass; every layout check passes
+     - +0.237
+     - 0.000
+     - +0.029
+     - 0
+     - clean, extra and density rules included
+     - 1,058,877 (70,689 cells)
+     - release_run_r6.rst
+   * - release run R7, make signoff --release at abb027c (release 1.2)
+     - sign-off of the ECO database: SIGNOFF PASS, 30 checks; every own check passes
+     - +0.294
+     - 0.000
+     - +0.028
+     - 0
+     - clean (590 rules with density; 862 with the extra rules after the release)
+     - 1,058,799 (70,674 cells)
+     - release_1_2.rst

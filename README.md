@@ -10,32 +10,24 @@ level, `notchback_ddt`, in IHP SG13G2 at 120 MHz, with 14 SRAM macros and two MA
 
 ![Routed design](runs/7_final.png)
 
-Final database of release run R4 (ECO database `7_final`, drawn by `make picture`, which
+Final database of release run R7 (ECO database `7_final`, drawn by `make picture`, which
 colours each combinational cell by the unit whose registers it feeds): the macro field in the
 west with channels A and B, bank 12 and the state RAM in row 5, lane 0 (dark blue, in the south
 strip), lane 1 (light blue, north-east), tracker (orange), bank registers (green), read-data
 registers (red) at the SRAM pins.
 
-**Release 1.1 is signed off** at commit `3215caa`: release run R4 (`make signoff
-SIGNOFF_ARGS=--release FLOW_THREADS=8` at `3215caa`, from a clean clone beside the locked copy
-into an empty build folder, every stage from the sources in that one make call, 2 h 53 min; run
-record `runs/release_1_1.rst`) ends in **SIGNOFF PASS** with 30 checks passing and none
+**Release 1.2 is signed off** at commit `abb027c`: release run R7 (`make signoff
+SIGNOFF_ARGS=--release FLOW_THREADS=8` at `abb027c`, from a clean clone beside the locked copy
+into an empty build folder, every stage from the sources in that one make call, 2 h 10 min; run
+record `runs/release_1_2.rst`) ends in **SIGNOFF PASS** with 30 checks passing and none
 failing, the lock, the record check and the density rules on the filled GDS among them, and
-every own check passes. The figures below come from R4 at `3215caa`.
+every own check passes. The figures below come from R7 at `abb027c`. The commits after it
+change the sign-off runner (`dc3d145`: the own checks' results are removed before each run),
+the run records and this README; no stage input.
 
-**The present commit is not signed off.** Commits `10508e9`, `dda8f7f` and `fd9a88b` change
-the MBIST controller and the `A_BIST_EN` pin registers, the fabric reset's bound into the core
-and the scan-mode crossing entries (section *Since release 1.1*). Their first layouts failed:
-release run R5 at `8614edb` was stopped in its ECO on the fabric reset bound (mended at
-`fd9a88b`), and release run R6 at `fd9a88b` ends in **SIGNOFF FAIL** on routing, lvs,
-parasitics, drc and the record check (run record `runs/release_run_r6.rst`). The ECO was
-changed at `1711b61` and `873aa88`: run R6e (the ECO again in R6's build folder) brought every
-SRAM clock into its window with 0 clock nets without parasitics on the first round's
-extraction, but its sizing round stopped on its own guide check (a resized cell's moved pin),
-so there is no routed layout of the present flow. Nothing after `3215caa` is signed off;
-release 1.1's layout, views and figures stay those of R4 at `3215caa`.
-
-Release 1.0 (release run R2 at `7910264`, `runs/release_1_0.rst`) was signed off before it.
+Release 1.2 is the first layout of the changes since release 1.1 (section *Since release
+1.1*). Release 1.1 (release run R4 at `3215caa`, `runs/release_1_1.rst`) and release 1.0
+(release run R2 at `7910264`, `runs/release_1_0.rst`) were signed off before it.
 
 ## Since release 1.1
 
@@ -59,16 +51,13 @@ Changes at `10508e9`, `dda8f7f` and `fd9a88b`, each found by a case that release
   delay counts from a register at that arrival, so
   that the core never sees the copy acknowledge, which the reset also sets, two cycles ahead of
   the reset. The own check `scripts/fabric_reset_check.tcl` (in `make layout-checks`) measures
-  the reset's latest and the acknowledge's earliest arrival at each corner. On the placement
-  of `dda8f7f` (estimated parasitics, `make place` in a working build) the reset leads by
-  -2.687 ns at slow and -1.084 ns at fast, against its 2 ns limit. On release run R6's routed
-  `7_final` it leads by -2.821 ns at slow, -1.081 ns at fast and -1.685 ns at typical (the
-  typical run by hand, after the check's mend at `f00116f`), and the bound has 0.495 ns of
-  slack on R6's `6_final`; R6's layout fails sign-off on other checks (below).
+  the reset's latest and the acknowledge's earliest arrival at each corner. On release run R7's
+  `7_final` the reset leads by -2.822 ns at slow, -1.081 ns at fast and -1.685 ns at typical,
+  against its 2 ns limit, and sign-off's slack check, which times the bound, passes.
 - Crossings in shift and capture: the entry that took every crossing on the two functional
   clocks' common source is split into the TAP's reset hold, the two reset pins, and the bus
-  slave with the core's handshake registers, each with a reason that holds for it. `signoff run
-  --only crossings` passes on the netlist of that placement.
+  slave with the core's handshake registers, each with a reason that holds for it. R7's crossings check
+  passes, 22 of 22.
 
 The two new tests run inside existing bench runs, since the design check allows at most 12:
 `+test=mbist +mem_fault=13:7:40:1 +seed=8 +status_reset` ends with the status sweep and
@@ -82,33 +71,30 @@ enable-rule error fails a run only because Verilator stops at the first `$error`
 has no verdict line); the bench does not count such errors, so a run given a higher
 `+verilator+error+limit` would print BENCH PASS despite them.
 
-Flow mends after release run R6 (`runs/release_run_r6.rst`):
+Flow mends after release run R6 (`runs/release_run_r6.rst`), each in release 1.2:
 
 - `f00116f`: the fabric reset check's typical corner names its own libraries; in R6 that run
   stopped on a missing variable.
-- `1711b61` and `873aa88`: the ECO's first round trims the SRAM clocks in up to four rounds
-  (R6's one round left banks 2 and 5 0.208 and 0.242 ns ahead of their read-data registers,
-  against the 0.15 ns window), and the sizing round routes every clock net again whole (in R6 it left eight
-  clock nets open, with one short of VDD and two Metal4 spacing markers, which failed routing,
-  lvs, parasitics and drc, while the router reported no open).
-
-Run R6e (`runs/release_run_r6.rst`), the ECO again at `1711b61` on R6's `6_final`: the first
-round's SRAM trim took 6, 3 and 2 buffers, and on its extraction every SRAM clock is -0.059 to
-+0.089 ns ahead of its registers, 0 clock nets lack parasitics, insertion 2.890 ns, skew
-0.454 ns, setup -0.006 ns and hold +0.036 ns. The sizing round then stopped on its own guide
-check: it resized `_59973_` from `a21oi_1` to `a21oi_2`, whose `B1` pin moved one gcell east,
-and the incremental global route kept the net's guides on the old gcell. At `873aa88` the
-sizing round takes the clock nets' wires off only after that check and routes them on the
-first round's guides; it stopped the same way, so the clock reroute has not run. Open: a
-sizing round whose global route follows a resized cell's moved pins, a detailed route of the
-clock reroute, and then a layout that passes.
-
-Open for these changes: the record (`runs/signoff.csv`) has to be renewed by a `--record` run
-of a layout that passes, since the new crossing entries and the fabric reset bound moved the
-excepted endpoints (15,095 against 15,477) and the sum of the `set_max_delay` values (61.705
-against 68.333 ns), and then one `make signoff SIGNOFF_ARGS=--release` from a clean clone
-(about three hours), with the SDF runs and the run record; until then the README's figures,
-the hand-off views and `runs/signoff.csv` are R4's.
+- `1711b61`: the ECO's first round trims the SRAM clocks in up to four rounds (R6's one round
+  left banks 2 and 5 0.208 and 0.242 ns ahead of their read-data registers, against the 0.15 ns
+  window). In R7 it took 6, 3 and 2 buffers, and every SRAM clock is -0.060 to +0.080 ns from
+  its registers at slow.
+- `1711b61`, `873aa88`: the sizing round routes every clock net again whole, on the first
+  round's guides (in R6 it left eight clock nets open, with one short of VDD and two Metal4
+  spacing markers, which failed routing, lvs, parasitics and drc, while the router reported no
+  open).
+- `6b93ea5`: both ECO rounds clear the pin access points of every resized or turned cell and
+  move it one unit and back, so that the incremental global route takes the new pins (in run
+  R6e the sizing round's guides missed a resized `a21oi_2`'s moved pin and its guide check
+  stopped it). Run R6f, the sizing round of `6b93ea5` in R6's folder, passed routing, lvs,
+  parasitics, antenna, slack and drc and every layout check.
+- `abb027c`: `runs/signoff.csv` renewed for the exceptions figures by `signoff run --only
+  exceptions --record` on R6's layout, since the new crossing entries and the fabric reset bound
+  moved the excepted endpoints (15,477 to 15,095) and the sum of the `set_max_delay` values
+  (68.333 to 61.705 ns). The other recorded figures stay T1's; R7 holds to all 17.
+- `dc3d145`: the sign-off runner removes the own checks' results before each run; with the
+  layout given to make as old, a folder that held an earlier layout reported that layout's
+  typical-corner clock results again (seen in run R6f).
 
 ## Since release 1.0
 
@@ -145,47 +131,52 @@ Trials and runs since 1.0, each with its run record:
   holds to. R4's databases, from the floorplan to `7_final`, are byte for byte T1's.
 - Release run R4 (`runs/release_1_1.rst`): release 1.1.
 
-## Release run R4
+## Release run R7
 
-| check or target | limit | release run R4 at `3215caa` (release 1.1) | release run R2 at `7910264` (release 1.0) |
+| check or target | limit | release run R7 at `abb027c` (release 1.2) | release run R4 at `3215caa` (release 1.1) |
 |---|---|---|---|
 | lock, design, size, equiv, rtl, structure, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, clocks, lvs | | pass (lock compared with the locked copy) | pass |
 | bench | all runs pass | 17 of 17 pass | 17 of 17 |
 | coverage, mutants, gatesim | | pass | pass |
-| crossings | every crossing qualified | pass | pass |
+| crossings | every crossing qualified | pass, 22 of 22 | pass, 20 of 20 |
 | routing, antenna | no marker, open or short; ratio 200 | pass | pass |
-| drc | the kit's deck, no waiver | pass (1,175 s, 590 rules), density rules included: no marker, Activ 35.45% (the closest, minimum 35%); the kit's extra rules are not run at a release (sign-off's note); run after the release on R4's GDS (`signoff run --only drc` at `3215caa`): 862 rules with density, no marker, 2,401 s | pass (1,069 s) with density; extra rules after the release: 862 rules, no marker |
-| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.194 ns (func, slow), hold +0.0135 ns (shift, fast) | setup +0.126 ns, hold +0.039 ns |
+| drc | the kit's deck, no waiver | pass (1,021 s, 590 rules), density rules included: no marker, Activ 35.48% (the closest, minimum 35%); the kit's extra rules are not run at a release (sign-off's note); run after the release on R7's GDS (`signoff run --only drc` at `abb027c`): 862 rules with density, no marker, 1,841 s | pass (1,175 s) with density; extra rules after the release: 862 rules, no marker |
+| slack | 0 in every mode and corner | pass in all five modes at all three corners: setup +0.294 ns (func, slow), hold +0.0278 ns (shift and capture, fast) | setup +0.194 ns, hold +0.0135 ns |
 | electrical | Liberty and SDC limits | pass, 46 of 46 | pass, 46 of 46 |
-| power | workload at 120 MHz | 60.65 mW | 60.93 mW |
-| ir | 2% at 1.25 times the highest mode power | 0.42% (5.06 mV, VSS) at sign-off's 60.65 mW; scaled to 1.25 times tracking's 69.67 mW, 0.61% | 0.42% at 60.93 mW; scaled to 1.25 times 70.06 mW, 0.61% |
+| power | workload at 120 MHz | 61.57 mW | 60.65 mW |
+| ir | 2% at 1.25 times the highest mode power | 0.42% (5.07 mV, VSS) at sign-off's 61.57 mW; scaled to 1.25 times tracking's 70.72 mW, 0.61% | 0.42% at 60.65 mW; scaled, 0.61% |
 | goals | symbol cycles, macro area, die area and aspect | pass: die 2,291.52 x 1,538.46 um, 3,525,412 um2 (3,490,000 to 3,526,000), aspect 1.4895, 93,077 cycles a symbol | pass, same outline |
-| record | figures within the recorded ones | 17 of 17 items held to T1's `runs/signoff.csv` | 17 of 17 held to run I's |
-| core_clk insertion delay | 3.0 ns | 2.736 ns at the slow corner (1.779 typical, 1.237 fast) | 2.792 ns |
-| core_clk skew, SRAM clock pins included | 0.6 ns | 0.366 ns at slow | 0.395 ns |
-| tree stage, every sink (the tree stage's share) | 2.7 ns, 0.45 ns | 2.667 ns, 0.277 ns | 2.774 ns, 0.384 ns: missed |
-| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.051 to +0.075 ns at slow, -0.015 to +0.036 ns at fast | -0.063 to +0.084 ns |
-| clock-tree slew, every tree pin | 150 ps | 0.141 ns at slow, 0.094 ns at typical, 0.073 ns at fast | 0.141 / 0.094 / 0.072 ns |
-| hold buffers | under 10% of cell area | 2.14% | 2.15% |
-| utilization, outline | the specification's outline | pass: core 2,271.36 x 1,515.78 um; 62.14% placed (70,258 cells) | 62.14% |
+| record | figures within the recorded ones | 17 of 17 items held to `runs/signoff.csv` of `abb027c` | 17 of 17 held to T1's |
+| core_clk insertion delay | 3.0 ns | 2.892 ns at the slow corner (1.817 typical, 1.235 fast) | 2.736 ns |
+| core_clk skew, SRAM clock pins included | 0.6 ns | 0.455 ns at slow | 0.366 ns |
+| SRAM clock against its read-data registers | within 0.15 ns (level taps) | -0.060 to +0.080 ns at slow, -0.023 to +0.049 ns at fast | -0.051 to +0.075 ns |
+| clock-tree slew, every tree pin | 150 ps | 0.143 ns at slow, 0.101 ns at typical, 0.094 ns at fast | 0.141 / 0.094 / 0.073 ns |
+| clock nets without parasitics | none | 0 at every corner | 0 |
+| fabric reset lead over the acknowledge | 2 ns | -2.822 ns at slow, -1.685 typical, -1.081 fast | not measured (bound of one fabric period then) |
+| hold buffers | under 10% of cell area | 2.29% | 2.14% |
+| utilization, outline | the specification's outline | pass: core 2,271.36 x 1,515.78 um; 62.32% placed (70,674 cells) | 62.14% |
 | TopMetal2 spacing | 2 um, 5 um beside wide lines | pass | pass |
 | scan shift on the routed netlist | every chain, 0 to 1 and 1 to 0 on each flop | pass: 8 chains of 868 traced from `7_final`, 0 differences from the chain file, test mode set and left through `handoff/tap/scan_setup.svf` and `scan_exit.svf`, 0 mismatches at zero delay and with the SDF at slow and fast | pass, zero delay and SDF |
 | full MBIST through the TAP, routed netlist | under 50,000 cycles, fault found | pass: 20,495 cycles, no fail bit, 0 SVF mismatches, played from `handoff/tap/mbist.svf`; with bank 9 faulty the SVF compare fails and bank 9 alone is read back; at zero delay and with the SDF at slow and fast | pass, zero delay and SDF |
-| power by mode | | tracking 69.67 mW (the highest), MBIST 64.31 mW, shift 31.52 mW at the typical corner | 70.06 / 64.01 / 31.56 mW |
+| power by mode | | tracking 70.72 mW (the highest), MBIST 64.73 mW, shift 31.80 mW at the typical corner | 69.67 / 64.31 / 31.52 mW |
 | four-state reset | no unknown control output | pass | pass |
-| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS with fill (the file DRC and LVS read), two netlists, LEF abstract (its check passes), SPEF at three corners, five stand-alone SDCs read back by OpenSTA with no message, Liberty models of func, shift, capture and tap at slow and fast, each written in a session with one corner loaded | built, same set |
+| hand-off views (`make views`) | every view, SDCs read back | built from `7_final` at the end of the run: GDS with fill (the file DRC and LVS read), two netlists, LEF abstract (its check passes), SPEF at three corners, five stand-alone SDCs read back by OpenSTA, Liberty models of func, shift, capture and tap at slow and fast, each written in a session with one corner loaded | built, same set |
 
-`signoff/pending` is empty at `3215caa`.
+`signoff/pending` is empty at `abb027c`.
 
 ## What is open
 
-The layout of the present commit is open as a whole (section *Since release 1.1*). On the
-final layout of R4 nothing that sign-off or an own check measures is open. What is open:
+On the final layout of R7 nothing that sign-off or an own check measures is open. What is
+open:
 
-- Hold at the fast corner has 0.0135 ns to spare in R4 (shift; a path from lane 1's Doppler
-  accumulator to bank 5's write-data register through its scan input), against R2's
-  +0.039 ns, and 0.011 ns in R6 (bank 10's `A_BIST_DIN[1]` from its write-data register); the
-  ECO's sizing round repairs setup only.
+- Hold at the fast corner has 0.0278 ns to spare in R7 (shift and capture; a bus snapshot
+  register into the core's configuration register `cfg_kp[14]`), 0.0135 ns in R4; the ECO's
+  sizing round repairs setup only.
+- `core_clk` insertion at slow is 2.892 ns in R7 against the 3.0 ns limit (R4: 2.736 ns), and
+  skew 0.455 ns against 0.6 ns (R4: 0.366 ns); which sinks set the rise was not traced.
+- The ECO's first round read setup -0.154 ns on its extraction in R7 (-0.006 ns in run R6e on
+  the same `6_final`, before the access point mend); the path was not read, and the sizing
+  round took it to +0.294 ns at sign-off.
 - The detailed router reports no open net, and the flow's own routed test passed R6's eight
   open clock nets; sign-off and the clock tree check's count of nets without parasitics found
   them.
@@ -198,8 +189,8 @@ final layout of R4 nothing that sign-off or an own check measures is open. What 
   Activ passes its minimum density by 0.45 points only, since Activ fill can go only where no
   cell stands. The LEF abstract obstructs every routing layer over the whole die, so the chip
   cannot route over the block.
-- Setup margin: R4's +0.194 ns is set by lane 0's MAC path into `sum_l_im[43]`, from the delay
-  adder's input register `b[12]`; it was not read further.
+- Setup margin: R7's +0.294 ns is set by the path from `u_history_banks.ch_sel[0]` into lane 0's
+  multiplier input `multiplicand[5]`; it was not read further.
 - The lanes and the tracker are placed as the placer leaves them: lane 1 in the north-east by
   channel A's mouth, lane 0 in the south strip under the field, the tracker in two blocks east
   of the field (`runs/7_final.png`). Their main gated trees take 1.09 to 1.15 ns from the gate's
@@ -209,18 +200,20 @@ final layout of R4 nothing that sign-off or an own check measures is open. What 
   and the tree stage; a trunk plan for the guided placement was not built.
 - Gates that hang on trunk buffers across the macro field still make the longest branches;
   feeding them along the path round the macros was probed and still left such branches, since
-  feeds are capped at six loads. R4 meets insertion with 0.26 ns to spare.
+  feeds are capped at six loads. R7 meets insertion with 0.108 ns to spare (R4: 0.264 ns).
 - Integration: half of the TopMetal2 feed points sit on inner bars that the other rail's bar
   walls in, and the Liberty models carry no OCV derate (*Notchback-DDT integration notes*).
 - Icarus checks no setup or hold in the SDF runs of the scan flush and of the full MBIST; they
   show function with the SDF's delays, not timing.
 - `make scan-shift-sdf` and `make mbist-sdf` write their summary to the same file as `make
-  sim-checks` unless `SIM_SUMMARY` is given; R4's SDF runs were given their own.
+  sim-checks` unless `SIM_SUMMARY` is given; R7's SDF runs were given their own.
 - Known design weaknesses stay listed in the design review table (DR-14 to DR-16 and DR-18 to
   DR-27).
 
-Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release runs R5 at
-`8614edb` and R6 at `fd9a88b` and run R6e at `1711b61` (`runs/release_run_r6.rst`); release run R4 at
+Earlier runs are recorded in `runs/` with the run table `runs/runs.rst`: release run R7 at
+`abb027c` (`runs/release_1_2.rst`); release runs R5 at
+`8614edb` and R6 at `fd9a88b` and runs R6e at `1711b61` and R6f at `6b93ea5`
+(`runs/release_run_r6.rst`); release run R4 at
 `3215caa` (`runs/release_1_1.rst`); trial T1 (`runs/trial_t1.rst`) and the ECO sizing round's
 probes (`runs/eco_sizing_round.rst`); release run R3 at `b7b2537` and run R3e at `ce93771`
 (`runs/release_run_r3.rst`), trial G1 (`runs/region_guide_trial.rst`) and the tree stage trials
