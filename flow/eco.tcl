@@ -459,6 +459,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Antenna diodes for SRAM pins whose nets the repairs split. The legalizer left the global
+# route stage's diodes up to 54 um from their pins (run R8), so a diode within 60 um counts.
+source flow/macro_diodes.tcl
+macro_pin_diodes 60
+
 # Only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {

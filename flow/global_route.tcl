@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_corner_rc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Antenna diodes at the SRAM edges
+source flow/macro_diodes.tcl
+macro_pin_diodes 15
+detailed_placement
+global_connect
+check_placement
 
 # Layers: the tree's upper nets on Metal4 and Metal5; less of Metal2 and Metal3 for the global
 # route, so that the detailed router finds room for pin access. Metal3 keeps 70% and Metal5 90%
@@ -40,7 +48,6 @@ route_over_srams $build/5_groute_congestion.rpt -congestion_iterations 100 -verb
 # that were added without the resizer, stops the repair (EST-0104).
 set ::clock_procedures_only 1
 source flow/cts.tcl
-set dbu [$block getDbUnitsPerMicron]
 detailed_placement
 estimate_parasitics -global_routing
 report_clock_tree $clock_slew_limit

@@ -63,18 +63,27 @@ $(LAYOUT_LOGS)/tm2.log: $(LAYOUT_GDS) scripts/tm2_spacing_check.py
 	@mkdir -p $(LAYOUT_LOGS)
 	$(call layout_record,$(PYTHON_EXE) scripts/tm2_spacing_check.py $(LAYOUT_GDS),$@)
 
+# Antenna rule on the GDS with the kit's deck made strict, which reads the SRAMs' own metal and
+# gates. The deck takes over half an hour on the whole layout.
+ANTENNA_THREADS ?= 6
+$(LAYOUT_LOGS)/antenna_strict.log: $(LAYOUT_GDS) scripts/antenna_strict_check.py
+	@mkdir -p $(LAYOUT_LOGS)
+	$(call layout_record,$(PYTHON_EXE) scripts/antenna_strict_check.py $(LAYOUT_GDS) \
+		--report $(LAYOUT_LOGS)/antenna_strict.lyrdb --threads $(ANTENNA_THREADS),$@)
+
 # Each check once more on a bad input or under a tightened limit, where it must fail. The clock
 # limits of 1.0 ns insertion, 0.1 ns skew and 50 ps slew are far below any built tree, a 1.0 ns
 # SRAM clock lead is far from the level taps, and no
 # layout reaches the 53% starting utilization with 50%. A fabric reset that leads the acknowledge
 # by at most -5 ns would have to be 5 ns behind it.
 # $(1) the command, $(2) its log, $(3) what is wrong with the input
-layout_verdict = grep -hE '^(clock_tree_check|fabric_reset_check|hold_buffer_check|utilization_check|tm2_spacing_check)\b.*: (PASS|FAIL)$$' $(1) | tail -n 1
+layout_verdict = grep -hE '^(clock_tree_check|fabric_reset_check|hold_buffer_check|utilization_check|tm2_spacing_check|antenna_strict_check)\b.*: (PASS|FAIL)$$' $(1) | tail -n 1
 layout_must_fail = if $(1) > $(2) 2>&1; then echo "passed $(3)"; exit 1; fi; \
 	echo "$(3): $$($(call layout_verdict,$(2)))" >> $@.run
 
 $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slow) scripts/clock_tree_check.tcl \
-		scripts/fabric_reset_check.tcl scripts/hold_buffer_check.py scripts/utilization_check.py scripts/tm2_spacing_check.py
+		scripts/fabric_reset_check.tcl scripts/hold_buffer_check.py scripts/utilization_check.py scripts/tm2_spacing_check.py \
+		scripts/antenna_strict_check.py
 	@mkdir -p $(LAYOUT_LOGS)
 	rm -f $@.run
 	$(call layout_must_fail,$(call layout_clock,slow,func) CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.1 \
@@ -90,10 +99,14 @@ $(LAYOUT_LOGS)/bad_inputs.log: $(LAYOUT_DB) $(LAYOUT_GDS) $(call layout_spef,slo
 	$(call layout_must_fail,$(OPENROAD_PY) scripts/utilization_check.py $(LAYOUT_DB) --limit 0.50,$(LAYOUT_LOGS)/bad_utilization.log,utilization limit 0.50)
 	$(PYTHON_EXE) scripts/tm2_spacing_check.py $(LAYOUT_GDS) --break $(LAYOUT_LOGS)/broken_tm2.gds
 	$(call layout_must_fail,$(PYTHON_EXE) scripts/tm2_spacing_check.py $(LAYOUT_LOGS)/broken_tm2.gds,$(LAYOUT_LOGS)/bad_tm2.log,TopMetal2 line 4 um beside a wide one)
+	$(PYTHON_EXE) scripts/antenna_strict_check.py --break $(LAYOUT_LOGS)/broken_antenna.gds
+	$(call layout_must_fail,$(PYTHON_EXE) scripts/antenna_strict_check.py $(LAYOUT_LOGS)/broken_antenna.gds --top antenna_broken \
+		--report $(LAYOUT_LOGS)/broken_antenna.lyrdb --threads 1,$(LAYOUT_LOGS)/bad_antenna.log,inverter with 100 um of Metal1 on its input)
 	mv $@.run $@
 
 # Summary: a run passes with its PASS line, exit code 0 and no tool error
-LAYOUT_RUNS := $(LAYOUT_CLOCK_RUNS) $(LAYOUT_FABRIC_RESET_RUNS) $(LAYOUT_LOGS)/hold.log $(LAYOUT_LOGS)/utilization.log $(LAYOUT_LOGS)/tm2.log
+LAYOUT_RUNS := $(LAYOUT_CLOCK_RUNS) $(LAYOUT_FABRIC_RESET_RUNS) $(LAYOUT_LOGS)/hold.log $(LAYOUT_LOGS)/utilization.log $(LAYOUT_LOGS)/tm2.log \
+	$(LAYOUT_LOGS)/antenna_strict.log
 
 layout-checks: $(LAYOUT_RUNS) $(LAYOUT_LOGS)/bad_inputs.log
 	@{ echo "Layout checks on $(LAYOUT_DB) (parasitics: $(LAYOUT_PARASITICS)) and $(LAYOUT_GDS)"; \
@@ -104,6 +117,7 @@ layout-checks: $(LAYOUT_RUNS) $(LAYOUT_LOGS)/bad_inputs.log
 			*/hold.log) grep -E '^Hold-repair area' $$run;; \
 			*/utilization.log) grep -E '^(Die|Standard cells)' $$run;; \
 			*/tm2.log) grep -E '^TM2' $$run;; \
+			*/antenna_strict.log) grep -E '^(Gates|Worst strict)' $$run;; \
 			*/fabric_reset_*.log) grep -E '^(Fabric reset|Acknowledge)' $$run;; \
 		esac; \
 		if [ -z "$$result" ]; then result="$$(basename $$run .log): no result: FAIL"; fi; \

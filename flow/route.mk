@@ -17,7 +17,7 @@ $(FLOW_BUILD)/4_cts.odb: $(CTS_PLACE) $(call stamp,flow/clock_trunk.py flow/cts.
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl,$(FLOW_LOGS)/4_2_cts.log)
 	grep -E '^(Clock |SRAM clock|Hold|Setup)' $(FLOW_LOGS)/4_2_cts.log
 
-$(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/4_cts.odb $(call stamp,flow/global_route.tcl flow/clock_rebalance.tcl flow/cts.tcl flow/settings.tcl)
+$(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/4_cts.odb $(call stamp,flow/global_route.tcl flow/macro_diodes.tcl flow/clock_rebalance.tcl flow/cts.tcl flow/settings.tcl)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/global_route.tcl,$(FLOW_LOGS)/5_groute.log)
 	sed -n '/Final congestion report/,/^Total /p; /^\(Setup\|Hold\|Clock \)/p' $(FLOW_LOGS)/5_groute.log
 
@@ -36,7 +36,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/gds.sh)
 # Timing ECO on the routed database, finished and streamed as 7_final
 eco: $(FLOW_BUILD)/7_final.gds
 
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/clock_rebalance.tcl flow/cts.tcl flow/settings.tcl)
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/clock_rebalance.tcl flow/cts.tcl flow/settings.tcl)
 	$(call flow_run,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl,$(FLOW_LOGS)/7_eco.log)
 	grep -E '^(Setup|Hold|ECO)' $(FLOW_LOGS)/7_eco.log
 
