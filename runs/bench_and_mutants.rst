@@ -59,3 +59,75 @@ as it must when the reset is skipped.
 
 Not run: coverage (it joins CI at RTL freeze), gatesim (needs a synthesized netlist in signoff's
 files), and the bench on any netlist.
+
+Pass schedule and phase integrator
+----------------------------------
+
+Runs: ``signoff run signoff/notchback_ddt.toml --only design,bench,coverage`` and ``--only
+mutants`` on the unchanged RTL, the bench check on two copies of the RTL with one fault each,
+and the workload, damaged and seeds runs of ``make lanes`` at LANES = 3 and 4.
+
+Two one-line faults passed every run. In the first the sequencer ends its drain count at 1
+instead of 0 (``sequencer.sv`` line 212), so every pass ends one cycle early. The packets keep
+their contents and only arrive earlier, and the workload figure read 93,065 cycles instead of
+93,077, which the bench held only below 108,000. In the second the tracker loads its phase
+integrator on a coast instead of on a tracking update (``tracker.sv`` line 904), so INTP keeps
+its seed value. INTP is in no packet, and the bench read it through the mailbox only after
+coasts.
+
+The case runs (``+test=workload`` and ``+test=case`` with each case) now time the tracking
+packets of every good symbol against the pass schedule of *Notchback-DDT specification*,
+sections Cycle budget and Tracker timing. A pass starts 513 x 15 + 16 + 5 + 15 x LANES cycles
+after the one before, plus 6 for each prompt item of that pass, and a path is updated after the
+setup that follows the pass completing it. Two packets of one symbol from different passes
+therefore lie exactly the passes between them apart, for example 7,752 cycles from path 0 to
+path 1 at LANES = 2. Packets of the last pass are not timed, since no setup comes after it, and
+nor is a second path finished by the same pass, which waits behind the first one's update. The
+bench cannot read LANES, so it takes the value whose schedule every spacing fits.
+
+The two MBIST runs with a memory fault (``+mem_fault=9:301:17:1`` and ``+mem_fault=13:7:40:1``)
+now read words 3 and 4 of the zero symbol's path through the mailbox once its update is done.
+The path was seeded just before, so INTP must hold the CORDIC angle of P = (0, 0),
+``0x4706D1``, and INTD must be 0 (section Loops of the specification).
+
+Each fault now fails the runs that carry its check, with these lines:
+
+.. code-block:: text
+
+   test=case,case=damaged: report packets follow the pass schedule of no LANES, at LANES = 2
+     symbol 3 path 1 offered 7751 cycles after the first packet, expected 7752
+   test=mbist,mem_fault=9:301:17:1,seed=4: INTP of path 0 is 0000000000000000 after the zero
+     symbol, expected 4706d1
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - unchanged RTL
+     - drain fault
+     - integrator fault
+   * - ``+test=workload`` and the three ``+test=case`` runs
+     - pass (36, 72, 2 and 5 spacings)
+     - fail
+     - pass
+   * - the two ``+test=mbist +mem_fault`` runs
+     - pass
+     - pass
+     - fail
+   * - the other six runs
+     - pass
+     - pass
+     - pass
+
+On the unchanged RTL all 12 runs pass, and design, bench and coverage pass in signoff, with the
+runs taking 35 s together (41 s in an earlier run on the loaded machine, with the note that
+over 40 s slows gatesim and mutants). At LANES = 3 the schedule matched in the three ``make
+lanes`` runs (36, 2 and 5 spacings). At LANES = 4 the first version of the check failed the
+workload, because it timed path 3 as if pass 2 had finished it alone. With such a second path
+skipped, the three runs pass at LANES = 4 (24, 2 and 5 spacings). At LANES = 3 every pass
+finishes one path, so those runs were not repeated with the final check.
+
+The mutants check (``--only mutants``, default draw) then caught 26 of 30 overall with 2 proved
+equivalent, and 17 of 20 in control with 1 proved equivalent and 2 set aside. Neither fault
+above is in that draw, and its seven survivors are the ones listed earlier. Not run: gatesim
+and the new checks on any netlist.

@@ -1578,6 +1578,89 @@ module notchback_ddt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Pass schedule on the report stream
+
+  // Pass start to pass start: 513 slots of 15 cycles, 16 of drain, then the reduction and the
+  // next setup, 5 + 15 x LANES cycles and 6 more for each prompt item of the pass
+  function automatic int pass_cycles(int lanes, int pass);
+    int prompts;
+    prompts = 0;
+    for (int item = pass * lanes; item < (pass + 1) * lanes && item < 24; item++) begin
+      if (item % 3 == 1) prompts++;
+    end
+    return 513 * 15 + 16 + 5 + 15 * lanes + 6 * prompts;
+  endfunction
+
+  // A path's update follows the reduction of the pass that completes it and the setup of the
+  // next pass, so two packets of one good symbol lie exactly the passes between them apart.
+  // The last pass has no setup after it, and a second path of one pass waits behind the first
+  // one's update, so only the first packet of each other pass is timed.
+  function automatic int schedule_misses(int lanes, output int checked, output string first_miss);
+    int passes;
+    int symbol;
+    int first_pass;
+    int last_pass;
+    longint first_cycle;
+    int misses;
+    passes = (24 + lanes - 1) / lanes;
+    symbol = -1;
+    first_pass = 0;
+    last_pass = 0;
+    first_cycle = 0;
+    misses = 0;
+    checked = 0;
+    first_miss = "";
+    foreach (rx_log[index]) begin
+      logic [31:0] header;
+      int pass;
+      longint expected;
+      longint spacing;
+      header = rx_log[index].words[0];
+      pass = (3 * int'(header[26:24]) + 2) / lanes;
+      if (header[17] || pass == passes - 1) continue;
+      if (int'(header[15:0]) != symbol) begin
+        symbol = int'(header[15:0]);
+        first_pass = pass;
+        last_pass = pass;
+        first_cycle = rx_log[index].offer_cycle;
+        continue;
+      end
+      if (pass == last_pass) continue;
+      last_pass = pass;
+
+      expected = 0;
+      for (int between = first_pass + 1; between <= pass; between++) begin
+        expected += pass_cycles(lanes, between);
+      end
+      spacing = rx_log[index].offer_cycle - first_cycle;
+      checked++;
+      if (spacing != expected) begin
+        if (misses == 0) begin
+          first_miss = $sformatf("symbol %0d path %0d offered %0d cycles after the first packet, expected %0d",
+                                 symbol, header[26:24], spacing, expected);
+        end
+        misses++;
+      end
+    end
+    return misses;
+  endfunction
+
+  // The bench cannot read LANES, so it takes the value whose schedule the packets follow
+  task automatic check_pass_schedule();
+    int checked;
+    string miss;
+    string lanes2_miss;
+    for (int lanes = 2; lanes <= 4; lanes++) begin
+      if (schedule_misses(lanes, checked, miss) == 0 && checked > 0) begin
+        $display("pass schedule: %0d packet spacings match LANES = %0d", checked, lanes);
+        return;
+      end
+      if (lanes == 2) lanes2_miss = checked > 0 ? miss : "no spacing to check";
+    end
+    fail({"report packets follow the pass schedule of no LANES, at LANES = 2 ", lanes2_miss});
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic test_case(bit workload);
@@ -1593,6 +1676,7 @@ module notchback_ddt_tb;
     // The figure's packet: the last expected packet of the last good symbol
     run_case();
     wait_case_packets(600000);
+    check_pass_schedule();
 
     if (workload) begin
       last_good = 0;
@@ -2372,6 +2456,7 @@ module notchback_ddt_tb;
     logic [23:0] phase;
     logic signed [32:0] power_step;
     logic [4:0][31:0] expected;
+    logic [63:0] word;
 
     faulty = fault_macro >= 0;
     fails = faulty ? 14'(1 << fault_macro) : 14'h0;
@@ -2468,6 +2553,17 @@ module notchback_ddt_tb;
       expect_symbol_paths(count, 1 << zero_path, 120000);
       if (rx_log[$].words !== expected) begin
         fail($sformatf("zero symbol packet %s, expected %s", packet_text(rx_log[$].words), packet_text(expected)));
+      end
+
+      // Integrators from the seed's zeros, which no packet carries
+      wait_core(200);
+      mailbox_read(6'(zero_path * 8 + 3), word);
+      if (word !== {32'h0, {8{ZERO_ANGLE[23]}}, ZERO_ANGLE}) begin
+        fail($sformatf("INTP of path %0d is %016h after the zero symbol, expected %06h", zero_path, word, ZERO_ANGLE));
+      end
+      mailbox_read(6'(zero_path * 8 + 4), word);
+      if (word !== 64'h0) begin
+        fail($sformatf("INTD of path %0d is %016h after the zero symbol, expected 0", zero_path, word));
       end
       return;
     end
