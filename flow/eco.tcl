@@ -312,6 +312,33 @@ puts "ECO step clock groups: [elapsed $start]"
 set_dont_touch [get_nets clock_trunk_*]
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# repair_design puts its repeaters on the straight line, which can run over the macro field, where
+# no upright wire is open. Run R8's ECO put wire24979 below the state RAM for a driver 320 um
+# north of it, across the state RAM and a bank, and the incremental global route then stopped on
+# that net (GRT-0183, heap underflow in the 3D maze). A repeater whose input wire has to go round the field is taken out
+# again, and the long-net splits below, which stand on the path round the field, take its net.
+set field_repeaters {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getSigType] ne "SIGNAL" || [$input getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [location_of [$input getFirstOutput]] driver_x driver_y
+  lassign [location_of [$inst findITerm A]] x y
+  set straight [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set around [lindex [macro_path $driver_x $driver_y $x $y $signal_gap] 0]
+  if {$around > $straight + 200 * $dbu} {
+    lappend field_repeaters [$inst getName]
+  }
+}
+if {[llength $field_repeaters]} {
+  remove_buffers {*}$field_repeaters
+}
+puts "Repeaters over the macro field taken out: [llength $field_repeaters]"
 report_violation_counts $build/7_eco_drv_repaired.rpt
 puts "ECO step repair_design: [elapsed $start]"
 
