@@ -141,13 +141,15 @@ def main():
         print(f"antenna_strict_check: no GDS {arguments.gds}: FAIL")
         return 1
 
-    report = arguments.report or os.path.splitext(arguments.gds)[0] + "_antenna_strict.lyrdb"
+    # The deck takes a relative report path from the layout's folder
+    gds = os.path.abspath(arguments.gds)
+    report = os.path.abspath(arguments.report or os.path.splitext(gds)[0] + "_antenna_strict.lyrdb")
     if os.path.exists(report):
         os.remove(report)
     with tempfile.TemporaryDirectory() as folder:
         deck = os.path.join(folder, "antenna_strict.drc")
         write_strict_deck(deck)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={arguments.gds}", "-rd",
+        command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd",
                    f"topcell={arguments.top}", "-rd", f"report={report}", "-rd",
                    f"threads={arguments.threads}"]
         print("Running " + " ".join(command))
