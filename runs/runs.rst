@@ -457,3 +457,24 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean (590 rules with density; 862 with the extra rules after the release)
      - 1,058,799 (70,674 cells)
      - release_1_2.rst
+   * - release run R8, make signoff --release at 7d86bcc (diodes at the SRAM edges)
+     - stopped in the ECO's first round (GRT-0183 in its incremental global route); 6_final
+       setup -0.173 ns, hold -0.019 ns; strict antenna check on 6_final: 0 failing gates
+     - -0.173
+     - -0.490
+     - -0.019
+     - 0
+     - not run
+     -
+     - release_run_r8.rst
+   * - run R8b, make signoff --release at aadb96a in R8's folder, from the ECO on
+     - sign-off of the ECO database: SIGNOFF FAIL on the record check alone (excepted endpoints
+       15,093 against 15,095), 29 checks pass; strict antenna check failed on its own path
+       fault, run again at c261df6
+     - +0.173
+     - 0.000
+     - +0.029
+     - 0
+     - clean (590 rules with density)
+     - 1,069,502 (72,799 cells)
+     - release_run_r8.rst
