@@ -70,7 +70,8 @@ alone::
 
 Two endpoints fewer are excepted than on R6's layout, whose figure the record holds; which two
 was not traced. ``signoff run --only exceptions --record`` on R8b's layout then renewed that
-figure in ``runs/signoff.csv``; the other 16 stay as they were.
+figure (15,093) and the sum of the ``set_max_delay`` values (61.7055 to 61.7075 ns) in
+``runs/signoff.csv``; the other 15 stay as they were.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,22 @@ not open it, and the check failed (as it must when the deck leaves no report), a
 bad-input run, for the same reason rather than on the antenna. ``c261df6`` makes both paths
 absolute, and ``make layout-checks`` ran again in R8b's folder at that commit.
 
-STRICT
+On the run again (6 threads, about 20 minutes) every layout check passes, and the strict check
+reads 8 gates over 200 that may stand and none that fails::
+
+    Strict antenna report .../antenna_strict.lyrdb: 38 items on 8 gates
+    Gates over the limit that may stand (metal ratio 200 to 220): 8
+      gate in notchback_ddt at (947.21, 289.62): 200.5 from Ant.b_Metal3
+      gate in notchback_ddt at (867.31, 813.29): 200.4 from Ant.b_Metal4
+      ...
+    Gates that fail: 0
+    antenna_strict_check: PASS
+
+Its bad input (an inverter with 100 um of Metal1 on its input) failed, as it must, at 1029.7.
+The gates at 200.2 to 200.5 were not traced to their cells. The simulation checks passed in
+R8b: 8 chains of 868 traced with 0 differences, every chain flushed with 0 mismatches, the full
+MBIST done after 20,495 cycles with no fail bit, bank 9 found with its stuck bit, and the power
+by mode.
 
 Not done: a release run of the present commit from a clean clone. R8b's stages up to
 ``6_final`` were built at ``7d86bcc``, whose stage inputs those of ``aadb96a`` and ``c261df6``

@@ -23,16 +23,18 @@ has antenna diodes at the SRAM edges (section *Since release 1.2*). Its release 
 folder) stopped in the ECO. Run R8b, the same make call in R8's folder at `aadb96a` (the ECO
 mend, and the bench checks of `c58f5fd`), built every stage from the ECO on and ended in
 **SIGNOFF FAIL on the record check alone**: 29 checks pass, and the excepted endpoints read
-15,093 against the 15,095 recorded. `runs/signoff.csv` has since been renewed for that figure
-by `signoff run --only exceptions --record` on R8b's layout. In R8b the strict antenna check
-failed on a path fault of its own, mended at `c261df6` and run again on R8b's GDS (run record
-`runs/release_run_r8.rst`). No release run of the present commit from a clean clone has been
+15,093 against the 15,095 recorded. `runs/signoff.csv` has since been renewed for the exceptions
+figures by `signoff run --only exceptions --record` on R8b's layout. In R8b the strict antenna check
+failed on a path fault of its own, mended at `c261df6`. Run again on R8b's GDS at that commit,
+every layout check passes, and the strict check finds no failing gate and 8 gates at 200.2 to
+200.5 that may stand (run record `runs/release_run_r8.rst`). No release run of the present commit from a clean clone has been
 made, so nothing since release 1.2 is signed off.
 
 R8b's figures: setup +0.173 ns (func, slow), hold +0.029 ns (shift and capture, fast), power
 61.53 mW, IR drop 0.42%, 72,799 cells of 1,069,502 um2, `core_clk` insertion 2.908 ns at slow
 (1.867 typical, 1.287 fast), skew 0.468 ns, clock slew 0.143 ns, hold buffers 2.22%; DRC, LVS,
-routing, sign-off's antenna check and electrical pass.
+routing, sign-off's antenna check and electrical pass; the scan flush and the full MBIST on the
+routed netlist pass (20,495 cycles).
 
 Release 1.1 (release run R4 at `3215caa`, `runs/release_1_1.rst`) and release 1.0
 (release run R2 at `7910264`, `runs/release_1_0.rst`) were signed off before release 1.2.
