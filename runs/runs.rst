@@ -478,3 +478,13 @@ One row a run that decided something. Slack is at the slow corner (setup) and th
      - clean (590 rules with density)
      - 1,069,502 (72,799 cells)
      - release_run_r8.rst
+   * - release run R9, make signoff --release at 1e46a9b (release 1.3)
+     - sign-off of the ECO database: SIGNOFF PASS, 30 checks; every own check passes, the strict
+       antenna check with 0 failing gates; 6_final and 7_final byte for byte R8's and R8b's
+     - +0.173
+     - 0.000
+     - +0.029
+     - 0
+     - clean (590 rules with density)
+     - 1,069,502 (72,799 cells)
+     - release_1_3.rst
